@@ -1,0 +1,373 @@
+=========================
+Cayenne-SIC specification
+=========================
+
+Cayenne-SIC is the ranging receiver of one receive beam. It takes one 512-sample
+ranging symbol every 250 us, finds up to eight users in it by successive
+cancellation in the frequency domain, and reports each user's delay, leakage
+kernel and complex gain on a 64-bit stream. The block is one flat level,
+``cayenne``, in IHP SG13G2 with ten kit SRAMs, clocked at 137 MHz.
+
+The symbol is transformed once. For each user the residual spectrum is
+multiplied by the conjugate reference and transformed back, and the strongest
+delay above a threshold is taken. The user is then rebuilt in the frequency
+domain from the reference, a phase ramp, a leakage kernel and a gain, and
+subtracted from the residual before the next search.
+
+This document defines the function bit-exactly. The reference model in
+``model/`` follows it line for line, and the testbench's expected reports come
+from that model. Ports, registers and access rules are in the interface
+document (Cayenne-SIC interface).
+
+Number formats
+==============
+
+A complex word is 32 bits, ``{re[15:0], im[15:0]}``, both parts two's
+complement. The following operators are used throughout.
+
+``rnd(x, k)``
+   Round half up and shift: ``(x + 2**(k-1)) >> k``, with an arithmetic shift
+   (floor) on the exact integer ``x``.
+
+``sat16(x)``
+   Clamp to ``[-32768, 32767]``.
+
+``cmul(a, b)``
+   Complex product rounded to Q1.15, unsaturated:
+   ``re = rnd(a.re*b.re - a.im*b.im, 15)``, ``im = rnd(a.re*b.im + a.im*b.re, 15)``.
+   The products are exact before the single rounding, so a three-multiplier
+   form gives the same result.
+
+``cmuls(a, b)``
+   ``cmul`` followed by ``sat16`` on each part.
+
+``conj(a)``
+   ``(a.re, -a.im)``. Note that ``-(-32768)`` is kept as the 17-bit value 32768
+   inside a product and is never stored.
+
+``bitrev(n)``
+   The nine-bit bit reversal of ``n``.
+
+Twiddle factors
+---------------
+
+``W[n] = (floor(32767*cos(2*pi*n/512) + 0.5), floor(-32767*sin(2*pi*n/512) + 0.5))``
+for ``n`` in 0 to 511. The forward transform uses ``W[n]`` and the inverse
+transform ``conj(W[n])``. The rebuilder's phase ramp uses ``W[n]`` from its
+own copy of the table.
+
+Sample front
+============
+
+Samples are 12-bit two's complement I and Q, taken on a rising ``clk_smp`` edge
+where ``smp_valid`` is high. Samples without ``smp_valid`` are ignored,
+``smp_sop`` included.
+
+The front counts valid samples from the one that carries ``smp_sop``, which is
+sample 0 of the prefix. The first ``PREFIX_LEN`` valid samples are dropped.
+The next 512 valid samples are the symbol, ``x[n]`` for ``n`` 0 to 511.
+
+Each symbol sample is tapered and widened to a 16-bit word:
+
+* with ``L = TAPER_LEN`` (0 to 32) and ``c = TAPER[j]`` (16-bit unsigned),
+  ``j = n`` for ``n < L`` and ``j = 511 - n`` for ``n >= 512 - L``;
+* a tapered part is ``rnd(x * c, 12)``;
+* any other part is ``x * 16``.
+
+The word is written to buffer address ``n``. The ranges cannot overflow, so no
+saturation is applied.
+
+Framing and overflow
+--------------------
+
+A valid ``smp_sop`` before the 512th symbol sample restarts the capture at
+prefix sample 0 and increments ``FRAMING_ERRORS``. The front publishes a symbol
+only after its 512th word is written, so the core never sees a partial symbol.
+
+The buffer holds one symbol. When the first symbol sample arrives and the
+buffer still holds a symbol that the core has not released, the whole new
+symbol is dropped, ``OVERFLOWS`` is incremented and the front waits for the
+next ``smp_sop``.
+
+Front enable
+------------
+
+``FRONT_EN`` reaches ``clk_smp`` through a two-flop synchronizer. When the
+synchronized enable rises, the front loads its own copies of ``PREFIX_LEN``,
+``TAPER_LEN`` and the taper table, and waits for ``smp_sop``. When it falls,
+any partial symbol is dropped and the front goes idle. The copies are never
+read across the clock boundary on a sample.
+
+Occasion
+========
+
+An occasion starts when the core sees a published symbol while the engine is
+enabled and idle. ``THRESHOLD`` and ``MAX_USERS`` are sampled at that point.
+Each occasion increments the occasion number (four bits in the report,
+``OCCASIONS`` in full).
+
+While ``ENGINE_EN`` is low, the core releases each published symbol as soon as
+it is seen and increments ``DISCARDED``, so enabling the engine never
+processes an old symbol. A symbol published while an occasion runs waits in
+the buffer and starts the next occasion.
+
+Load and forward transform
+--------------------------
+
+The symbol is read from the buffer and word ``x[n]`` is written to work
+position ``bitrev(n)``, after which the buffer is released. A 512-point
+radix-2 decimation-in-time transform follows, in nine stages ``s`` of span
+``h = 2**s``. Each stage computes, for every pair ``i1 = g*2h + j``,
+``i2 = i1 + h`` with ``j < h``, and twiddle index ``n = j * (256 >> s)``:
+
+* ``t = cmul(W[n], v[i2])``;
+* when bit ``s`` of the scale schedule is 1:
+  ``v'[i1] = sat16(rnd(v[i1] + t, 1))`` and ``v'[i2] = sat16(rnd(v[i1] - t, 1))``;
+* otherwise ``v'[i1] = sat16(v[i1] + t)`` and ``v'[i2] = sat16(v[i1] - t)``.
+
+Each part is computed alone. The forward schedule is ``FWD_SCALE``. The
+forward result ``X[k]``, in natural order, becomes the first residual
+``R[k]``.
+
+Search for one user
+-------------------
+
+For user ``u`` (0 to ``MAX_USERS - 1``):
+
+#. Multiply pass: ``Z[k] = cmuls(R[k], conj(F[k]))``, where ``F`` is the
+   reference held in the reference SRAMs. ``Z[k]`` is written to work position
+   ``bitrev(k)``.
+#. Inverse transform of ``Z``: the same nine stages with ``conj(W[n])`` and
+   the schedule ``INV_SCALE``. Its natural-order result is the correlation
+   ``c[d]`` for delay ``d``.
+#. Peak: ``m[d] = c[d].re**2 + c[d].im**2`` (32-bit unsigned). The peak delay
+   ``p`` is the ``d`` with the largest ``m[d]``; among equal magnitudes the
+   lowest ``d`` wins. If ``m[p] <= THRESHOLD`` the occasion ends with no
+   report for this user.
+#. Aliases: with ``A = ALIAS_OFFSET``,
+   ``Mp = m[(p + A) mod 512]`` and ``Mm = m[(p - A) mod 512]``. The imbalance
+   ``D = Mp - Mm`` is a signed 33-bit value.
+#. Kernel: the kernel index ``q`` (0 to 7) is the number of breakpoints
+   ``j`` (0 to 6) for which ``D * 32768 >= BREAKPOINT[j] * m[p]``, with
+   ``BREAKPOINT[j]`` signed 16-bit. The comparison is exact.
+#. Gain: ``g = (sat16(rnd(c[p].re * GAIN, 12)), sat16(rnd(c[p].im * GAIN, 12)))``,
+   with ``GAIN`` 16-bit unsigned (Q4.12).
+#. Report: one 64-bit word (see Reports) enters the report queue. If the
+   queue is full the occasion waits here.
+#. Rebuild, skipped for user ``MAX_USERS - 1``: with kernel ``q`` holding
+   taps ``K[t]`` (``t`` below ``KERNEL_TAPS``) and start offset ``o`` (signed
+   4-bit),
+
+   * ``P[k] = cmuls(F[k], W[(k * p) mod 512])``;
+   * ``H[t] = cmuls(g, K[t])``;
+   * ``Y[k] = sum over t of cmul(H[t], P[(k - o - t) mod 512])``;
+   * ``R'[k] = sat16(R[k] - Y[k])``, part by part.
+
+The occasion ends after user ``MAX_USERS - 1`` or at the first user without a
+peak above ``THRESHOLD``.
+
+Reports
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:60
+     - occasion number, modulo 16
+   * - 59:57
+     - user ``u``
+   * - 56:48
+     - peak delay ``p``
+   * - 47:45
+     - kernel index ``q``
+   * - 44:32
+     - ``m[p]`` bits 31 to 19
+   * - 31:16
+     - ``g.re``
+   * - 15:0
+     - ``g.im``
+
+Reports leave in the order they were made. The queue holds eight.
+
+Pass schedule and cycle budget
+==============================
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - pass
+     - cycles
+   * - 1
+     - commit seen, 512 words from the buffer into P0, bit-reversed
+     - 520
+   * - 2
+     - forward transform, nine stages alternating P0 and P1, result in P1
+     - 9 x (256 + 10)
+   * - 3
+     - multiply pass into P0, bit-reversed (user 0 reads P1 and copies it to
+       the residual SRAMs)
+     - 520
+   * - 4
+     - inverse transform, result in P1, last stage feeding the peak search
+     - 2,394
+   * - 5
+     - alias reads, kernel choice, gain, report
+     - 40
+   * - 6
+     - rebuild and subtract over 512 bins
+     - 533
+
+Steps 3 to 6 repeat for each user. One occasion of ``U`` users takes about
+``2,914 + 3,487 * U`` core cycles, so the fourth report leaves about 16,900
+cycles after the symbol is published, against the required 20,000, and eight
+users take about 30,800 cycles (225 us) of the 250 us period.
+
+Each butterfly stage reads two words from one work pair and writes two to the
+other in every cycle. A work index ``i`` lives in bank ``parity(i)`` of its
+pair at word ``i[8:1]``, so the two operands and the two results of every
+butterfly fall in different banks. The residual and reference bins live in
+bank ``k[0]`` at word ``k[8:1]``.
+
+In the rebuild the residual bin ``k`` is read in one cycle and written back
+exactly nine cycles later, so the read and the write of each cycle fall in
+opposite residual banks. The next multiply pass issues its first residual
+read in the cycle after the rebuild's last read, which keeps the distance
+between written and read bins odd through the tail. Every SRAM wrapper
+asserts that it never receives a read and a write in one cycle.
+
+Clocks, modes and resets
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - drives
+   * - ``clk_core``
+     - 7.299 ns
+     - sequencer, engine, peak search, rebuilder, report queue, work,
+       residual and reference SRAMs, buffer read port
+   * - ``clk_smp``
+     - 8.138 ns, asynchronous
+     - sample front, buffer write port
+   * - ``clk_cfg``
+     - 14.598 ns, ``clk_core`` divided by two with rising edges aligned
+     - AXI slave, configuration registers, kernel and taper tables
+   * - ``clk_scan``
+     - 40 ns
+     - every flop in ``shift``, the ``clk_cfg`` flops in ``capture``
+
+``clk_core`` and ``clk_smp`` each pass an on-block clock controller (OCC).
+``clk_cfg`` passes a test clock mux that selects ``clk_scan`` when
+``test_mode`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk_core``, ``clk_smp``, ``clk_cfg``
+   * - ``shift``
+     - 1
+     - 1
+     - ``clk_scan`` at every flop
+   * - ``capture``
+     - 1
+     - 0
+     - two ``clk_core`` and two ``clk_smp`` pulses, ``clk_cfg`` flops on ``clk_scan``
+
+OCC
+---
+
+While ``scan_en`` is high in ``test_mode`` the OCC passes ``clk_scan`` and
+holds its pulse gate closed. The fall of ``scan_en`` is synchronized by two
+flops on the fast clock. A counter then waits four more fast cycles, opens a
+latch-based gate for exactly two fast cycles and keeps it closed until
+``scan_en`` rises again. The first capture pulse therefore comes at least six
+fast cycles after the fall, later than ``scan_en`` reaches any flop (the
+``shift`` timing bounds that arrival to 25.8 ns including clock latency). In
+``func`` the gate is open. The tester parks ``clk_scan`` low across both
+``scan_en`` transitions and gives the ``clk_scan`` capture pulse for the cfg
+flops at least ten fast cycles after ``scan_en`` falls.
+
+The OCC flops are not on the scan chains. They are sinks of their domain and
+take their clock from a delayed branch inside the domain's skew window.
+
+Resets
+------
+
+Each domain has one reset synchronizer, two flops that assert
+asynchronously and release on the domain's clock. The core synchronizer's
+input is ``rst_core_n`` AND ``rst_cfg_n``. In ``test_mode`` the synchronizer is
+bypassed by the reset port. Flops that drive SRAM pins have no asynchronous
+reset, and the memory enables are cleared synchronously.
+
+Each domain also keeps a reset level, a flop that is set while the domain is in
+reset and clears eight cycles of its clock after release, so that a one-cycle
+reset is still seen by the other domains. Every effect of one domain's reset
+on another travels as this level through a two-flop synchronizer and acts
+there as a synchronous clear or abort.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - effect
+   * - ``rst_cfg_n``
+     - Configuration returns to its reset values, which disable the front and
+       the engine. The core resets with it. The front sees its enable fall and
+       drops any partial symbol. AXI ready outputs stay low.
+   * - ``rst_core_n``
+     - The engine, the report queue and the buffer's read side reset, and
+       ``rpt_valid`` is low. The read side then raises a clear request to the
+       front, which clears its write pointer and capture state while it sees
+       the request and acknowledges it. The read side stays cleared until the
+       acknowledgement has risen and fallen again, so a short reset never
+       compares an old write pointer with a cleared read pointer. The AXI slave
+       answers reference and core status accesses with SLVERR while it sees the
+       core reset level. Configuration and SRAM contents are kept.
+   * - ``rst_smp_n``
+     - The front and the buffer's write side reset, and samples are ignored.
+       The core sees the smp reset level: the read pointer clears and a load
+       in progress is abandoned with no report. An occasion already loaded
+       goes on.
+
+Core and configuration handshakes
+---------------------------------
+
+``clk_cfg`` and ``clk_core`` are timed together, so the engine reads
+configuration registers directly. Configuration that the engine reads can
+only change while the engine is disabled and idle, and ``ENGINE_EN`` itself is
+read as a static level. Status from the core enters ``clk_cfg`` through
+two-flop synchronizers only, because a core reset changes core flops
+asynchronously: the engine's idle level, the core reset level, the reference
+access acknowledgement, and the ``DISCARDED`` and ``OCCASIONS`` counters as
+registered Gray codes.
+
+A reference access is a toggle handshake. The AXI slave toggles a request
+with address, data and mask held in its own flops; the core performs the SRAM
+access when it sees the toggle, then toggles its acknowledgement with the read
+data held. The slave completes the access four ``clk_cfg`` cycles after the
+synchronized acknowledgement changes, and answers SLVERR instead if the
+synchronized core reset level appears at any time from the request to the
+response.
+
+Floorplan
+=========
+
+The die is a 1.5:1 rectangle at 53% starting utilization, counting the
+synthesized cell area and the ten SRAMs (588,441 um2), with core margins in
+the same ratio. Clock and reset pins lie within 100 um of the southwest
+corner, samples on the west edge, AXI and scan on the south edge and reports
+on the east edge. Signals use Metal1 to Metal5 and the grid uses Metal1,
+Metal5 and TopMetal1. The layout section of the flow documents gives the
+placement of each SRAM and the derived sizes.
