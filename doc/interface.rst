@@ -255,13 +255,18 @@ The access column gives the rule:
 * The reference follows the engine rule for reads as well as writes, because
   the engine reads it in every cycle of the multiply and rebuild passes. A
   reference access is carried out by the core through the toggle handshake,
-  and answers SLVERR, with no effect, if the core reset level is seen at any
-  time from the request to the response.
+  and answers SLVERR if the core reset level is seen at any time from the
+  request to the response, or during the three ``clk_cfg`` cycles after that
+  level falls. A reference write answered SLVERR in this way may or may not
+  have reached the SRAM, and the host writes it again. A reference write with
+  every strobe low is answered OKAY and changes nothing.
 * RO core: while the core reset level is seen, a read answers SLVERR.
 * RO front: counters cross from ``clk_smp`` as Gray codes and are always
   OKAY; they read 0 after a smp reset once the level has crossed.
 
-A write to ``CTRL`` is always accepted. Clearing ``ENGINE_EN`` lets the
+A write to a read-only register (``ID``, ``STATUS`` or a counter) completes
+with SLVERR. ``MAX_USERS`` and ``TAPER_LEN`` are range-checked on the whole
+32-bit word. A write to ``CTRL`` is always accepted. Clearing ``ENGINE_EN`` lets the
 occasion in progress finish; the engine counts as idle once that occasion
 has ended and the core has seen the cleared enable.
 
@@ -280,8 +285,8 @@ Where requests meet
    * - AXI write and read presented together
      - the write is served first
    * - ``rst_core_n`` during a reference access
-     - SLVERR and no effect, or OKAY with the access complete; never OKAY
-       with the access lost
+     - SLVERR, or OKAY with the access complete; never OKAY with the access
+       lost
    * - ``rst_cfg_n`` during any access
      - the access is abandoned with no response; the host must treat the
        cfg reset as ending every outstanding transaction

@@ -80,14 +80,17 @@ saturation is applied.
 Framing and overflow
 --------------------
 
-A valid ``smp_sop`` before the 512th symbol sample restarts the capture at
-prefix sample 0 and increments ``FRAMING_ERRORS``. The front publishes a symbol
+A valid ``smp_sop`` before the 512th symbol sample, in the prefix
+included, restarts the capture at prefix sample 0 and increments
+``FRAMING_ERRORS``. The front publishes a symbol
 only after its 512th word is written, so the core never sees a partial symbol.
 
 The buffer holds one symbol. When the first symbol sample arrives and the
 buffer still holds a symbol that the core has not released, the whole new
 symbol is dropped, ``OVERFLOWS`` is incremented and the front waits for the
-next ``smp_sop``.
+next ``smp_sop``, which starts a new capture and is not a framing error.
+The decision is taken at the first symbol sample only, so a release later in
+that symbol does not save it.
 
 Front enable
 ------------
@@ -102,14 +105,17 @@ Occasion
 ========
 
 An occasion starts when the core sees a published symbol while the engine is
-enabled and idle. ``THRESHOLD`` and ``MAX_USERS`` are sampled at that point.
-Each occasion increments the occasion number (four bits in the report,
-``OCCASIONS`` in full).
+enabled and idle. ``THRESHOLD`` and ``MAX_USERS`` are sampled at that point
+and ``OCCASIONS`` is incremented. The occasion number in the reports is the
+low four bits of ``OCCASIONS`` after that increment, so the first occasion
+after a core reset reports 1. A load abandoned by a smp reset has already
+counted.
 
 While ``ENGINE_EN`` is low, the core releases each published symbol as soon as
 it is seen and increments ``DISCARDED``, so enabling the engine never
 processes an old symbol. A symbol published while an occasion runs waits in
-the buffer and starts the next occasion.
+the buffer and starts the next occasion, unless ``ENGINE_EN`` is low by then,
+in which case it is released and counted at once.
 
 Load and forward transform
 --------------------------
@@ -189,7 +195,9 @@ Reports
    * - 15:0
      - ``g.im``
 
-Reports leave in the order they were made. The queue holds eight.
+Reports leave in the order they were made. The queue holds eight, the
+output register included. Breakpoints need not be sorted: the kernel index
+is the count defined above.
 
 Pass schedule and cycle budget
 ==============================

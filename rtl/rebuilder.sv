@@ -103,7 +103,7 @@ module rebuilder #(
   logic [1:0]  ref_wr_req;
 
   logic        ref_seen_q;
-  logic        ref_armed_q;
+  logic [4:0]  ref_quiet_q;
   logic        ref_new;
   logic        ref_go;
   logic [2:0]  ref_pend_q;
@@ -278,7 +278,7 @@ module rebuilder #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ref_seen_q <= 1'b0;
-      ref_armed_q <= 1'b0;
+      ref_quiet_q <= '0;
       ref_pend_q <= '0;
       ref_refused_q <= 1'b0;
       ref_ack <= 1'b0;
@@ -286,7 +286,9 @@ module rebuilder #(
       ref_rdata <= '0;
     end else begin
       ref_seen_q <= ref_req;
-      ref_armed_q <= 1'b1;
+      if (!ref_quiet_q[4]) begin
+        ref_quiet_q <= ref_quiet_q + 5'd1;
+      end
       ref_pend_q <= {ref_pend_q[1:0], ref_new};
       if (ref_new) begin
         ref_refused_q <= !engine_idle;
@@ -301,8 +303,10 @@ module rebuilder #(
     end
   end
 
-  // the first cycle after reset only copies ref_req, so a request toggled during reset is not replayed
-  assign ref_new = ref_armed_q && ref_req != ref_seen_q;
+  // Requests are only tracked for sixteen cycles after reset. The host side sees
+  // the stretched core reset level within that time and returns its toggle to 0;
+  // acting on that change would answer its next access with stale data.
+  assign ref_new = ref_quiet_q[4] && ref_req != ref_seen_q;
   assign ref_go = ref_new && engine_idle;
 
   // macro requests

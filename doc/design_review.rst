@@ -1,0 +1,157 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+by working concrete cases through it. Each finding below gives the failing
+case, its severity, the fix now in the specification or the reason for none,
+and the test or run that covers it. Rows R1 to R14 come from the first review
+of the plan, rows S1 to S4 from a second reading of the plan and the
+requirements. Bench runs are named by their plusargs (see the testbench
+section of the README), layout runs by their record in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - An AXI read of the reference during the rebuild or the multiply pass
+       either skips a bin or stalls the rebuild, and a one-cycle stall puts a
+       read and the nine-cycle write-back into one residual bank.
+     - serious
+     - Reference reads follow the engine rule like writes and answer SLVERR
+       unless the engine is disabled and idle.
+     - bench ``test=slverr``
+   * - R2
+     - A reset of one domain changes flops that a running domain reads at an
+       arbitrary phase (``rst_cfg_n`` clears the enable and kernels the engine
+       reads; the smp and core resets clear pointers under the other side).
+     - serious
+     - One reset synchronizer per domain resets the whole domain, the core
+       synchronizer takes ``rst_core_n`` AND ``rst_cfg_n``, and every other
+       effect travels as a stretched level through a two-flop synchronizer.
+     - bench ``test=resets`` at several seeds; crossings entries; the four-state
+       reset check is due at the first full pass
+   * - R3
+     - With ``rst_smp_n`` in the middle of a load the loader finishes and a
+       stale symbol is reported; with ``rst_core_n`` mid-capture the front
+       commits a symbol with stale words.
+     - serious
+     - The synchronized smp reset level abandons a load and clears the read
+       pointer; the core reset level clears the front's capture state through
+       the clear handshake.
+     - bench ``test=resets``
+   * - R4
+     - In ``capture`` the cfg flops on ``clk_scan`` and the engine on OCC
+       pulses had no timing relation, or lost their bound in clock groups.
+     - serious
+     - The capture constraints bound both directions with
+       ``set_max_delay -ignore_clock_latency`` of 7.299 ns and
+       ``set_false_path -hold``, with reasons; the tester gives the capture
+       pulse at least ten fast cycles after ``scan_en`` falls.
+     - early sign-off in ``capture`` in CI; the OCC netlist check is due at
+       the first full pass
+   * - R5
+     - The unit estimates were too low for a kit without a full adder, so
+       the placed size and the rebuilder channel were underestimated.
+     - serious
+     - Sizes follow the first synthesis; ``KERNEL_TAPS`` is chosen from the
+       placed count.
+     - cell counts for ``KERNEL_TAPS`` 1, 2 and 3 in ``runs/``
+   * - R6
+     - One clock gate per unit cannot meet the insertion budget under the
+       kit's fanout limit of 8.
+     - serious
+     - Each unit's gate is cloned per leaf cluster of at most 64 sinks and
+       placed with it.
+     - trial clock tree on the first placement, in ``runs/``
+   * - R7
+     - A symbol captured while the engine was disabled was processed when the
+       engine was enabled again, possibly much later.
+     - minor
+     - While disabled the core releases each published symbol at once and
+       counts it as discarded.
+     - bench ``test=disabled``
+   * - R8
+     - The taper table and prefix length crossed into ``clk_smp`` on every
+       sample.
+     - minor
+     - The front loads its own copy when its synchronized enable rises.
+     - crossings check in ``func``
+   * - R9
+     - The handover from rebuild to multiply pass is safe only for an odd
+       distance between written and read bins.
+     - minor
+     - The multiply pass reads in the cycle after the rebuild's last read;
+       every SRAM wrapper asserts one access per cycle.
+     - the wrapper assertion, active in every bench run
+   * - R10
+     - Equal peaks at delays 100 and 300 arrive in cycles 100 and 44 of the
+       last stage, so a running maximum keeps the wrong one.
+     - minor
+     - The lowest delay wins among equal magnitudes, compared by index.
+     - bench ``test=ties``
+   * - R11
+     - A reset during an AXI write to the reference can corrupt the word or
+       write address 0, because reset flops drive the macro pins.
+     - minor
+     - SRAM pin flops have no asynchronous reset and enables clear
+       synchronously.
+     - bench ``test=resets`` (core reset during a reference load, then a
+       read-back)
+   * - R12
+     - SRAM input hold binds at the slow corner, and padding sized at the
+       fast corner falls short.
+     - minor
+     - Hold is repaired with both corners loaded and SRAM inputs are padded
+       at the slow corner.
+     - hold at both corners in sign-off, due at the first full pass
+   * - R13
+     - The OCC's own flops run on the raw clock far outside the domain's skew
+       window.
+     - minor
+     - They take their clock from a delayed branch inside the window.
+     - the skew script, due at the first full pass
+   * - R14
+     - The 1.5:1 ratio belongs to the die, not the core.
+     - minor
+     - The die is 1.5:1 and the core margins keep the ratio.
+     - the floorplan rules check in CI
+   * - S1
+     - An AXI write to the reference is answered OKAY but lost when
+       ``rst_core_n`` asserts just before the slave accepts it, because the
+       slave learns of the reset two to three cycles late.
+     - serious
+     - The response waits four ``clk_cfg`` cycles after the synchronized
+       acknowledgement and answers SLVERR if the stretched core reset level
+       appears from request to response.
+     - bench ``test=resets``
+   * - S2
+     - A core reset changes the engine's idle status asynchronously at the
+       inputs of running ``clk_cfg`` flops, so a protected write can be
+       partly applied under SLVERR.
+     - serious
+     - Core status enters ``clk_cfg`` only through two-flop synchronizers, and
+       protected writes need the synchronized idle level.
+     - crossings check; bench ``test=slverr``
+   * - S3
+     - A one-cycle ``rst_core_n`` clears the read pointer before the front has
+       cleared the write pointer, so the core reloads an old symbol.
+     - serious
+     - The read side stays cleared until the front has acknowledged its
+       pointer clear and dropped the acknowledgement again.
+     - bench ``test=resets`` (one-cycle core reset with the engine enabled)
+   * - S4
+     - The OCC could pulse before ``scan_en`` had reached every flop, since
+       ``scan_en`` is not timed in ``capture``.
+     - serious
+     - The OCC waits four more fast cycles after the synchronized fall, so
+       the first pulse comes at least six fast cycles after the fall, while
+       ``shift`` timing bounds the arrival of ``scan_en`` to 25.8 ns.
+     - ``shift`` timing of ``scan_en``; the OCC netlist check is due at the
+       first full pass
