@@ -328,10 +328,10 @@ module cfg_regs #(
           read_value = {16'h0, breakpoint_read};
           access_error = is_write && !engine_writable;
         end else if (taper_hit) begin
-          read_value = {16'h0, taper[16*taper_index +: 16]};
+          read_value = {16'h0, taper[16*32'(taper_index) +: 16]};
           access_error = is_write && !front_writable;
         end else if (kernel_hit && kernel_slot == 2'd0) begin
-          read_value = {28'h0, kernel_offsets[4*kernel_index +: 4]};
+          read_value = {28'h0, kernel_offsets[4*32'(kernel_index) +: 4]};
           access_error = is_write && !engine_writable;
         end else if (kernel_hit && kernel_mapped) begin
           read_value = kernel_tap_read;
@@ -553,11 +553,13 @@ module cfg_regs #(
   end
 
   // breakpoints
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      breakpoints <= '0;
-    end else if (write_enable && breakpoint_hit) begin
-      breakpoints[16*breakpoint_index +: 16] <= write_data[15:0];
+  for (genvar j = 0; j < 7; j++) begin : g_breakpoint
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        breakpoints[16*j +: 16] <= 16'h0;
+      end else if (write_enable && breakpoint_hit && breakpoint_index == j) begin
+        breakpoints[16*j +: 16] <= write_data[15:0];
+      end
     end
   end
 

@@ -168,7 +168,7 @@ module rebuilder #(
   assign rb_last_read = active_q && count_q == COUNT_READ_LAST;
   assign rb_done = wr_run_q && count_q == COUNT_WRITE_LAST;
 
-  assign offset = kernel_offsets[4*peak_kernel +: 4];
+  assign offset = kernel_offsets[4*32'(peak_kernel) +: 4];
   assign start_bin = -9'(offset) - 9'(KERNEL_TAPS - 1);
 
   clk_gate u_gate (
