@@ -1,0 +1,75 @@
+set sdc_dir [file dirname [info script]]
+if {[info exists ::env(CONSTRAINTS_DIR)]} {
+    set sdc_dir $::env(CONSTRAINTS_DIR)
+}
+
+# Sign-off names the mode in SIGNOFF_MODE. Without it this file serves the layout flow, which
+# also times clk_scan and leaves test_mode and scan_en free, so that shift paths are repaired.
+set layout_flow [expr {![info exists ::SIGNOFF_MODE] && ![info exists ::env(SIGNOFF_MODE)]}]
+
+# clocks
+create_clock -name clk_core -period 7.299 [get_ports clk_core]
+create_clock -name clk_smp -period 8.138 [get_ports clk_smp]
+create_clock -name clk_cfg -period 14.598 [get_ports clk_cfg]
+set_clock_uncertainty -setup 0.219 [get_clocks clk_core]
+set_clock_uncertainty -setup 0.245 [get_clocks clk_smp]
+set_clock_uncertainty -setup 0.438 [get_clocks clk_cfg]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_smp clk_cfg}]
+
+if {$layout_flow} {
+    create_clock -name clk_scan -period 40.0 [get_ports clk_scan]
+    set_clock_uncertainty -setup 1.2 [get_clocks clk_scan]
+    set_clock_uncertainty -hold 0.05 [get_clocks clk_scan]
+    # clk_scan meets each functional clock only at a test mux, which passes one of them.
+    set_clock_groups -logically_exclusive -group {clk_core clk_smp clk_cfg} -group clk_scan
+}
+
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# mode
+# Functional mode: the test muxes pass the functional clocks and the OCC gates stay open.
+if {!$layout_flow} {
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+source $sdc_dir/ports.tcl
+
+# sample interface
+source $sdc_dir/samples.tcl
+
+# AXI interface
+set axi_clock [at_mean_arrival clk_cfg]
+set_input_delay {*}$axi_clock -max 7.3 $axi_inputs
+set_input_delay {*}$axi_clock -min 0.0 $axi_inputs
+set_output_delay {*}$axi_clock -max 7.3 $axi_outputs
+set_output_delay {*}$axi_clock -min 0.0 $axi_outputs
+
+# report stream
+set report_clock [at_mean_arrival clk_core]
+set_input_delay {*}$report_clock -max 3.3 [get_ports rpt_ready]
+set_input_delay {*}$report_clock -min 0.0 [get_ports rpt_ready]
+set_output_delay {*}$report_clock -max 2.9 $report_outputs
+set_output_delay {*}$report_clock -min 0.0 $report_outputs
+
+# scan interface
+if {$layout_flow} {
+    source $sdc_dir/scan.tcl
+} else {
+    set held_clock clk_core
+    set held_inputs {}
+    set held_outputs [get_ports {scan_out[*]}]
+    source $sdc_dir/test_ports.tcl
+    lappend asynchronous_inputs {*}[get_ports {scan_in[*]}]
+}
+
+source $sdc_dir/asynchronous.tcl
+
+# clk_smp crossings
+# clk_smp is asynchronous to clk_core and clk_cfg. Every path between them ends in a synchronizer
+# or in data that a synchronized pointer or enable qualifies, so it is bounded, not timed.
+set_max_delay 7.299 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks {clk_core clk_cfg}]
+set_max_delay 7.299 -ignore_clock_latency -from [get_clocks {clk_core clk_cfg}] -to [get_clocks clk_smp]
+set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks {clk_core clk_cfg}]
+set_false_path -hold -from [get_clocks {clk_core clk_cfg}] -to [get_clocks clk_smp]

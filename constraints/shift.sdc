@@ -1,0 +1,32 @@
+set sdc_dir [file dirname [info script]]
+if {[info exists ::env(CONSTRAINTS_DIR)]} {
+    set sdc_dir $::env(CONSTRAINTS_DIR)
+}
+
+# clocks
+create_clock -name clk_scan -period 40.0 [get_ports clk_scan]
+set_clock_uncertainty -setup 1.2 [get_clocks clk_scan]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_scan]
+
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# mode
+# Shift: the OCC muxes and the cfg mux pass clk_scan to every flop.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# The fast clocks are held, since they reach only the OCC flops in shift. These flops are timed
+# in func and capture, and scan_en, their only input that moves here, is held too.
+set_case_analysis 0 [get_ports {clk_core clk_smp}]
+
+source $sdc_dir/ports.tcl
+
+source $sdc_dir/scan.tcl
+
+set held_clock clk_scan
+set held_inputs [concat $sample_inputs $axi_inputs [get_ports rpt_ready]]
+set held_outputs [concat $axi_outputs $report_outputs]
+source $sdc_dir/test_ports.tcl
+
+source $sdc_dir/asynchronous.tcl
