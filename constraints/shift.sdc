@@ -14,10 +14,12 @@ set_timing_derate -late 1.05
 # mode
 # Shift: the OCC muxes and the cfg mux pass clk_scan to every flop.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
+
+# scan_en stays free here and is timed as a scan input, so its arrival at every scan flop and
+# clock gate is bounded. The OCC's first capture pulse comes later than that bound.
 
 # The fast clocks are held, since they reach only the OCC flops in shift. These flops are timed
-# in func and capture, and scan_en, their only input that moves here, is held too.
+# in func and capture.
 set_case_analysis 0 [get_ports {clk_core clk_smp}]
 
 source $sdc_dir/ports.tcl

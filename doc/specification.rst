@@ -369,6 +369,37 @@ synchronized acknowledgement changes, and answers SLVERR instead if the
 synchronized core reset level appears at any time from the request to the
 response.
 
+Size
+====
+
+``KERNEL_TAPS`` is 1. The requirements plan about 33,000 placed instances
+and accept 1 to 3 taps, and the value whose placed count comes nearest that
+estimate is taken. The first synthesis and placement gave the counts below
+(run record ``runs/kernel-taps.rst``), so the planned size of the block is
+corrected to about 43,000 placed instances with ten SRAMs. The difference
+comes from the complex multipliers, which cost over 4,000 cells each in a
+kit without a full adder, and the configuration tables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``KERNEL_TAPS``
+     - synthesized cells
+     - registers
+     - placed instances
+   * - 1
+     - 37,604
+     - 5,712
+     - 43,177
+   * - 2
+     - 44,079
+     - 6,272
+     - 49,435
+   * - 3
+     - 51,007
+     - 6,832
+     - not placed
+
 Floorplan
 =========
 

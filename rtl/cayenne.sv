@@ -1,5 +1,5 @@
 module cayenne #(
-  parameter int KERNEL_TAPS = 2
+  parameter int KERNEL_TAPS = 1
 ) (
   input  logic         clk_core,
   input  logic         clk_smp,

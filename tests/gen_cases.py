@@ -15,7 +15,7 @@ sys.path.insert(0, str(ROOT / "model"))
 
 import cayenne_model as model  # noqa: E402
 
-KERNEL_TAPS = 2
+KERNEL_TAPS = 1
 OUT = ROOT / "tests" / "cases"
 
 # the kernel index counts the breakpoints passed, so their order must not matter
