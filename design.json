@@ -72,7 +72,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 16,
+    "seconds": 17,
     "plusargs": [
       "+test=workload",
       "+test=users8",
@@ -84,7 +84,8 @@
       "+test=edges",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=resets +seed=3"
+      "+test=resets +seed=3",
+      "+test=counters"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3,11 +3,12 @@
 # files: writes build/bench/files.f, the RTL with the kit's SRAM and cell models, and files_kit.f
 # build: also builds the testbench with Verilator
 # run:   also runs the given plusargs entry, or every entry of the bench in design.json
+# BENCH_OUT selects another build folder (default build/bench)
 set -e
 cd "$(dirname "$0")/.."
 step=${1:-run}
 [ $# -gt 0 ] && shift
-out=build/bench
+out=${BENCH_OUT:-build/bench}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 period=7.299
 mkdir -p $out

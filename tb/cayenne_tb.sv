@@ -166,7 +166,10 @@ module cayenne_tb;
   endfunction
 
   // clocks
+  localparam realtime SMP_HALF = 4.069;
+
   real period_ns = 7.299;
+  real cfg_period_ns;
   realtime cfg_rise_time = -1.0;
   longint core_cycle = 0;
 
@@ -176,6 +179,7 @@ module cayenne_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     period_ps = $rtoi(period_ns * 1000.0 + 0.5);
     high_ps = period_ps / 2;
+    cfg_period_ns = 2 * period_ps / 1000.0;
     #2.0;
     forever begin
       clk_core = 1;
@@ -191,9 +195,9 @@ module cayenne_tb;
     #3.217;
     forever begin
       clk_smp = 1;
-      #4.069;
+      #SMP_HALF;
       clk_smp = 0;
-      #4.069;
+      #SMP_HALF;
     end
   end
 
@@ -302,6 +306,11 @@ module cayenne_tb;
   logic [31:0] reply_data;
   logic [1:0] reply_response;
   bit reply_lost;
+  bit axi_quick = 0;
+  realtime read_start_time;
+  realtime rvalid_rise_time;
+
+  always @(posedge axi_rvalid) rvalid_rise_time = $realtime;
 
   task automatic to_cfg_edge();
     if (cfg_rise_time != $realtime) @(posedge clk_cfg);
@@ -366,7 +375,7 @@ module cayenne_tb;
     axi_wdata = random_word();
     axi_wstrb = 4'(random_word());
     if (!lost) begin
-      repeat (random_range(0, 3) == 0 ? random_range(1, 3) : 0) @(posedge clk_cfg);
+      if (!axi_quick) repeat (random_range(0, 3) == 0 ? random_range(1, 3) : 0) @(posedge clk_cfg);
       #DRIVE;
       axi_bready = 1;
       agent_wait("bvalid", lost);
@@ -382,12 +391,13 @@ module cayenne_tb;
     lost = 0;
     axi_arvalid = 1;
     axi_araddr = request_address;
+    read_start_time = $realtime;
     agent_wait("arready", lost);
     #DRIVE;
     axi_arvalid = 0;
     axi_araddr = 16'(random_word());
     if (!lost) begin
-      repeat (random_range(0, 3) == 0 ? random_range(1, 3) : 0) @(posedge clk_cfg);
+      if (!axi_quick) repeat (random_range(0, 3) == 0 ? random_range(1, 3) : 0) @(posedge clk_cfg);
       #DRIVE;
       axi_rready = 1;
       agent_wait("rvalid", lost);
@@ -585,6 +595,8 @@ module cayenne_tb;
   bit stream_request_abortable;
   bit stream_pending = 0;
   longint stream_last_cycle;
+  int pattern_length;
+  int pattern_period;
 
   // returns the clk_core count at the edge that takes the last sample of the stream
   task automatic send_stream(input int stream, input bit now, output longint last_cycle, input bit abortable = 0);
@@ -601,20 +613,37 @@ module cayenne_tb;
     last_cycle = stream_last_cycle;
   endtask
 
+  // valid samples with random parts and smp_sop on every period-th one, the first included
+  task automatic send_pattern(input int length, input int period);
+    wait (!stream_pending);
+    stream_request = -1;
+    stream_request_now = 0;
+    stream_request_abortable = 0;
+    pattern_length = length;
+    pattern_period = period;
+    stream_pending = 1;
+    wait (!stream_pending);
+  endtask
+
   initial begin
     logic [63:0] word;
+    int length;
     forever begin
       wait (stream_pending);
       if (!stream_request_now) @(posedge clk_smp);
       stream_active = 1;
+      length = stream_request < 0 ? pattern_length : stream_count[stream_request];
       #DRIVE;
-      for (int n = 0; n < stream_count[stream_request] && !(stream_request_abortable && stream_abort); n++) begin
+      for (int n = 0; n < length && !(stream_request_abortable && stream_abort); n++) begin
         while (gap_percent > 0 && random_range(0, 99) < gap_percent) begin
           idle_sample();
           @(posedge clk_smp);
           #DRIVE;
         end
-        word = case_words[stream_base[stream_request] + n];
+        if (stream_request < 0) begin
+          word = 64'(random_word() & 32'hFF_FFFF);
+          word[24] = n % pattern_period == 0;
+        end else word = case_words[stream_base[stream_request] + n];
         smp_valid = 1;
         smp_sop = word[24];
         smp_i = word[23:12];
@@ -1087,7 +1116,15 @@ module cayenne_tb;
     expect_quiet(80.0);
     apply_any_time(expect_config[6]);
     run_occasion(6, -1, 1);
-    expect_count_register(ADDR_OCCASIONS, 7, "OCCASIONS");
+
+    // a gain that drives the reported parts to both saturation limits
+    set_ctrl(CTRL_FRONT);
+    wait_engine_idle();
+    apply_any_time(expect_config[7]);
+    write_register(ADDR_GAIN, config_value(expect_config[7], ADDR_GAIN), "GAIN");
+    set_ctrl(CTRL_ENGINE | CTRL_FRONT);
+    run_occasion(7, -1, 1);
+    expect_count_register(ADDR_OCCASIONS, 8, "OCCASIONS");
   endtask
 
   // SLVERR cases
@@ -1143,6 +1180,18 @@ module cayenne_tb;
     write_register(ADDR_REF + 20, original, "reference restored");
     write_and_read(ADDR_THRESHOLD, 32'h0BAD_F00D);
     write_register(ADDR_THRESHOLD, config_value(0, ADDR_THRESHOLD), "THRESHOLD restored");
+
+    // the first accesses after ENGINE_EN rises come before the engine's idle level has crossed
+    axi_quick = 1;
+    set_ctrl(CTRL_ENGINE | CTRL_FRONT);
+    axi_access(ACCESS_WRITE, ADDR_GAIN, 32'h0000_0123, 4'hF, 1, 1, SLVERR, 0, 0, "GAIN right after ENGINE_EN");
+    axi_access(ACCESS_READ, ADDR_REF + 12, 0, 4'hF, 1, 1, SLVERR, 0, 32'hFFFF_FFFF,
+               "reference read right after ENGINE_EN");
+    axi_access(ACCESS_WRITE, ADDR_BREAKPOINT + 4, 32'h0000_0456, 4'hF, 1, 1, SLVERR, 0, 0,
+               "BREAKPOINT right after ENGINE_EN");
+    axi_quick = 0;
+    read_check(ADDR_GAIN, config_value(0, ADDR_GAIN), 32'hFFFF_FFFF, OKAY, "GAIN kept");
+    read_check(ADDR_BREAKPOINT + 4, config_value(0, ADDR_BREAKPOINT + 4), 32'hFFFF_FFFF, OKAY, "BREAKPOINT kept");
 
     // protected registers while enabled
     set_ctrl(CTRL_ENGINE | CTRL_FRONT);
@@ -1432,6 +1481,71 @@ module cayenne_tb;
     settle_and_check("a one-cycle rst_core_n");
   endtask
 
+  // a STATUS read that ends before the smp reset level may clear must show it. The pulses spread the phase
+  // of clk_cfg at the synchronizer's release evenly over one clk_cfg period.
+  task automatic smp_level_event(input int pulses);
+    realtime asserted;
+    realtime level_end;
+    real target;
+    real phase;
+    real distance;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit lost;
+    int checked;
+    $display("reset event: STATUS across short rst_smp_n pulses");
+    checked = 0;
+    for (int pulse = 0; pulse < pulses; pulse++) begin
+      @(posedge clk_smp);
+      #(random_range(100, 8000) / 1000.0);
+      rst_smp_n = 0;
+      asserted = $realtime;
+      repeat (random_range(10, 14)) @(posedge clk_smp);
+
+      // release after the clk_smp edge whose second successor lies nearest the target phase
+      target = cfg_period_ns * (pulse + 0.5) / pulses;
+      do begin
+        @(posedge clk_smp);
+        phase = $realtime + 4 * SMP_HALF - cfg_rise_time;
+        phase = phase - cfg_period_ns * $floor(phase / cfg_period_ns);
+        distance = phase > target ? phase - target : target - phase;
+        if (distance > cfg_period_ns / 2) distance = cfg_period_ns - distance;
+      end while (distance > 0.9);
+      #(random_range(100, 7000) / 1000.0);
+      rst_smp_n = 1;
+
+      // the synchronizer releases on the second clk_smp edge at the earliest, the level eight edges later
+      axi_quick = 1;
+      fork
+        begin
+          repeat (10) @(posedge clk_smp);
+          level_end = $realtime;
+        end
+        begin
+          repeat (2) @(posedge clk_smp);
+          @(posedge clk_cfg);
+          axi_read(ADDR_STATUS, 1, data, response, lost);
+        end
+      join
+      axi_quick = 0;
+      if (response !== OKAY) error($sformatf("STATUS read after a rst_smp_n pulse answered %b", response));
+      else if (read_start_time - 2 * cfg_period_ns >= asserted && rvalid_rise_time <= level_end) begin
+        checked++;
+        if (!data[3])
+          error($sformatf("STATUS %h from a read at %0.3f to %0.3f ns, before the smp reset level may clear at %0.3f ns",
+                          data, read_start_time, rvalid_rise_time, level_end));
+      end
+
+      // one more edge for a slow synchronizer, then the two cfg flops
+      @(posedge clk_smp);
+      repeat (3) @(posedge clk_cfg);
+      read_check(ADDR_STATUS, 0, 32'h8, OKAY, "STATUS bit 3 once the smp reset level has cleared");
+    end
+    $display("  %0d of %0d STATUS reads inside the smp reset level", checked, pulses);
+    if (checked == 0) error("no STATUS read fell inside the smp reset level");
+    settle_and_check("short rst_smp_n pulses");
+  endtask
+
   task automatic test_resets();
     int phases [4];
     int swap;
@@ -1447,7 +1561,55 @@ module cayenne_tb;
       foreach (phases[n]) reset_event(which, phases[n]);
     end
     reference_reset_event(8);
+    smp_level_event(12);
     short_reset_event();
+  endtask
+
+  // FRAMING_ERRORS and OVERFLOWS past bit 14, DISCARDED past bit 10
+  task automatic test_counters();
+    int occasions;
+    watchdog_ns = 8.0e6;
+    bring_up(0);
+
+    // with PREFIX_LEN 0 every smp_sop is a first symbol sample, and each after the first restarts the capture
+    send_pattern(int'(value_of(1, 0)), 1);
+    wait_us(1.0);
+    expect_count_register(ADDR_FRAMING_ERRORS, int'(value_of(1, 1)), "FRAMING_ERRORS after a smp_sop burst");
+    expect_count_register(ADDR_OVERFLOWS, 0, "OVERFLOWS after a smp_sop burst");
+
+    // the first occasion fills the report queue, the second waits on it and the third symbol stays in the buffer
+    ready_mode = READY_LOW;
+    run_occasion(0, -1, 0);
+    wait_us(10.0);
+    run_occasion(1, -1, 0);
+    occasions = 1;
+    while (occasions < 2) begin
+      wait_us(5.0);
+      read_occasions(occasions);
+    end
+    core_cycles(700);
+    run_occasion(2, -1, 0);
+    wait_us(2.0);
+
+    // every smp_sop now meets the held buffer
+    send_pattern(int'(value_of(1, 3)), 1);
+    wait_us(1.0);
+    expect_count_register(ADDR_OVERFLOWS, int'(value_of(1, 4)), "OVERFLOWS after a burst on a held buffer");
+    expect_count_register(ADDR_FRAMING_ERRORS, int'(value_of(1, 2)), "FRAMING_ERRORS after the held buffer");
+    if (reports_seen != 0) error($sformatf("%0d reports passed while rpt_ready was low", reports_seen));
+    ready_mode = READY_HIGH;
+    wait_all_done(1000.0);
+    expect_count_register(ADDR_OCCASIONS, 3, "OCCASIONS");
+
+    // symbols released by the disabled engine
+    set_ctrl(CTRL_FRONT);
+    wait_engine_idle();
+    send_pattern(int'(value_of(1, 5)) * int'(value_of(1, 6)), int'(value_of(1, 6)));
+    wait_us(2.0);
+    expect_count_register(ADDR_DISCARDED, int'(value_of(1, 7)), "DISCARDED");
+    expect_count_register(ADDR_OVERFLOWS, int'(value_of(1, 4)), "OVERFLOWS after the released symbols");
+    expect_count_register(ADDR_FRAMING_ERRORS, int'(value_of(1, 2)), "FRAMING_ERRORS at the end");
+    expect_count_register(ADDR_OCCASIONS, 3, "OCCASIONS at the end");
   endtask
 
   // each test runs in a process of its own, which keeps every compiled process small
@@ -1528,8 +1690,16 @@ module cayenne_tb;
 
   initial begin
     wait (test_go);
+    if (test_name == "counters") begin
+      test_counters();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
     if (!(test_name inside {"workload", "users8", "backpressure", "framing", "resets", "slverr", "disabled", "ties",
-                            "edges"})) begin
+                            "edges", "counters"})) begin
       error($sformatf("unknown test %s", test_name));
       finish_bench();
     end

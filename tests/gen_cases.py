@@ -350,14 +350,66 @@ def edges():
     occasion += 1
     zero = case.config(base_config(19, max_users=8, threshold=0))
     case.expect(edge_stream, zero, occasion, minimum=8)
+    occasion += 1
+
+    # a gain high enough that each part saturates at both limits
+    loud = case.config(base_config(19, max_users=3, gain=0x6000))
+    reports = case.expect(edge_stream, loud, occasion, minimum=3)
+    for part in ("gain_re", "gain_im"):
+        values = {model.report_fields(word)[part] for word in reports}
+        if not {-32768, 32767} <= values:
+            raise SystemExit(f"edges: {part} does not reach both saturation limits ({sorted(values)})")
 
     case.value_list(1, [second_peak])
     case.write()
 
 
+def sop_burst(count):
+    return [(1, 0, 0)] * count
+
+
+def counters():
+    case = CaseFile("counters")
+    common_values(case)
+    rng = random.Random(110)
+    cfg = base_config(20, prefix_len=0)
+    config = case.config(cfg)
+
+    # three symbols hold the buffer, because the first fills the report queue and the second waits on it
+    for number in range(3):
+        stream = case.stream(symbol_samples(cfg, rng, random_users(rng, 8, 600, 0.85)))
+        case.expect(stream, config, number + 1, minimum=8 if number == 0 else 1)
+
+    # counts with bit 14 and a spread of lower bits set, and DISCARDED above 1023
+    framing_sops = 0x4B2E
+    overflow_sops = 0x5A6D
+    discard_symbols = 1030
+
+    # 32 ignored samples after each released symbol give the release time to reach the front
+    discard_period = 512 + 32
+
+    front = model.Front()
+    front.set_enable(1, cfg)
+    for sop, i, q in sop_burst(framing_sops):
+        front.feed(1, sop, i, q, full=False)
+    burst_framing_errors = front.framing_errors
+    for stream in case.streams:
+        for sop, i, q in stream:
+            front.feed(1, sop, i, q, full=False)
+    for sop, i, q in sop_burst(overflow_sops):
+        front.feed(1, sop, i, q, full=True)
+    discarded = 0
+    for n in range(discard_symbols * discard_period):
+        for event in front.feed(1, int(n % discard_period == 0), 0, 0, full=False):
+            discarded += event[0] == "symbol"
+    case.value_list(1, [framing_sops, burst_framing_errors, front.framing_errors, overflow_sops, front.overflows,
+                        discard_symbols, discard_period, discarded])
+    case.write()
+
+
 def main():
     OUT.mkdir(parents=True, exist_ok=True)
-    for make in (workload, users8, backpressure, framing, resets, slverr, disabled, ties, edges):
+    for make in (workload, users8, backpressure, framing, resets, slverr, disabled, ties, edges, counters):
         make()
 
 
