@@ -1,0 +1,9 @@
+# equivalence
+EQUIV_SCRIPT := $(ROOT)/tools/equiv.sh
+equiv_env = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# source against the synthesized netlist, guided by its stages
+prove_rtl = $(equiv_env) $(EQUIV_SCRIPT) rtl $(1) $(2) $(3) $(4) $(5)
+
+# synthesized netlist against the netlist of a layout
+prove_layout = $(equiv_env) $(EQUIV_SCRIPT) layout $(1) $(2) $(3)

@@ -1,0 +1,21 @@
+# synthesis
+SYNTH_EXE ?= gatesyn
+SYNTH_THREADS ?= 4
+SYNTH_SCRIPT := $(ROOT)/tools/synth.tcl
+synthesize = TMPDIR=/tmp PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+  SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram \
+  $(SYNTH_EXE) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(4) $(5) $(SYNTH_THREADS) $(dir $(2))
+
+# place and route, on the stock flow
+LAYOUT_EXE ?= /usr/local/bin/laypnr
+
+# The tree builder trades skew for slack unless -max_skew bounds it, which put
+# the SRAM clock pins 0.7 ns ahead of the registers. Clusters keep to the
+# kit's fanout limit of 8, and the flow gives the upper levels its own rule.
+CTS_ARGS ?= -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.3 -apply_ndr none
+VIEWER_EXE ?= openroad
+layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/config.mk OPENROAD_EXE=$(LAYOUT_EXE) CTS_ARGS='$(CTS_ARGS)' \
+  WORK_HOME=$(1) FLOW_VARIANT=$(2) CAYENNE_NETLIST=$(3) CAYENNE_SDC=$(4) \
+  -o $(1)/results/ihp-sg13g2/cayenne/$(2)/1_2_yosys.v \
+  -o $(1)/results/ihp-sg13g2/cayenne/$(2)/1_2_yosys.sdc
