@@ -1,0 +1,183 @@
+ROOT := $(abspath .)
+include tools/flow.mk
+include tools/equiv.mk
+include tools/checks.mk
+
+TOP := cayenne
+TAPS ?= 1
+BUILD ?= $(ROOT)/build/cayenne
+SDC ?= $(ROOT)/constraints/func.sdc
+export CONSTRAINTS_DIR := $(ROOT)/constraints
+RTL_LIST ?= $(BUILD)/rtl.f
+VARIANT ?= kt$(TAPS)
+NETLIST := $(BUILD)/synth/cayenne.v
+LAYOUT := $(BUILD)/layout
+RESULTS := $(LAYOUT)/results/ihp-sg13g2/cayenne/$(VARIANT)
+REPORTS := $(LAYOUT)/reports/ihp-sg13g2/cayenne/$(VARIANT)
+
+.PHONY: synth floorplan place cts-trial early check-floorplan counts pictures clean \
+  equiv equiv-layout flow-checks ci-flow ci
+.PHONY: placed-netlist scan-shift reset-sim occ-check clock-skew own-checks
+.PHONY: cts route final signoff-slack signoff
+
+# synthesis
+synth: $(NETLIST)
+
+$(RTL_LIST): $(wildcard design.json)
+	mkdir -p $(dir $@)
+	python3 -c 'import json,sys; \
+	seen=[]; \
+	walk=lambda v: [walk(x) for x in (v.values() if isinstance(v,dict) else v)] if isinstance(v,(dict,list)) else (seen.append(v) if isinstance(v,str) and v.startswith("rtl/") and v.endswith((".sv",".v")) else None); \
+	walk(json.load(open("design.json"))); \
+	print("\n".join(dict.fromkeys("$(ROOT)/"+f for f in seen)))' > $@
+
+$(NETLIST): $(RTL_LIST) $(SDC) $(SYNTH_SCRIPT)
+	mkdir -p $(dir $@)
+	$(call synthesize,$(TOP),$@,$(SDC),$(RTL_LIST),$(TAPS)) > $(dir $@)synth.log 2>&1 || (tail -20 $(dir $@)synth.log; false)
+	grep -E 'FLOW-04|PROOF' $(dir $@)synth.log
+
+# cell counts for each kernel length
+counts:
+	for taps in 1 2 3; do \
+	  $(MAKE) --no-print-directory synth TAPS=$$taps NETLIST=$(BUILD)/synth_kt$$taps/cayenne.v || exit 1; \
+	done
+	grep -H 'FLOW-040' $(BUILD)/synth_kt*/synth.log
+
+# layout
+$(RESULTS)/1_2_yosys.v: $(NETLIST)
+	mkdir -p $(dir $@)
+	cp $(NETLIST) $@
+	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+
+floorplan: $(RESULTS)/1_2_yosys.v
+	$(call layout,$(LAYOUT),$(VARIANT),$(NETLIST),$(SDC)) floorplan
+
+place: $(RESULTS)/1_2_yosys.v
+	$(call layout,$(LAYOUT),$(VARIANT),$(NETLIST),$(SDC)) place
+	LAYOUT_DB=$(RESULTS)/3_place.odb LAYOUT_DEF=$(BUILD)/placed.def $(LAYOUT_EXE) -exit flow/write_def.tcl
+
+cts-trial: place
+	$(call layout,$(LAYOUT),$(VARIANT),$(NETLIST),$(SDC)) cts
+	LAYOUT_DB=$(RESULTS)/4_cts.odb REPORT_DIR=$(REPORTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  $(LAYOUT_EXE) -threads 4 -exit flow/congestion.tcl > $(REPORTS)/congestion.log 2>&1
+	cat $(REPORTS)/4_clock_tree.rpt
+	grep -A8 'Final congestion report' $(REPORTS)/congestion.log
+
+# clock tree, routing and the final layout
+FINAL := $(BUILD)/final
+
+cts: place
+	$(call layout,$(LAYOUT),$(VARIANT),$(NETLIST),$(SDC)) cts
+
+route: cts
+	$(call layout,$(LAYOUT),$(VARIANT),$(NETLIST),$(SDC)) route
+
+final: route
+	$(call layout,$(LAYOUT),$(VARIANT),$(NETLIST),$(SDC)) finish
+	mkdir -p $(FINAL)
+	cp $(RESULTS)/6_final.def $(FINAL)/cayenne.def
+	cp $(RESULTS)/6_final.v $(FINAL)/cayenne.v
+	cp $(RESULTS)/6_final.gds $(FINAL)/cayenne.gds
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL)/cayenne.def LAYOUT_IMAGE=$(FINAL)/cayenne.png \
+	  $(VIEWER_EXE) -exit flow/picture.tcl
+
+# sign-off, the own checks first where SIGNOFF_CHECKS names them
+SIGNOFF_CHECKS ?=
+
+signoff-slack:
+	signoff run signoff/cayenne.toml --only slack,electrical --out $(ROOT)/build/signoff-slack
+
+signoff: final $(SIGNOFF_CHECKS)
+	signoff run signoff/cayenne.toml --out $(ROOT)/build/signoff/full
+
+# checks
+check-floorplan: $(BUILD)/placed.def
+	python3 scripts/check_floorplan.py --def $(BUILD)/placed.def --config flow/config.mk --netlist $(NETLIST) \
+	  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+
+early: $(BUILD)/placed.def
+	signoff run signoff/cayenne.toml --early $(BUILD)/placed.def
+
+# equivalence
+equiv: $(NETLIST)
+	$(call prove_rtl,$(BUILD)/equiv/rtl,$(NETLIST),$(dir $(NETLIST))stages,$(RTL_LIST),$(TAPS))
+
+equiv-layout: $(NETLIST)
+	LAYOUT_DB=$(RESULTS)/3_place.odb LAYOUT_NETLIST=$(BUILD)/placed.v $(LAYOUT_EXE) -exit flow/write_netlist.tcl
+	$(call prove_layout,$(BUILD)/equiv/layout,$(NETLIST),$(BUILD)/placed.v)
+
+# checks after placement
+FLOW_CHECK_DB ?= $(RESULTS)/3_place.odb
+FLOW_CHECK_MODES ?= func $(SDC) $(foreach mode,shift capture,$(if $(wildcard constraints/$(mode).sdc),$(mode) $(ROOT)/constraints/$(mode).sdc))
+FLOW_CHECK_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach size,1P 2P,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(size)_256x32_c2_bm_bist_slow_1p08V_125C.lib)
+
+flow-checks:
+	LAYOUT_DB=$(FLOW_CHECK_DB) CHECK_MODES="$(FLOW_CHECK_MODES)" LIB_FILES="$(FLOW_CHECK_LIBS)" \
+	  $(LAYOUT_EXE) -threads 4 -exit flow/checks.tcl > $(BUILD)/flow_checks.log 2>&1 \
+	  || (grep -E 'FLW-00[56][0-9]|Error' $(BUILD)/flow_checks.log; false)
+	grep -E 'FLW-00[56][0-9]' $(BUILD)/flow_checks.log
+
+# continuous integration of the implementation flow
+# The stock flow is told that its netlist is up to date, so the variant's layout is removed
+# first, or an old placement would outlive a new netlist.
+ci-flow:
+	$(MAKE) --no-print-directory synth
+	rm -rf $(LAYOUT)/*/ihp-sg13g2/cayenne/$(VARIANT)
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory flow-checks
+	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory equiv-layout
+	signoff run signoff/cayenne.toml -j 4 --early $(BUILD)/placed.def --out build/signoff/early
+	$(MAKE) --no-print-directory check-floorplan
+
+# the test command: model, bench, mutants and coverage, then the flow through placement
+ci:
+	python3 model/test_model.py
+	signoff run signoff/cayenne.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
+	$(MAKE) --no-print-directory ci-flow
+
+pictures: $(BUILD)/placed.def
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/placed.def LAYOUT_IMAGE=$(BUILD)/placed.png $(VIEWER_EXE) -exit flow/picture.tcl
+
+# own checks on a netlist and layout, the final ones by default
+CHECK_NETLIST ?= $(BUILD)/final/cayenne.v
+CHECK_DEF ?= $(BUILD)/final/cayenne.def
+CHECK_OUT ?= $(ROOT)/build/checks
+CHECK_SEED ?= 1
+SIM_CHECK = --seed $(CHECK_SEED) --netlist $(CHECK_NETLIST) --simulate '$(SIMULATE)' --models $(SIM_MODELS)
+
+placed-netlist: $(BUILD)/placed.def
+	mkdir -p $(CHECK_OUT)
+	LAYOUT_DB=$(RESULTS)/3_place.odb LAYOUT_NETLIST=$(CHECK_OUT)/placed.v $(LAYOUT_EXE) -exit flow/write_netlist.tcl
+
+scan-shift:
+	python3 scripts/scan_shift.py $(SIM_CHECK) --def $(CHECK_DEF) --out $(CHECK_OUT)/scan
+
+reset-sim:
+	python3 scripts/reset_sim.py $(SIM_CHECK) --out $(CHECK_OUT)/reset
+
+occ-check:
+	python3 scripts/occ_check.py $(SIM_CHECK) --out $(CHECK_OUT)/occ
+
+CHECK_LAYOUT ?= $(CHECK_DEF)
+CHECK_SPEF ?=
+SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach m,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist, \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+LAYOUT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(foreach m,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist, \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(m).lef)
+
+clock-skew:
+	python3 scripts/clock_skew.py --layout $(CHECK_LAYOUT) --spef '$(CHECK_SPEF)' --timer '$(TIMER)' \
+	  --libs $(SLOW_LIBS) --lefs $(LAYOUT_LEFS) --rc $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
+	  --rules $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules --out $(CHECK_OUT)/clock
+
+own-checks: scan-shift reset-sim occ-check clock-skew check-floorplan
+
+clean:
+	rm -rf $(BUILD)

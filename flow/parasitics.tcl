@@ -1,0 +1,5 @@
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05

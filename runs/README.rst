@@ -1,0 +1,36 @@
+====
+Runs
+====
+
+Each row is one layout run that decided something. Slack is at the slow
+corner with 5% derate and the specification's uncertainty, in ns. Hold is
+the worst hold slack where the run measured it. Area is standard cells plus
+SRAMs inside the core. The record of each run gives the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+   * - ``kernel-taps`` (KERNEL_TAPS 2)
+     - placement, trial tree
+     - 0.000 (-1.844 before repair)
+     - 0.000
+     - not measured
+     - 0 after the trial tree
+     - not routed
+     - 1,387,314
+   * - ``kernel-taps`` (KERNEL_TAPS 1)
+     - placement
+     - 0.000 (-1.565 before repair)
+     - 0.000 (-47.6 before repair)
+     - not measured
+     - not routed
+     - not routed
+     - 1,281,228

@@ -1,0 +1,86 @@
+#!/usr/bin/env python3
+"""Reset a netlist from all-X in func and report every control output or status flop left unknown."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+from netlist_sim import escaped, fail, options, read_instances, require, simulate
+
+TAG = "own-reset-x"
+
+# status that must be known once the resets are released, by register name
+STATUS = [
+    r"\.state$", r"idle", r"\.level$", r"^u_rst_sync_", r"^u_occ_", r"\.(count|count_q)$",
+    r"\.mem_(en|read|write)$", r"\.read_done$", r"\.running$", r"valid", r"ready",
+    r"\.(head|tail|stored|rq_full)$", r"\.(meta|q)$", r"_gray$", r"\.(discarded|occasions)$",
+    r"(clear_request|clear_ack|publish|publish_pending|write_ptr|write_ptr_late|read_ptr|read_bank)$",
+    r"\.(engine_en|front_en|ref_req|ref_ack|ref_err|ref_failed|is_write)$",
+    r"\.(mode_\w+|stage|stage_valid|op_done|issued|read_req|write_req)$",
+    r"\.(active_q|ref_\w+_q|wr_run_q|found_q|pick_valid_q|square_valid_q|sum_valid_q|in_valid_q|step_q)$",
+]
+
+
+def register(name):
+    return re.sub(r"(\[\d+\])?(\$.*)?$", "", name)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    options(parser)
+    parser.add_argument("--bench", default="tb/reset_x_tb.sv")
+    args = parser.parse_args()
+    require(TAG, args.netlist, args.bench)
+
+    # flops, and whether a reset reaches them
+    instances = read_instances(args.netlist)
+    tied_high = {pins.get("L_HI") for cell, pins in instances.values() if cell.startswith("sg13g2_tiehi")}
+    tied_high.add("1'b1")
+    flops = sorted(name for name, (cell, pins) in instances.items() if re.match(r"sg13g2_s?df", cell))
+    if not flops:
+        fail(TAG, f"no flops found in {args.netlist}")
+    with_reset = {name for name in flops if instances[name][1].get("RESET_B") not in tied_high}
+    status = {name for name in flops if any(re.search(rule, register(name)) for rule in STATUS)}
+    print(f"{TAG} {len(flops)} flops, {len(with_reset)} with a reset, {len(status)} status flops")
+
+    folder = Path(args.out)
+    folder.mkdir(parents=True, exist_ok=True)
+    lines = [f"localparam int PROBES = {len(flops)};", f"wire [{len(flops) - 1}:0] probe;"]
+    lines += [f"assign probe[{index}] = dut.{escaped(name)}.Q;" for index, name in enumerate(flops)]
+    (folder / "reset_probes.svh").write_text("\n".join(lines) + "\n")
+
+    text = simulate(args, TAG, args.bench, "reset_x_tb", [f"+seed={args.seed}"])
+    if "reset check done" not in text:
+        fail(TAG, "the testbench did not finish")
+
+    # results
+    misses = []
+    for line in re.findall(r"^(released \w+|read \w+ data \S+ response \S+)$", text, re.M):
+        print(f"{TAG} {line}")
+    for line in re.findall(r"^timeout waiting for .*$", text, re.M):
+        misses.append(line)
+    for name, samples, time in re.findall(r"^unknown output (\w+) (\d+) samples from (\S+) ns", text, re.M):
+        misses.append(f"output {name} unknown in {samples} samples from {time} ns")
+    in_reset = [flops[int(k)] for k in re.findall(r"^unknown in reset (\d+)", text, re.M)]
+    after = [flops[int(k)] for k in re.findall(r"^unknown after (\d+)", text, re.M)]
+    unreset = sorted(name for name in in_reset if name in with_reset)
+    unknown_status = sorted(name for name in after if name in status)
+    print(f"{TAG} unknown at the end of reset: {len(in_reset)} flops, {len(unreset)} of them with a reset")
+    print(f"{TAG} unknown after release: {len(after)} flops, {len(unknown_status)} of them status")
+    for name in unreset:
+        misses.append(f"flop {name} is unknown with its reset asserted")
+    for name in unknown_status:
+        misses.append(f"status flop {name} is unknown after reset")
+
+    for miss in misses:
+        print(f"{TAG} miss {miss}")
+    if misses:
+        fail(TAG, misses[0] + (f" ({len(misses) - 1} more unknowns)" if len(misses) > 1 else ""))
+    print(f"{TAG} PASS control outputs and {len(status)} status flops known after reset, "
+          f"{len(with_reset)} reset flops known in reset")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
