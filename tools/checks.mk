@@ -10,3 +10,6 @@ SIM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 
 # timer for the clock checks, reading a DEF or its own database
 TIMER = $(LAYOUT_EXE) -threads 1 -exit
+
+# the testbench in the four-state simulator, with the kit's cell Verilog
+BENCH_SIM ?= poppy sim --timescale 1ns/1ps --threads 4 -f build/bench/files_kit.f --top cayenne_tb
