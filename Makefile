@@ -17,7 +17,7 @@ REPORTS := $(LAYOUT)/reports/ihp-sg13g2/cayenne/$(VARIANT)
 
 .PHONY: synth floorplan place cts-trial early check-floorplan counts pictures clean \
   equiv equiv-layout flow-checks ci-flow ci
-.PHONY: placed-netlist scan-shift reset-sim occ-check clock-skew own-checks
+.PHONY: bench-sim placed-netlist scan-shift reset-sim occ-check clock-skew own-checks
 .PHONY: cts route final signoff-slack signoff
 
 # synthesis
@@ -138,6 +138,16 @@ ci:
 	python3 model/test_model.py
 	signoff run signoff/cayenne.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(MAKE) --no-print-directory ci-flow
+
+# every bench run in the four-state simulator
+bench-sim:
+	tb/bench.sh files
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
+	while read -r plusargs; do \
+	  echo "$$plusargs"; \
+	  $(BENCH_SIM) --seed 1 $$plusargs +period_ns=7.299 > build/bench/sim.log 2>&1 || { tail -5 build/bench/sim.log; exit 1; }; \
+	  tail -1 build/bench/sim.log | grep -q 'BENCH PASS' || { tail -5 build/bench/sim.log; exit 1; }; \
+	done
 
 pictures: $(BUILD)/placed.def
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/placed.def LAYOUT_IMAGE=$(BUILD)/placed.png $(VIEWER_EXE) -exit flow/picture.tcl
