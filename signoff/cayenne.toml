@@ -48,6 +48,12 @@ reason = "the tester holds the AXI and report inputs steady around the capture p
 
 [[crossing]]
 scheme = "other"
+from = ["axi_*"]
+modes = ["shift"]
+reason = "the tester holds the AXI inputs steady while the chains shift, and the functional paths they feed are only captured in capture; func times them"
+
+[[crossing]]
+scheme = "other"
 from = ["u_cfg.*"]
 modes = ["capture"]
 reason = "in capture the clk_cfg flops run on clk_scan, whose pulse comes at least ten fast cycles after scan_en falls, after both OCC pulses; the paths are bounded by set_max_delay"
@@ -100,3 +106,14 @@ from = ["rst_cfg_n"]
 to = ["u_rst_sync_cfg.meta", "u_rst_sync_cfg.synced", "u_rst_sync_core.meta", "u_rst_sync_core.synced"]
 modes = ["func"]
 reason = "asserted asynchronously, released through the cfg synchronizer and, ANDed with rst_core_n, through the core one"
+
+# scan stitch and word addressing
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the next; they hold the last bit of a domain for half a clk_scan cycle"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "registers are 32-bit words at word-aligned addresses, so the interface ignores the two low address bits"
