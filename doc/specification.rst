@@ -375,7 +375,7 @@ Size
 ``KERNEL_TAPS`` is 1. The requirements plan about 33,000 placed instances
 and accept 1 to 3 taps, and the value whose placed count comes nearest that
 estimate is taken. The first synthesis and placement gave the counts below
-(run record ``runs/kernel-taps.rst``), so the planned size of the block is
+(run ``kernel-taps`` of the run records), so the planned size of the block is
 corrected to about 43,000 placed instances with ten SRAMs. The difference
 comes from the complex multipliers, which cost over 4,000 cells each in a
 kit without a full adder, and the configuration tables.
@@ -403,10 +403,115 @@ kit without a full adder, and the configuration tables.
 Floorplan
 =========
 
-The die is a 1.5:1 rectangle at 53% starting utilization, counting the
-synthesized cell area and the ten SRAMs (588,441 um2), with core margins in
-the same ratio. Clock and reset pins lie within 100 um of the southwest
-corner, samples on the west edge, AXI and scan on the south edge and reports
-on the east edge. Signals use Metal1 to Metal5 and the grid uses Metal1,
-Metal5 and TopMetal1. The layout section of the flow documents gives the
-placement of each SRAM and the derived sizes.
+The die is a 1.5:1 rectangle. Its core is sized for 53% starting
+utilization, counting the synthesized cell area and the ten SRAMs, and the
+margins between core and die keep the same ratio. Clock and reset pins lie
+within 100 um of the southwest corner, beside the chip's clock generator and
+test controller. Samples enter on the west edge, AXI and scan on the south
+edge, and reports leave on the east edge. Signals use Metal1 to Metal5. The
+grid uses Metal1 rails, Metal5 straps and TopMetal1 straps, which are the
+block's supply pins, and each SRAM gets Metal5 straps across its Metal4
+supply pins. TopMetal2 belongs to the chip.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - derivation
+   * - synthesized cell area
+     - 591,672 um2
+     - first synthesis at ``KERNEL_TAPS`` 1
+   * - SRAM area
+     - 588,441 um2
+     - 8 x 416.64 x 118.78 plus 2 x 702.83 x 136.97
+   * - core
+     - 1827.5 x 1218.4 um
+     - (591,672 + 588,441) / 0.53, at 1.5:1
+   * - margins
+     - 34.02 um west and east, 22.68 um south and north
+     - ratio 1.5, on the site and row grid
+   * - die
+     - 1895.5 x 1263.8 um (2.396 mm2)
+     - core plus margins
+   * - SRAM halo
+     - 10 um
+     - room for the pin flops and hold cells at each pin edge
+
+The two rows of SRAMs in the north need 702.83 + 211 + 2 x 416.64 + 80 um,
+so the core width of 1827.5 um leaves the sample buffer pair in the
+northwest with a 211 um gap to the work quad.
+
+SRAM placement
+--------------
+
+Every SRAM has its pins on one long edge (south in R0). Each pair faces its
+pins into the channel that holds the logic it serves. Positions are lower
+left corners in um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAMs
+     - x
+     - y
+     - orientation
+     - channel
+   * - ``u_sbuf0``
+     - 34.08
+     - 1102.87
+     - R0
+     - 120 um sample channel below, front and load logic
+   * - ``u_sbuf1``
+     - 34.08
+     - 845.90
+     - MX
+     - the same channel above
+   * - ``u_work0``, ``u_work1``
+     - 948.16, 1444.80
+     - 1121.06
+     - R0
+     - 180 um butterfly channel below
+   * - ``u_work2``, ``u_work3``
+     - 948.16, 1444.80
+     - 822.28
+     - MX
+     - the same channel above
+   * - ``u_resid0``, ``u_ref0``
+     - 948.16, 1444.80
+     - 441.46
+     - R0
+     - 300 um rebuilder channel below
+   * - ``u_resid1``, ``u_ref1``
+     - 948.16, 1444.80
+     - 22.68
+     - MX
+     - the same channel above
+
+An 80 um spine runs between the two columns of each quad and carries the
+multiply pass, the peak to rebuilder signals and the clock trunk. The band
+of 262 um between the quads holds the peak search, the sequencer and the
+report queue, which sits at the east edge with the ``rpt_`` pins. The
+configuration registers, the AXI slave and the test logic lie in the south
+and southwest behind the south pins, and the OCCs, the cfg clock mux and
+the reset synchronizers at the southwest corner.
+
+Clocking
+--------
+
+Each clock tree starts at its pin in the southwest corner. The ``clk_core``
+trunk runs on Metal4 and Metal5 at twice the width and spacing from the
+OCC to a tap at the centroid of its sinks, in the band between the work
+and residual quads, with ``sg13g2_buf_16`` repeaters at most 800 um apart.
+Below the tap the tree is built with its skew bounded at 0.3 ns and leaves
+of at most eight sinks, the kit's fanout limit. Every unit's clock gate is
+cloned per cluster of at most 64 sinks and placed with its cluster. The OCC
+flops are balanced into their domain like any other sink. The ``clk_cfg``
+root is delayed by a chain of buffers ahead of the cfg clock mux so that
+``clk_core`` and ``clk_cfg`` sinks, SRAMs included, fall in one 0.6 ns
+window. ``clk_scan`` reaches every flop through the OCC muxes and the cfg
+mux. The budget is 3.0 ns of insertion delay at the slow corner and 0.6 ns
+of skew per domain; the measured figures are in the run records.
