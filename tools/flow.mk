@@ -16,6 +16,7 @@ CTS_ARGS ?= -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0
 VIEWER_EXE ?= openroad
 layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/config.mk OPENROAD_EXE=$(LAYOUT_EXE) CTS_ARGS='$(CTS_ARGS)' \
+  POST_DETAIL_ROUTE_TCL=$(ROOT)/tools/route_repair.tcl \
   WORK_HOME=$(1) FLOW_VARIANT=$(2) CAYENNE_NETLIST=$(3) CAYENNE_SDC=$(4) \
   -o $(1)/results/ihp-sg13g2/cayenne/$(2)/1_2_yosys.v \
   -o $(1)/results/ihp-sg13g2/cayenne/$(2)/1_2_yosys.sdc
