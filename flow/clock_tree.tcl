@@ -73,6 +73,21 @@ detailed_placement
 set ::clock_tree_built 1
 source $::env(CAYENNE_SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# The SRAM inputs are repaired to 0.1 ns more hold than the other ends,
+# because the flow's nominal extraction reads them up to 60 ps better at the
+# fast corner than sign-off does with minimum RC.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    foreach pin {A_CLK B_CLK} {
+      if { [$inst findITerm $pin] ne "NULL" } {
+        lappend sram_clocks [get_pins "[$inst getName]/$pin"]
+      }
+    }
+  }
+}
+set_clock_uncertainty -hold 0.15 $sram_clocks
 estimate_parasitics -placement
 clock_tree_report $::env(REPORTS_DIR)/4_clock_tree.rpt
 timing_summary $::env(REPORTS_DIR)/4_timing_before_repair.rpt

@@ -62,6 +62,7 @@ export POST_CTS_TCL = $(CAYENNE_FLOW)clock_tree.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(CAYENNE_FLOW)fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(CAYENNE_FLOW)route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(CAYENNE_FLOW)route_report.tcl
 
 # fill, without decap cells, which break rule M1.b

@@ -1,5 +1,7 @@
 # Metal2 and Metal3 carry the pin access and the short nets, so they keep
-# more room for detailed routing than the upper layers.
+# more room for detailed routing than the upper layers. These reserves are
+# stored at the floorplan and steer the placer, and route_layers.tcl lowers
+# them for the global route itself.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
