@@ -82,13 +82,14 @@ final: route
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL)/cayenne.def LAYOUT_IMAGE=$(FINAL)/cayenne.png \
 	  $(VIEWER_EXE) -exit flow/picture.tcl
 
-# sign-off, the own checks first where SIGNOFF_CHECKS names them
-SIGNOFF_CHECKS ?=
+# sign-off, the own checks on the final layout first
+SIGNOFF_CHECKS ?= own-checks
 
 signoff-slack:
 	signoff run signoff/cayenne.toml --only slack,electrical --out $(ROOT)/build/signoff-slack
 
-signoff: final $(SIGNOFF_CHECKS)
+signoff: final
+	$(MAKE) --no-print-directory $(SIGNOFF_CHECKS)
 	signoff run signoff/cayenne.toml --out $(ROOT)/build/signoff/full
 
 # checks

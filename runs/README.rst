@@ -34,3 +34,28 @@ SRAMs inside the core. The record of each run gives the cause and the fix.
      - not routed
      - not routed
      - 1,281,228
+   * - ``first-route`` (KERNEL_TAPS 1)
+     - GDS, whole sign-off run
+     - +0.342
+     - 0.000
+     - +0.008 (fast)
+     - not recorded
+     - 0
+     - 1,329,063
+   * - ``route-repair``
+     - GDS
+     - +0.408
+     - 0.000
+     - +0.081 (fast)
+     - 2 tracks on 2 edges, router clean
+     - 0
+     - 1,335,308
+   * - ``signoff-pass``
+     - GDS, whole sign-off run, SIGNOFF PASS
+     - +0.408
+     - 0.000
+     - +0.081 (fast)
+     - 2 tracks on 2 edges, router clean
+     - 0
+     - 1,335,308
+
