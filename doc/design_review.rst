@@ -35,8 +35,8 @@ section of the README), layout runs by their record in ``runs/``.
      - One reset synchronizer per domain resets the whole domain, the core
        synchronizer takes ``rst_core_n`` AND ``rst_cfg_n``, and every other
        effect travels as a stretched level through a two-flop synchronizer.
-     - bench ``test=resets`` at several seeds; crossings entries; the four-state
-       reset check is due at the first full pass
+     - bench ``test=resets`` at several seeds; crossings entries; the
+       four-state reset check (``make reset-sim``)
    * - R3
      - With ``rst_smp_n`` in the middle of a load the loader finishes and a
        stale symbol is reported; with ``rst_core_n`` mid-capture the front
@@ -54,8 +54,8 @@ section of the README), layout runs by their record in ``runs/``.
        ``set_max_delay -ignore_clock_latency`` of 7.299 ns and
        ``set_false_path -hold``, with reasons; the tester gives the capture
        pulse at least ten fast cycles after ``scan_en`` falls.
-     - early sign-off in ``capture`` in CI; the OCC netlist check is due at
-       the first full pass
+     - early sign-off in ``capture`` in CI; sign-off in ``capture``; the OCC
+       netlist check (``make occ-check``)
    * - R5
      - The unit estimates were too low for a kit without a full adder, so
        the placed size and the rebuilder channel were underestimated.
@@ -69,7 +69,8 @@ section of the README), layout runs by their record in ``runs/``.
      - serious
      - Each unit's gate is cloned per leaf cluster of at most 64 sinks and
        placed with it.
-     - trial clock tree on the first placement, in ``runs/``
+     - trial clock tree on the first placement and the clock check on the
+       final layout (``make clock-skew``), in ``runs/``
    * - R7
      - A symbol captured while the engine was disabled was processed when the
        engine was enabled again, possibly much later.
@@ -110,13 +111,14 @@ section of the README), layout runs by their record in ``runs/``.
      - minor
      - Hold is repaired with both corners loaded and SRAM inputs are padded
        at the slow corner.
-     - hold at both corners in sign-off, due at the first full pass
+     - hold at both corners in sign-off (``first-route`` and ``signoff-pass``
+       runs)
    * - R13
      - The OCC's own flops run on the raw clock far outside the domain's skew
        window.
      - minor
      - They take their clock from a delayed branch inside the window.
-     - the skew script, due at the first full pass
+     - the clock check (``make clock-skew``), which counts every flop
    * - R14
      - The 1.5:1 ratio belongs to the die, not the core.
      - minor
@@ -153,5 +155,6 @@ section of the README), layout runs by their record in ``runs/``.
      - The OCC waits four more fast cycles after the synchronized fall, so
        the first pulse comes at least six fast cycles after the fall, while
        ``shift`` timing bounds the arrival of ``scan_en`` to 25.8 ns.
-     - ``shift`` timing of ``scan_en``; the OCC netlist check is due at the
-       first full pass
+     - ``shift`` timing of ``scan_en``; the OCC netlist check
+       (``make occ-check``), first pulse at least six fast cycles after the
+       fall
