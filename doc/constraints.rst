@@ -66,7 +66,7 @@ Modes
      - ``clk_core``, ``clk_smp``, ``clk_cfg``
    * - ``shift``
      - 1
-     - 1
+     - 1, timed as a scan input
      - ``clk_scan`` at every flop but the OCC flops
    * - ``capture``
      - 1
@@ -74,10 +74,11 @@ Modes
      - ``clk_core`` and ``clk_smp`` through the OCCs, ``clk_scan`` at the
        ``clk_cfg`` flops
 
-In ``shift`` the ``clk_core`` and ``clk_smp`` ports are also held at 0. They
-reach only the OCC flops there, which are timed in ``func`` and ``capture``,
-and the only input of these flops that could move, ``scan_en``, is held in
-``shift`` as well.
+In ``shift`` the ``clk_core`` and ``clk_smp`` ports are held at 0. They reach
+only the OCC flops there, which are timed in ``func`` and ``capture``.
+``scan_en`` is not held in ``shift``: it is timed as a scan input at 16 ns,
+which bounds its arrival at every scan flop and clock gate and so proves that
+it settles before the OCC's first capture pulse.
 
 The layout flow reads ``constraints/func.sdc`` as its only SDC. Sign-off sets
 ``SIGNOFF_MODE`` before it reads a mode. Without it, ``func.sdc`` also creates
@@ -186,12 +187,12 @@ Exceptions
      - case analysis: ``test_mode`` 0, ``scan_en`` 0
      - selects the functional clocks and opens the OCC gates
    * - ``shift``
-     - case analysis: ``test_mode`` 1, ``scan_en`` 1
-     - selects ``clk_scan`` at every OCC mux and the cfg mux
+     - case analysis: ``test_mode`` 1
+     - selects ``clk_scan`` at the cfg mux; the OCC muxes pass it because the
+       fast clocks are held
    * - ``shift``
      - case analysis: ``clk_core`` 0, ``clk_smp`` 0
-     - the fast clocks reach only the OCC flops in ``shift``, whose only
-       moving input is held there too
+     - the fast clocks reach only the OCC flops in ``shift``
    * - ``capture``
      - case analysis: ``test_mode`` 1, ``scan_en`` 0
      - the OCCs pass their pulses and the cfg mux passes ``clk_scan``
