@@ -79,3 +79,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_users4_cycles"
 max = 20000
+
+# outline frozen at RTL freeze: 1.5:1 at 53% starting utilization (1895.545 x 1263.760 um)
+[[goal]]
+figure = "die_area_um2"
+max = 2395520
