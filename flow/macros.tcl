@@ -19,15 +19,20 @@ foreach inst [$block getInsts] {
   }
   dict set srams $wrapper $inst
 }
-set sbuf_w 702.83
-set sbuf_h 136.97
-set bank_w 416.64
-set bank_h 118.78
 foreach wrapper {u_sbuf0 u_sbuf1 u_work0 u_work1 u_work2 u_work3 u_resid0 u_resid1 u_ref0 u_ref1} {
   if { ![dict exists $srams $wrapper] } {
     utl::error FLW 2 "no SRAM inside $wrapper"
   }
 }
+
+# sizes from the masters, two-port buffer and single-port bank
+set sbuf_master [[dict get $srams u_sbuf0] getMaster]
+set bank_master [[dict get $srams u_work0] getMaster]
+set sbuf_w [expr { [$sbuf_master getWidth] / double($dbu) }]
+set sbuf_h [expr { [$sbuf_master getHeight] / double($dbu) }]
+set bank_w [expr { [$bank_master getWidth] / double($dbu) }]
+set bank_h [expr { [$bank_master getHeight] / double($dbu) }]
+puts [format "sram sizes: buffer %.2f x %.2f um, bank %.2f x %.2f um" $sbuf_w $sbuf_h $bank_w $bank_h]
 
 # channels between the rows of each pair, spine between columns
 set sbuf_channel 120
