@@ -115,6 +115,16 @@ FLOW_CHECK_MODES ?= func $(SDC) $(foreach mode,shift capture,$(if $(wildcard con
 FLOW_CHECK_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach size,1P 2P,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(size)_256x32_c2_bm_bist_slow_1p08V_125C.lib)
 
+# formal proofs
+PROOF_DIR ?= $(ROOT)/build/formal
+
+.PHONY: proof
+proof:
+	mkdir -p $(PROOF_DIR)
+	cd formal && sby -f -d $(abspath $(PROOF_DIR))/load_abort load_abort.sby > $(abspath $(PROOF_DIR))/load_abort.log 2>&1 \
+	  || (grep -E 'summary|DONE|ERROR' $(abspath $(PROOF_DIR))/load_abort.log; false)
+	grep -E 'summary: successful|DONE' $(PROOF_DIR)/load_abort.log
+
 flow-checks:
 	LAYOUT_DB=$(FLOW_CHECK_DB) CHECK_MODES="$(FLOW_CHECK_MODES)" LIB_FILES="$(FLOW_CHECK_LIBS)" \
 	  $(LAYOUT_EXE) -threads 4 -exit flow/checks.tcl > $(BUILD)/flow_checks.log 2>&1 \

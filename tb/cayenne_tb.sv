@@ -573,6 +573,35 @@ module cayenne_tb;
     end
   end
 
+  // engine idle in STATUS against ENGINE_EN as written
+  // The ENGINE_EN term of the engine rule decides an access only while the idle level of the disabled engine
+  // is still crossing after ENGINE_EN rises. A STATUS read takes the same slave cycles as an engine-rule
+  // write, so a read that finds the engine idle with ENGINE_EN set means that window can be reached.
+  // The AXI ports are sampled on falling clk_cfg edges, where neither the slave nor the bench changes them.
+  bit engine_enabled = 0;
+  logic [15:0] taken_write_address;
+  logic [31:0] taken_write_data;
+  logic [15:0] taken_read_address;
+
+  always @(negedge rst_cfg_n) engine_enabled = 0;
+
+  always @(negedge clk_cfg) begin
+    if (!rst_cfg_n) begin
+      engine_enabled = 0;
+    end else begin
+      if (axi_awvalid && axi_awready === 1'b1) begin
+        taken_write_address = axi_awaddr;
+        taken_write_data = axi_wdata;
+      end
+      if (axi_arvalid && axi_arready === 1'b1) taken_read_address = axi_araddr;
+      if (axi_bready && axi_bvalid === 1'b1 && axi_bresp === OKAY && taken_write_address[15:2] == ADDR_CTRL[15:2])
+        engine_enabled = taken_write_data[0];
+      if (axi_rready && axi_rvalid === 1'b1 && axi_rresp === OKAY && taken_read_address[15:2] == ADDR_STATUS[15:2])
+        idle_clear_when_enabled: assert (!(engine_enabled && axi_rdata[0]))
+          else error("STATUS shows the engine idle while ENGINE_EN is set, so an engine-rule write would pass");
+    end
+  end
+
   // sample driver
   bit stream_active = 0;
   bit stream_abort = 0;
@@ -1181,8 +1210,12 @@ module cayenne_tb;
     write_and_read(ADDR_THRESHOLD, 32'h0BAD_F00D);
     write_register(ADDR_THRESHOLD, config_value(0, ADDR_THRESHOLD), "THRESHOLD restored");
 
-    // the first accesses after ENGINE_EN rises come before the engine's idle level has crossed
+    // accesses right after ENGINE_EN rises, the first in the earliest cycle that the slave takes
     axi_quick = 1;
+    set_ctrl(CTRL_ENGINE | CTRL_FRONT);
+    axi_access(ACCESS_READ, ADDR_STATUS, 0, 4'hF, 1, 1, OKAY, 0, 0, "STATUS right after ENGINE_EN");
+    set_ctrl(CTRL_FRONT);
+    wait_engine_idle();
     set_ctrl(CTRL_ENGINE | CTRL_FRONT);
     axi_access(ACCESS_WRITE, ADDR_GAIN, 32'h0000_0123, 4'hF, 1, 1, SLVERR, 0, 0, "GAIN right after ENGINE_EN");
     axi_access(ACCESS_READ, ADDR_REF + 12, 0, 4'hF, 1, 1, SLVERR, 0, 32'hFFFF_FFFF,
