@@ -92,6 +92,11 @@ signoff: final
 	$(MAKE) --no-print-directory $(SIGNOFF_CHECKS)
 	signoff run signoff/cayenne.toml --out $(ROOT)/build/signoff/full
 
+# supply feed points at the chip's TopMetal2 straps
+.PHONY: feed-points
+feed-points:
+	python3 scripts/feed_points.py --def $(FINAL)/cayenne.def --out signoff/cayenne.feeds.toml
+
 # checks
 check-floorplan: $(BUILD)/placed.def
 	python3 scripts/check_floorplan.py --def $(BUILD)/placed.def --config flow/config.mk --netlist $(NETLIST) \

@@ -515,3 +515,84 @@ root is delayed by a chain of buffers ahead of the cfg clock mux so that
 window. ``clk_scan`` reaches every flop through the OCC muxes and the cfg
 mux. The budget is 3.0 ns of insertion delay at the slow corner and 0.6 ns
 of skew per domain; the measured figures are in the run records.
+
+Power grid
+----------
+
+The block's grid is drawn on three levels. The TopMetal1 stripes are the
+block's supply pins, and the chip feeds them only where its own TopMetal2
+straps cross them, VDD on VDD and VSS on VSS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - placement
+   * - Metal1
+     - horizontal
+     - 0.44
+     - 7.56 per net
+     - rails on every row edge, VDD and VSS alternating
+   * - Metal5
+     - horizontal
+     - 3.0
+     - 20.0
+     - over each SRAM, across its Metal4 supply pins, with a 2 um halo
+   * - TopMetal1
+     - vertical
+     - 4.0
+     - 75.6 per net
+     - over the whole die height, first stripe 13.6 um inside the core,
+       VDD and VSS 37.8 um apart
+
+This gives 24 full-height stripes of each net. VDD has four short stripes
+of the same width in the east spine beside the SRAM rows.
+
+The chip's straps are assumed as follows, with offsets from the south die
+edge to the strap's centre line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - VDD
+     - VSS
+   * - direction
+     - horizontal
+     - horizontal
+   * - width
+     - 10 um
+     - 10 um
+   * - pitch
+     - 180 um
+     - 180 um
+   * - offset
+     - 45 um
+     - 135 um
+   * - straps over the block
+     - 7
+     - 7
+   * - feed points
+     - 171
+     - 168
+
+On the workload at the slow corner the block draws 29.5 mW (run
+``signoff-pass``), which is 27.3 mA on each net at 1.08 V. TopMetal2 has
+0.0145 ohm per square and a current limit of 16 mA per um of width, so one
+10 um strap would carry about six times the block's current. Across the
+block such a strap has 190 squares (2.75 ohm), and with seven straps per
+net fed from both sides the chip's own drop over the block stays near
+1.3 mV. A crossing of a strap with a 4.0 um stripe holds 2 x 5 TopVia2
+cuts of 0.9 um at 1.06 um spacing with 0.5 um enclosure. These give
+0.22 ohm and, at the kit's 10 mA per um2 of cut, about 80 mA, against
+0.16 mA on average. Neither limit sets the pitch, so the block assumes a
+coarse one, with VDD and VSS straps alternating every 90 um.
+
+The static drop from the feed points to every cell and SRAM supply pin
+must stay within 2% of the supply on each rail (21.6 mV at 1.08 V), at the
+slow corner on the workload activity. ``make feed-points`` writes the feed
+points from the final DEF for the sign-off configuration, and the measured
+drop is in the run records.
