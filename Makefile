@@ -145,6 +145,25 @@ ci-flow:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory flow-checks
 	$(MAKE) --no-print-directory equiv
+# exception report
+# Each mode's port values are the specification's, and the report's proofs rest on them. The
+# layout flow's reading of the functional SDC is reported as mode layout.
+EXCEPTIONS ?= $(ROOT)/build/exceptions
+MODE_PORTS_func := test_mode=0 scan_en=0
+MODE_PORTS_shift := test_mode=1 scan_en=1
+MODE_PORTS_capture := test_mode=1 scan_en=0
+exception_report = env $(3) MODE_NAME=$(1) MODE_SDC=$(2) MODE_PORTS="$(MODE_PORTS_$(1))" \
+  SYNCHRONOUS_CLOCKS="clk_core clk_cfg" LAYOUT_DB=$(RESULTS)/6_final.odb LIB_FILES="$(SLOW_LIBS)" \
+  REPORT_FILE=$(EXCEPTIONS)/$(1).txt $(LAYOUT_EXE) -threads 4 -exit flow/exception_report.tcl \
+  > $(EXCEPTIONS)/$(1).log 2>&1 || { tail -3 $(EXCEPTIONS)/$(1).log; exit 1; };
+
+.PHONY: exceptions
+exceptions:
+	mkdir -p $(EXCEPTIONS)
+	$(foreach mode,func shift capture,$(call exception_report,$(mode),$(ROOT)/constraints/$(mode).sdc,SIGNOFF_MODE=$(mode))) \
+	$(call exception_report,layout,$(SDC),)
+	tail -n 2 $(EXCEPTIONS)/*.txt
+
 	$(MAKE) --no-print-directory equiv-layout
 	signoff run signoff/cayenne.toml -j 4 --early $(BUILD)/placed.def --out build/signoff/early
 	$(MAKE) --no-print-directory check-floorplan

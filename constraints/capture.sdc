@@ -25,15 +25,12 @@ source $sdc_dir/ports.tcl
 
 source $sdc_dir/samples.tcl
 
-set held_clock clk_scan
-set held_inputs $axi_inputs
-set held_outputs [concat $axi_outputs [get_ports {scan_out[*]}]]
-source $sdc_dir/test_ports.tcl
-lappend asynchronous_inputs {*}[get_ports {scan_in[*]}]
-
-set held_clock clk_core
-set held_inputs [get_ports rpt_ready]
-set held_outputs $report_outputs
+# ports that capture does not use
+# scan_out keeps a nominal clock, against which its hold is timed. Its setup is bounded with the
+# other ports.
+set_output_delay 0.0 -clock clk_scan [get_ports {scan_out[*]}]
+set held_inputs [concat $axi_inputs [get_ports {rpt_ready scan_in[*]}]]
+set held_outputs [concat $axi_outputs $report_outputs [get_ports {scan_out[*]}]]
 source $sdc_dir/test_ports.tcl
 
 source $sdc_dir/asynchronous.tcl

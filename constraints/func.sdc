@@ -57,11 +57,12 @@ set_output_delay {*}$report_clock -min 0.0 $report_outputs
 if {$layout_flow} {
     source $sdc_dir/scan.tcl
 } else {
-    set held_clock clk_core
-    set held_inputs {}
+    # scan_out keeps a nominal clock, against which its hold is timed. Its setup is bounded with
+    # the other ports that func does not use.
+    set_output_delay 0.0 -clock clk_core [get_ports {scan_out[*]}]
+    set held_inputs [get_ports {scan_in[*]}]
     set held_outputs [get_ports {scan_out[*]}]
     source $sdc_dir/test_ports.tcl
-    lappend asynchronous_inputs {*}[get_ports {scan_in[*]}]
 }
 
 source $sdc_dir/asynchronous.tcl

@@ -26,9 +26,16 @@ source $sdc_dir/ports.tcl
 
 source $sdc_dir/scan.tcl
 
-set held_clock clk_scan
-set held_inputs [concat $sample_inputs $axi_inputs [get_ports rpt_ready]]
+set held_inputs {}
 set held_outputs [concat $axi_outputs $report_outputs]
 source $sdc_dir/test_ports.tcl
+
+# functional inputs
+# They reach only D pins of scan flops and GATE pins of clock gates, whose SCE is 1 while scan_en
+# is 1, so nothing they set up is captured in shift. The exception report proves this for every
+# endpoint. They keep a nominal clock, so that they stay synchronous inputs of the mode.
+set functional_inputs [concat $sample_inputs $axi_inputs [get_ports rpt_ready]]
+set_input_delay 0.0 -clock clk_scan $functional_inputs
+set_false_path -from $functional_inputs
 
 source $sdc_dir/asynchronous.tcl

@@ -152,17 +152,20 @@ The AXI budget splits the ``clk_cfg`` period evenly between the host and the
 block. The minimum input delays of 0 ns (0.5 ns on the samples) leave hold to
 be met inside the block against the board's fastest change.
 
-A port that a mode does not use gets a nominal delay of 0 ns and a false path
-in that mode (see Exceptions). Resets, ``test_mode``, and ``scan_in`` outside
-``shift``, have no input delay.
+A port that a mode does not use has no clock in that mode, and its paths are
+bounded like those of an asynchronous input (see Crossings and asynchronous
+inputs). The functional inputs in ``shift`` are the exception: they keep a
+nominal delay of 0 ns and are cut (see Exceptions). Resets and ``test_mode``
+have no input delay in any mode.
 
 Crossings and asynchronous inputs
 =================================
 
-Every path between unrelated clocks, and every path from a reset port, is
-bounded by ``set_max_delay 7.299 -ignore_clock_latency``, and its hold check is
-cut. The bound is one ``clk_core`` period, the shortest period on either side
-of any crossing. A bit that leaves its register therefore settles at the
+Every path between unrelated clocks, every path from a reset port, and every
+path through a port that the mode does not use, is bounded by
+``set_max_delay 7.299 -ignore_clock_latency``, and its hold check, where it has
+one, is cut. The bound is one ``clk_core`` period, the shortest period on either
+side of any crossing. A bit that leaves its register therefore settles at the
 receiving synchronizer within one cycle of the fastest receiving clock. The
 bits of the Gray-coded ``clk_smp`` counters arrive within less than one
 ``clk_smp`` period of each other, so ``clk_cfg`` never sees two of their steps
@@ -177,53 +180,342 @@ within the bound has settled before the other side samples it.
 Exceptions
 ==========
 
+Every exception of the sign-off modes, and the clock groups of the layout flow,
+is listed below with the endpoints it covers on the final layout of sign-off
+run ``base``, at commit be4540b. ``make exceptions`` makes the counts. It reads
+each mode's SDC on that layout in the layout tool at the slow corner and writes
+``build/exceptions/MODE.txt``. A path exception covers the endpoints of the
+paths that its ``-from`` and ``-to`` name, counted before any false path
+applies, as sign-off counts them. A case analysis covers the endpoints that are
+timed without it, or at least not constant, and become untimed or constant with
+it. A bound from inputs comes with a hold cut on the same paths, and the two
+have a row each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 20 16 9 12 34
+
+   * - mode
+     - from
+     - to
+     - endpoints
+     - kind
+     - reason
+   * - ``func``
+     - ``test_mode`` 0
+     -
+     - 3
+     - case analysis
+     - Selects the functional clocks at the test muxes and the synchronized
+       resets, and keeps the OCC gates open. The endpoints are the
+       ``clk_scan`` input of the cfg clock mux and the pulse enables of the
+       two OCC gates.
+   * - ``func``
+     - ``scan_en`` 0
+     -
+     - 0
+     - case analysis
+     - Keeps the OCCs from switching to ``clk_scan``. No endpoint becomes
+       untimed, since the kit's scan flops check D and SCD without a
+       condition on SCE.
+   * - ``func``
+     - resets, ``scan_in``
+     - every endpoint
+     - 18
+     - max delay 7.299 ns
+     - The resets are asynchronous to every clock and reach the reset
+       synchronizers. ``scan_in`` reaches the chain heads of every domain and
+       moves only in ``shift``.
+   * - ``func``
+     - resets, ``scan_in``
+     - every endpoint
+     - 18
+     - false path, hold
+     - Goes with the bound. The inputs have no clock, so the cut covers no
+       hold check inside one clock.
+   * - ``func``
+     - every register
+     - ``scan_out``
+     - 8
+     - max delay 7.299 ns
+     - The chains are read only in ``shift``, and their tails lie in every
+       domain. Hold is timed against a nominal ``clk_core`` output delay of
+       0 ns.
+   * - ``func``
+     - ``clk_smp``
+     - ``clk_core``, ``clk_cfg``
+     - 40
+     - max delay 7.299 ns
+     - Unrelated clocks. The endpoints are the synchronizers of the smp
+       levels, pointers and Gray-coded counters, one scan input where a chain
+       passes from the smp flops to the core flops, and the two ``scan_out``
+       bits whose chains end in the smp flops.
+   * - ``func``
+     - ``clk_core``, ``clk_cfg``
+     - ``clk_smp``
+     - 531
+     - max delay 7.299 ns
+     - Unrelated clocks. Three synchronizers, one scan input where a chain
+       enters the smp flops, and 527 flops of the front's copies of the taper
+       and prefix settings, which a clock gate opened by the synchronized
+       FRONT_EN qualifies.
+   * - ``func``
+     - ``clk_smp``
+     - ``clk_core``, ``clk_cfg``
+     - 40
+     - false path, hold
+     - Goes with the bound, between unrelated clocks.
+   * - ``func``
+     - ``clk_core``, ``clk_cfg``
+     - ``clk_smp``
+     - 531
+     - false path, hold
+     - Goes with the bound, between unrelated clocks.
+   * - ``shift``
+     - ``test_mode`` 1
+     -
+     - 4
+     - case analysis
+     - Selects ``clk_scan`` at the cfg mux and the reset ports at the three
+       bypass muxes, whose other inputs are the four endpoints. The OCC muxes
+       pass ``clk_scan`` because the fast clocks are held.
+   * - ``shift``
+     - ``clk_core`` 0, ``clk_smp`` 0
+     -
+     - 12
+     - case analysis
+     - The fast clocks reach only the twelve OCC flops in ``shift``, which are
+       timed in ``func`` and ``capture``.
+   * - ``shift``
+     - sample, AXI and ``rpt_ready`` inputs
+     - D of scan flops, GATE of clock gates
+     - 167
+     - false path
+     - Inside ``clk_scan``. Proved by the exception report: with ``scan_en``
+       at 1, every one of the 167 endpoints is a D or GATE pin whose cell has
+       SCE at 1, so nothing that a held input sets up is captured.
+   * - ``shift``
+     - every register
+     - AXI and report outputs
+     - 106
+     - max delay 7.299 ns
+     - The tester does not strobe these outputs while the chains shift.
+       ``func`` times them with their budgets.
+   * - ``shift``
+     - resets
+     - every endpoint
+     - 1,519
+     - max delay 7.299 ns
+     - In ``test_mode`` the reset ports bypass the synchronizers and reach
+       the flops directly. The tester holds them inactive.
+   * - ``shift``
+     - resets
+     - every endpoint
+     - 1,519
+     - false path, hold
+     - Goes with the bound. The resets have no clock.
+   * - ``capture``
+     - ``test_mode`` 1
+     -
+     - 4
+     - case analysis
+     - As in ``shift``.
+   * - ``capture``
+     - ``scan_en`` 0
+     -
+     - 2
+     - case analysis
+     - The OCCs pass their pulses, so the ``clk_scan`` inputs of the two OCC
+       muxes are cut.
+   * - ``capture``
+     - resets, AXI inputs, ``rpt_ready``, ``scan_in``
+     - every endpoint
+     - 1,669
+     - max delay 7.299 ns
+     - The resets as in ``shift`` and ``scan_in`` as in ``func``. The tester
+       holds the AXI inputs and ``rpt_ready`` steady around the capture
+       pulses, and ``func`` times them with their budgets.
+   * - ``capture``
+     - resets, AXI inputs, ``rpt_ready``, ``scan_in``
+     - every endpoint
+     - 1,669
+     - false path, hold
+     - Goes with the bound. The inputs have no clock in ``capture``.
+   * - ``capture``
+     - every register
+     - AXI and report outputs, ``scan_out``
+     - 114
+     - max delay 7.299 ns
+     - The tester strobes no output around the capture pulses, and the
+       chains are read in ``shift``. Hold to ``scan_out`` is timed against a
+       nominal ``clk_scan`` output delay of 0 ns.
+   * - ``capture``
+     - ``clk_smp``
+     - ``clk_core``, ``clk_scan``
+     - 40
+     - max delay 7.299 ns
+     - Unrelated clocks, as in ``func``.
+   * - ``capture``
+     - ``clk_core``
+     - ``clk_smp``, ``clk_scan``
+     - 75
+     - max delay 7.299 ns
+     - Unrelated clocks. The ``clk_scan`` pulse of the cfg flops comes at
+       least one fast cycle after the second OCC pulse.
+   * - ``capture``
+     - ``clk_scan``
+     - ``clk_core``, ``clk_smp``
+     - 1,026
+     - max delay 7.299 ns
+     - The configuration that the engine and the front read. The cfg flops
+       last changed in ``shift``, before ``scan_en`` fell.
+   * - ``capture``
+     - ``clk_smp``
+     - ``clk_core``, ``clk_scan``
+     - 40
+     - false path, hold
+     - Goes with the bound, between unrelated clocks.
+   * - ``capture``
+     - ``clk_core``
+     - ``clk_smp``, ``clk_scan``
+     - 75
+     - false path, hold
+     - Goes with the bound, between unrelated clocks.
+   * - ``capture``
+     - ``clk_scan``
+     - ``clk_core``, ``clk_smp``
+     - 1,026
+     - false path, hold
+     - Goes with the bound. The OCC pulses and the ``clk_scan`` pulse are
+       separated by at least one fast cycle.
+   * - layout flow
+     - ``clk_core``, ``clk_smp``, ``clk_cfg``
+     - ``clk_scan``, both ways
+     - 19,377
+     - clock groups, logically exclusive
+     - Each test mux passes one of the two, and the flow leaves ``test_mode``
+       free. Every path that the groups drop between ``clk_scan`` and the
+       ``clk_cfg`` flops is timed at least as tightly through ``clk_cfg`` on
+       the same pins.
+
+No multicycle path or disabled arc is used, and no clock group in sign-off. The
+layout flow also reads the reset bound and the ``clk_smp`` bounds of ``func``,
+where they cover 1,519, 38 and 531 endpoints.
+
+A false path or multicycle inside one clock needs a proof. The exception report
+sets the ports to the values that the specification gives each mode (including
+``scan_en`` at 1 in ``shift``, where the SDC leaves it free to time it) and
+accepts an endpoint inside one clock only where it is the D pin of a scan flop
+or the GATE pin of a clock gate whose SCE is 1. It fails otherwise.
+``clk_cfg`` and ``clk_core`` count as one clock there.
+
+Ports that a mode does not use
+------------------------------
+
+The constraints at commit be4540b give every port that a mode does not use a
+nominal clock and cut all of its paths. The exception report finds these false
+paths inside one clock with nothing to prove them (6, 106 and 248 endpoints in
+``func``, ``shift`` and ``capture``) and fails on them. Timing the ports against
+their nominal clock instead is not possible, because sign-off then asks for a
+budget that the specification gives only in the mode that uses the port. The
+unused inputs therefore have no clock, and the paths through unused ports get
+the crossing bound, which still checks each of them. ``scan_out`` keeps its
+nominal clock for hold, which also keeps the chain tails of the other domains
+crossings into it. The functional inputs in ``shift`` stay cut, because the
+proof above covers them, and a nominal clock keeps them synchronous inputs of
+the mode.
+
 .. list-table::
    :header-rows: 1
 
-   * - modes
-     - exception
-     - reason
+   * - mode
+     - false path at be4540b
+     - endpoints
+     - now
    * - ``func``
-     - case analysis: ``test_mode`` 0, ``scan_en`` 0
-     - selects the functional clocks and opens the OCC gates
+     - to ``scan_out``
+     - 8
+     - max delay 7.299 ns, hold timed
    * - ``shift``
-     - case analysis: ``test_mode`` 1
-     - selects ``clk_scan`` at the cfg mux; the OCC muxes pass it because the
-       fast clocks are held
+     - from the sample, AXI and ``rpt_ready`` inputs
+     - 167
+     - kept, with its proof
    * - ``shift``
-     - case analysis: ``clk_core`` 0, ``clk_smp`` 0
-     - the fast clocks reach only the OCC flops in ``shift``
+     - to the AXI and report outputs
+     - 106
+     - max delay 7.299 ns
    * - ``capture``
-     - case analysis: ``test_mode`` 1, ``scan_en`` 0
-     - the OCCs pass their pulses and the cfg mux passes ``clk_scan``
-   * - all
-     - max delay 7.299 ns from each reset port, hold cut
-     - resets are asynchronous to every clock
-   * - ``func``
-     - max delay 7.299 ns between ``clk_smp`` and ``clk_core``, and between
-       ``clk_smp`` and ``clk_cfg``, both ways, hold cut
-     - unrelated clocks, met only at synchronizers and at data that a
-       synchronized pointer or enable qualifies
+     - from the AXI inputs
+     - 58
+     - max delay 7.299 ns and hold cut, with the resets
    * - ``capture``
-     - max delay 7.299 ns between each pair of ``clk_core``, ``clk_smp`` and
-       ``clk_scan``, hold cut
-     - unrelated clocks, and the ``clk_scan`` pulse comes after the OCC pulses
-   * - ``shift``
-     - false paths from the sample, AXI and ``rpt_ready`` inputs and to the
-       AXI and report outputs
-     - the tester holds the functional inputs and does not strobe the
-       functional outputs while the chains shift
+     - from ``rpt_ready``
+     - 83
+     - max delay 7.299 ns and hold cut, with the resets
    * - ``capture``
-     - false paths from the AXI and ``rpt_ready`` inputs and to the AXI,
-       report and ``scan_out`` outputs
-     - the same around the capture pulses, and the chains are not read
-   * - ``func``
-     - false path to ``scan_out``
-     - the chains are read only in ``shift``
-   * - ``func``, ``capture``
-     - max delay 7.299 ns from ``scan_in``, hold cut
-     - ``scan_in`` reaches the chain heads of every clock domain, and moves
-       only in ``shift``
+     - to the AXI outputs and ``scan_out``
+     - 49
+     - max delay 7.299 ns, hold to ``scan_out`` timed
+   * - ``capture``
+     - to ``rpt_valid`` and ``rpt_data``
+     - 65
+     - max delay 7.299 ns
 
-The layout flow alone adds the logically exclusive clock groups described
-under Modes. There are no other exceptions, and no clock groups in sign-off.
+Sign-off run ``base`` records 20 exceptions over 10,066 endpoints, with 46,366
+endpoints timed in the three modes. The exception figure counts each call of the
+constraints once, case analysis included, and the endpoint figure adds up the
+path exceptions of every mode. The exception report counts 10,090 on the same
+constraints. The difference is the reset pins of the twelve OCC flops in
+``shift``, under both the reset bound and its hold cut, which the layout tool
+times and the sign-off timer leaves out because their clocks are held. The
+partial sign-off run ``after`` (sdc, constrained, exceptions, slack and clocks)
+passes on the same layout with the constraints above, and a run of the
+crossings check on them passes too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run ``base``
+     - run ``after``
+   * - exceptions
+     - 20
+     - 20
+   * - excepted endpoints, sign-off
+     - 10,066
+     - 10,207
+   * - excepted endpoints, exception report
+     - 10,090
+     - 10,231
+   * - endpoints under a false path for setup and hold
+     - 536
+     - 167
+   * - timed endpoints
+     - 46,366
+     - 46,594
+   * - worst setup slack, all modes
+     - +0.408 ns
+     - +0.408 ns
+   * - worst hold slack, all modes
+     - +0.081 ns
+     - +0.081 ns
+   * - worst slack on a newly bounded output
+     -
+     - +6.051 ns (``scan_out[6]`` in ``capture``, slow)
+   * - worst hold slack on ``scan_out`` in ``capture``
+     -
+     - +1.020 ns (fast)
+
+The excepted endpoints rise by 141 because the inputs that ``capture`` does not
+use now count twice, under the bound and under its hold cut.
+
+Hand-off constraints
+====================
+
+``constraints/ports.tcl`` sources the sign-off command's SDC helper for the
+port budgets from the mean clock arrival, and falls back to a plain ``-clock``
+where the helper cannot be reached, as in synthesis. That is right for the
+project's own runs, but the SDC handed to the chip must not depend on the
+helper. The hand-off SDC of each mode is written by the timer after the clock
+tree, with propagated clocks and every delay as a number, and the hand-off
+views are built by ``make views``.
