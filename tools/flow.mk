@@ -14,6 +14,12 @@ LAYOUT_EXE ?= /usr/local/bin/laypnr
 # kit's fanout limit of 8, and the flow gives the upper levels its own rule.
 CTS_ARGS ?= -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.3 -apply_ndr none
 VIEWER_EXE ?= openroad
+
+# OpenROAD extracts the parasitics of the hand-off views, from the DEF and with the rules that
+# sign-off takes. laypnr's extraction with the same rules gave the final layout 21% of the
+# sign-off resistance and 4% more capacitance.
+EXTRACT_EXE ?= openroad
+
 layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/config.mk OPENROAD_EXE=$(LAYOUT_EXE) CTS_ARGS='$(CTS_ARGS)' \
   POST_DETAIL_ROUTE_TCL=$(ROOT)/tools/route_repair.tcl \
