@@ -29,9 +29,11 @@ export OR_SEED = 7
 export SKIP_REPORT_METRICS = 1
 
 # floorplan
-export CORE_UTILIZATION = 53
-export CORE_ASPECT_RATIO = 0.6667
-export CORE_MARGIN = 22.68 22.68 34.02 34.02
+# The outline was frozen at the RTL freeze, where the first synthesis gave 53%
+# starting utilization at 1.5:1. Given as coordinates, it no longer follows the
+# netlist's area.
+export DIE_AREA = 0 0 1895.545 1263.76
+export CORE_AREA = 34.02 22.68 1861.525 1241.08
 export MAKE_TRACKS = $(CAYENNE_FLOW)tracks.tcl
 export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = $(CAYENNE_FLOW)scan_swap.tcl

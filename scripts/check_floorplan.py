@@ -125,15 +125,16 @@ def main():
     unit = design["units"]
 
     # settings
-    check(settings.get("CORE_UTILIZATION") == str(UTILIZATION),
-          f"starting utilization {settings.get('CORE_UTILIZATION')}% (wanted {UTILIZATION}%)")
-    aspect = float(settings.get("CORE_ASPECT_RATIO", "0"))
-    check(abs(aspect * DIE_RATIO - 1) < TOLERANCE, f"core aspect ratio setting {aspect} (height over width)")
-    margins = [float(m) for m in settings.get("CORE_MARGIN", "0").split()]
-    if len(margins) == 4:
-        ratio = (margins[2] + margins[3]) / (margins[0] + margins[1])
-    else:
-        ratio = 1.0
+    outline = [float(v) for v in settings.get("DIE_AREA", "").split()]
+    inner = [float(v) for v in settings.get("CORE_AREA", "").split()]
+    check(len(outline) == 4 and len(inner) == 4, f"die and core given as coordinates {outline} {inner}")
+    if len(outline) != 4 or len(inner) != 4:
+        outline = inner = [0.0, 0.0, 1.0, 1.0]
+    check(abs((outline[2] - outline[0]) / (outline[3] - outline[1]) / DIE_RATIO - 1) < TOLERANCE,
+          f"die setting {outline[2] - outline[0]:.3f} x {outline[3] - outline[1]:.3f} um")
+    # margins bottom, top, left, right
+    margins = [inner[1] - outline[1], outline[3] - inner[3], inner[0] - outline[0], outline[2] - inner[2]]
+    ratio = (margins[2] + margins[3]) / (margins[0] + margins[1]) if margins[0] + margins[1] > 0 else 0.0
     check(abs(ratio / DIE_RATIO - 1) < TOLERANCE, f"core margin setting ratio {ratio:.3f} (x over y)")
     layers = (settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER"))
     check(all(layer in SIGNAL_LAYERS for layer in layers), f"routing layers {layers[0]} to {layers[1]}")
@@ -143,6 +144,8 @@ def main():
     # die and core
     x0, y0, x1, y1 = design["die"]
     die_w, die_h = (x1 - x0) / unit, (y1 - y0) / unit
+    check(all(abs(a / unit - b) < 0.001 for a, b in zip(design["die"], outline)),
+          f"die {die_w:.3f} x {die_h:.3f} um as set")
     check(abs(die_w / die_h / DIE_RATIO - 1) < TOLERANCE, f"die {die_w:.2f} x {die_h:.2f} um, ratio {die_w / die_h:.3f}")
     rows = design["rows"]
     check(bool(rows), f"{len(rows)} rows")
