@@ -22,6 +22,10 @@ if {$layout_flow} {
     set_clock_uncertainty -hold 0.05 [get_clocks clk_scan]
     # clk_scan meets each functional clock only at a test mux, which passes one of them.
     set_clock_groups -logically_exclusive -group {clk_core clk_smp clk_cfg} -group clk_scan
+    # The layout tool's extraction reads long wires at a fifth of sign-off's resistance, so timing
+    # repair left X1 drivers on 100 to 160 fF at 1.0 to 1.4 ns slew, and a path through three of
+    # them read 0.4 ns worse at sign-off. The flow repairs every net to 0.6 ns, not the library's 2.5.
+    set_max_transition 0.6 [current_design]
 }
 
 set_timing_derate -early 0.95
