@@ -116,19 +116,28 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   incr start $length
 }
 
-# a chain never ends on the first stage of a synchronizer
-set sync_first {[./]meta(\[[0-9]+\])?(\$|$)}
+# Neither a chain nor a clock domain within it ends on the first stage of a
+# synchronizer, whose output would then reach a lockup latch or a port. The
+# nearest other flop of the same domain takes the last place.
+# names of bus bits come escaped from the database
+set sync_first {[./]meta(\\?\[[0-9]+\\?\])?(\$|$)}
 set fixed {}
 foreach chain $chains {
   set last [expr { [llength $chain] - 1 }]
-  for { set index $last } { $index > 0 } { incr index -1 } {
-    if { ![regexp $sync_first [[lindex $chain $index 3] getName]] } {
-      break
+  for { set end 0 } { $end <= $last } { incr end } {
+    set domain [lindex $chain $end 4]
+    if { $end < $last && [lindex $chain [expr { $end + 1 }] 4] eq $domain } {
+      continue
     }
-  }
-  if { $index != $last } {
-    set moved [lindex $chain $index]
-    set chain [linsert [lreplace $chain $index $index] end $moved]
+    set index $end
+    while { $index > 0 && [regexp $sync_first [[lindex $chain $index 3] getName]]
+            && [lindex $chain [expr { $index - 1 }] 4] eq $domain } {
+      incr index -1
+    }
+    if { $index != $end && ![regexp $sync_first [[lindex $chain $index 3] getName]] } {
+      set moved [lindex $chain $index]
+      set chain [linsert [lreplace $chain $index $index] $end $moved]
+    }
   }
   lappend fixed $chain
 }
