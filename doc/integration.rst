@@ -1,0 +1,608 @@
+=========================
+Cayenne-SIC integration
+=========================
+
+``cayenne`` is handed to the chip as one hard block, a routed layout of
+46,601 placed instances and ten kit SRAMs in IHP SG13G2, with its signal pins
+on three edges, its supply pins on TopMetal1 and nothing drawn on TopMetal2.
+It runs on four clocks (``clk_core`` at 7.299 ns, ``clk_smp`` at 8.138 ns,
+``clk_cfg`` at 14.598 ns and ``clk_scan`` at 40 ns) in three modes (``func``,
+``shift``, ``capture``). Its function is defined in the specification
+(Cayenne-SIC specification), its ports and registers in the interface
+document (Cayenne-SIC interface), and its timing constraints in the
+constraints document (Constraints).
+
+Figures name the run that made them. Sign-off run ``base`` judged the final
+layout in all three modes at three corners and ended SIGNOFF PASS. Run
+``signoff-pass`` is the record of the same layout, and run ``ir-feeds``
+measured its supply drop at the chip's feed points.
+
+Placement
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - outline
+     - 1895.545 x 1263.760 um (2.3955 mm2)
+   * - origin
+     - lower left corner of the outline, which is also the origin of the GDS
+   * - orientation
+     - R0 (N), as the LEF declares no symmetry
+   * - cell rows
+     - x 34.08 to 1861.44 um, y 22.68 to 1239.84 um
+   * - signal layers
+     - Metal1 to Metal5, pins on Metal2 (south edge) and Metal3 (west and
+       east edges)
+   * - supply layer
+     - TopMetal1, whose stripes are the supply pins
+   * - free for the chip
+     - TopMetal2 over the whole outline
+
+The block is placed as drawn. Mirroring keeps each layer's routing direction
+but was not checked, and a quarter turn would put the TopMetal1 stripes
+parallel to the chip's TopMetal2 straps.
+
+Keep-out and halo
+-----------------
+
+The LEF obstructs Metal1 to TopMetal1 over the whole outline and leaves open
+only each pin and the layer's spacing around it. The chip draws nothing inside
+the outline on these layers and keeps the layer's spacing from the block's
+shapes on the edge: the pins, and the TopMetal1 stripes, which run to the
+north and south edges (1.64 um on TopMetal1).
+
+The block needs no placement halo. Its cells end at least 34.08 um inside the
+west and east edges and 22.68 um inside the south and north edges, and the
+kit needs no well taps, so the chip's cells may abut the outline.
+
+Pins
+----
+
+Clock and reset pins stand near the southwest corner, where the specification
+expects the chip's clock generator and test controller. The samples enter on
+the west edge, the AXI slave, ``test_mode`` and the scan ports are on the
+south edge, and the report stream leaves on the east edge. The north edge has
+no pins. Signal pins are 0.20 x 0.72 um shapes on Metal2 (south) and
+0.72 x 0.20 um shapes on Metal3 (west and east), each touching the outline.
+
+Positions are shape centres from the origin, x on the south edge and y on the
+west and east edges. The pin placer did not keep the bits of a bus in index
+order, so a bus row gives the span of its bits and the LEF gives each one.
+``axi_araddr[1:0]`` and ``axi_awaddr[1:0]`` reach no gate, because the slave
+ignores the two low address bits, and carry no antenna data. The other pins
+carry the antenna data of their nets inside the block.
+
+.. include:: pins.inc
+
+Supply
+======
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. Its grid
+is drawn on three levels, and the chip feeds it only where its TopMetal2
+straps cross the block's TopMetal1 stripes, ``VDD`` on ``VDD`` and ``VSS`` on
+``VSS``. The strap plan below is the one the specification assumes (section
+Floorplan, Power grid).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - placement
+   * - rails
+     - Metal1
+     - horizontal
+     - 0.44
+     - 7.56 per net
+     - on the row edges, ``VDD`` and ``VSS`` alternating
+   * - SRAM straps
+     - Metal5
+     - horizontal
+     - 3.0
+     - 20.0
+     - over each SRAM, across its Metal4 supply pins
+   * - stripes, the block's pins
+     - TopMetal1
+     - vertical
+     - 4.0
+     - 75.6 per net
+     - full height, 24 of each net, ``VDD`` 37.8 um east of ``VSS``, and
+       four short ``VDD`` stripes in the east spine
+   * - straps, the chip's
+     - TopMetal2
+     - horizontal
+     - 10
+     - 180 per net
+     - centres 45 um (``VDD``) and 135 um (``VSS``) above the south edge,
+       seven of each net over the block
+
+A feed point is the crossing of a strap with a stripe of the same net. With
+this plan ``VDD`` is fed at 171 points (x = 85.48 + 75.6 i, y = 45 + 180 j,
+and three on the short stripes at x = 1389.98) and ``VSS`` at 168 points
+(x = 47.68 + 75.6 i, y = 135 + 180 j), for i from 0 to 23 and j from 0 to 6,
+in um from the origin. ``make
+feed-points`` lists them for the sign-off configuration. Another strap plan
+needs its feed points found and the drop measured again.
+
+Drop and current
+----------------
+
+On the workload at the slow corner the block draws 29.5 mW (sign-off run
+``base``), which is 27.3 mA on each net at 1.08 V. Run ``ir-feeds`` measured
+the static drop from the feed points to the cell and SRAM supply pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - drop (%)
+     - drop (mV)
+     - limit
+   * - ``VDD``
+     - 0.0512
+     - 0.553
+     - 2% (21.6 mV)
+   * - ``VSS``
+     - 0.0529
+     - 0.571
+     - 2% (21.6 mV)
+
+The limit is the specification's and holds per rail. Drops at the two levels
+add, because a cell sees the chip's drop from its supply to the feed points
+plus the block's drop from the feed points on. The chip's IR budget must
+therefore set aside 2% per rail for the block, of which the block uses about
+0.05%. The rest of the budget is what the chip's grid, TopMetal2 and
+TopVia2 included, may drop up to the feed points.
+
+The block holds no decoupling cells, because the kit's decap cells break rule
+M1.b, and its GDS holds no metal fill. Decoupling, fill and metal density over
+the block are the chip's work.
+
+Clocks
+======
+
+Every clock is created on its pin with no source latency, and the port
+budgets count from the mean clock arrival at the block's registers. The block
+therefore expects nothing of the chip's tree up to its pins. The chip's
+registers that talk to the block should see each clock edge when the block's
+registers do, so the chip's tree treats each clock pin as a sink with the
+block's mean arrival as its insertion delay (sign-off run ``base``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - ``clk_core``
+     - ``func``, ``capture``
+     - 1.796
+     - 1.157
+     - 0.795
+   * - ``clk_smp``
+     - ``func``, ``capture``
+     - 1.327
+     - 0.856
+     - 0.586
+   * - ``clk_cfg``
+     - ``func``
+     - 1.688
+     - 1.067
+     - 0.713
+   * - ``clk_scan``
+     - ``shift``
+     - 1.718
+     - 1.099
+     - 0.755
+   * - ``clk_scan`` at the ``clk_cfg`` flops
+     - ``capture``
+     - 1.779
+     - 1.125
+     - 0.754
+
+Insertion delay and skew over all flop, latch and SRAM clock pins come from
+the clock check (``make clock-skew``) on the final layout with the slow
+parasitics of sign-off run ``base``, at the slow corner with 5% derate. They
+equal those of run ``signoff-pass``. The specification's budget is 3.0 ns of
+insertion delay and 0.6 ns of skew per domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clock
+     - sinks
+     - insertion (ns)
+     - skew (ns)
+   * - ``func``
+     - ``clk_core``
+     - 3,497
+     - 1.582 to 1.995
+     - 0.414
+   * - ``func``
+     - ``clk_cfg``
+     - 1,295
+     - 1.724 to 1.802
+     - 0.078
+   * - ``func``
+     - ``clk_core`` with ``clk_cfg``
+     - 4,792
+     - 1.582 to 1.995
+     - 0.414
+   * - ``func``, ``capture``
+     - ``clk_smp``
+     - 937
+     - 1.155 to 1.427
+     - 0.273
+   * - ``capture``
+     - ``clk_core``
+     - 3,497
+     - 1.582 to 1.995
+     - 0.414
+   * - ``capture``
+     - ``clk_scan`` at the ``clk_cfg`` flops
+     - 1,295
+     - 1.819 to 1.897
+     - 0.078
+   * - ``shift``
+     - ``clk_scan``
+     - 5,717
+     - 1.464 to 1.917
+     - 0.453
+
+The constraints keep 3% of each period as setup uncertainty (0.219 ns on
+``clk_core``) and 0.05 ns for hold. The chip's jitter and the skew of its tree
+at the block's pins must fit inside them. Each input, the clocks included,
+was timed driven by ``sg13g2_buf_4``.
+
+``clk_cfg`` and ``clk_core``
+----------------------------
+
+``clk_cfg`` is ``clk_core`` divided by two in the chip, and the block times the
+paths between the two as synchronous, both clocks rising at 0. The chip must
+make ``clk_cfg`` from the same source as ``clk_core``, with its rising edges on
+rising edges of ``clk_core``, and deliver the two to the block's pins with
+their rising edges aligned. ``clk_cfg`` may reach its pin at most 0.111 ns
+before ``clk_core`` or 0.188 ns after it. These margins are the worst hold
+slack of the paths from ``clk_cfg`` to ``clk_core`` and from ``clk_core`` to
+``clk_cfg``, read at the fast corner on the layout and parasitics of sign-off
+run ``base``. The setup margins are larger at all corners (0.767 ns from
+``clk_cfg`` to ``clk_core`` at the slow corner).
+
+Resets
+======
+
+Each domain has a reset port of its own, asserted low and asynchronously, and
+released through a two-flop synchronizer on the domain's clock. The core
+synchronizer takes ``rst_core_n`` AND ``rst_cfg_n``, so ``rst_cfg_n`` resets the
+core too. The resets may be released in any order and at any phase. Each
+domain also holds a reset level for eight cycles of its clock after its
+release, which tells the other domains through their synchronizers that it
+has been reset.
+
+At power-up all three resets are held low, with all clocks running, for at
+least 16 ``clk_cfg`` cycles, as in the four-state reset check (``make
+reset-sim``, which releases them in a random order). The flops that drive SRAM
+pins have no reset and become known at the first clock edges. Later, a reset
+of one domain may be as short as one cycle of its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - domains reset
+     - out of reset
+     - effect on the others
+   * - ``rst_cfg_n``
+     - ``clk_cfg`` and ``clk_core``
+     - second ``clk_cfg`` and second ``clk_core`` edge after the rise
+     - Configuration returns to its reset values, which disable the front and
+       the engine, and the core resets as with ``rst_core_n``. The front drops
+       any partial symbol when it sees its enable fall. The AXI ready and
+       valid outputs stay low while the reset is low.
+   * - ``rst_core_n``
+     - ``clk_core``
+     - second ``clk_core`` edge after the rise
+     - The engine and the report queue reset, and ``rpt_valid`` falls. The
+       front clears its write side through a handshake on ``clk_smp``, which
+       must be running. Configuration and SRAM contents are kept.
+   * - ``rst_smp_n``
+     - ``clk_smp``
+     - second ``clk_smp`` edge after the rise
+     - Samples are ignored. The core clears its read pointer and drops a load
+       in progress with no report. An occasion already loaded goes on.
+
+The host may start an AXI access in the first ``clk_cfg`` cycle after the cfg
+synchronizer releases. Reads of the core's status (``STATUS``, ``DISCARDED``,
+``OCCASIONS``) answer SLVERR while the slave sees the core reset level, and
+reference accesses do so for three ``clk_cfg`` cycles more. The level falls ten
+``clk_core`` edges after ``rst_core_n`` (or ``rst_cfg_n``) rises and reaches the
+slave two ``clk_cfg`` cycles later, so these accesses succeed from about the
+tenth ``clk_cfg`` cycle after the rise.
+
+Test
+====
+
+``test_mode`` is high for the whole of a test and low in ``func``. It selects
+``clk_scan`` at the ``clk_cfg`` flops, lets the two on-block clock controllers
+(OCCs) pass ``clk_scan`` in shift and pulses in capture, and makes each reset
+port drive its domain's reset directly, past the synchronizer. The tester
+holds the resets high from the first shift to the last capture. ``scan_en``
+must be low whenever ``test_mode`` is low. The clock muxes are plain muxes, so
+``test_mode`` changes only on entry to and exit from test. The first shift
+loads the chains after entry, and the chip resets the block after exit.
+
+Eight chains hold the 5,703 scan flops and shift on ``clk_scan`` at up to
+25 MHz. The twelve OCC flops are not on a chain. Where a chain passes from one
+clock domain to the next, a lockup latch holds the last bit of the first
+domain for half a ``clk_scan`` cycle and adds no shift cycle. The lengths
+below were counted from the final DEF, and the scan check (``make
+scan-shift``) shifted a walking one, a walking zero and a random pattern
+through each chain of the final netlist in the simulator (run
+``signoff-pass``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - in, out
+     - flops
+     - clock domains in shift order
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - 712
+     - ``clk_cfg``
+   * - 1
+     - ``scan_in[1]``, ``scan_out[1]``
+     - 713
+     - ``clk_cfg`` (582), lockup latch, ``clk_smp`` (131)
+   * - 2
+     - ``scan_in[2]``, ``scan_out[2]``
+     - 713
+     - ``clk_smp``
+   * - 3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - 713
+     - ``clk_smp`` (84), lockup latch, ``clk_core`` (629)
+   * - 4 to 7
+     - ``scan_in[4]`` to ``scan_in[7]``, ``scan_out[4]`` to ``scan_out[7]``
+     - 713 each
+     - ``clk_core``
+
+A load therefore takes 713 ``clk_scan`` cycles (28.5 us at 25 MHz). The
+functional inputs are held steady while the chains shift, and the functional
+outputs are not strobed.
+
+Capture
+-------
+
+``clk_core`` and ``clk_smp`` may keep running in ``shift``, where they reach
+only the OCC flops, and must run at their functional periods for the capture.
+Each OCC cuts exactly two pulses from its own clock. The test controller
+drives the sequence below. The OCC check (``make occ-check``) counted two
+pulses at each watched sink over 200 phases of the ``scan_en`` fall, none
+in shift, with the first pulse six fast cycles after the fall (run
+``signoff-pass``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - test controller
+     - block
+   * - 1
+     - Raises ``scan_en`` with ``clk_scan`` low, shifts, then parks
+       ``clk_scan`` low.
+     - The OCCs pass ``clk_scan`` and keep their pulse gates closed.
+   * - 2
+     - Lowers ``scan_en``, at any phase of the fast clocks.
+     - Each OCC takes the fall through two flops on its fast clock.
+   * - 3
+     - Waits, holding the AXI inputs and ``rpt_ready`` steady. The samples
+       may be held or driven within their budget.
+     - Each OCC opens its gate for two fast cycles, the first pulse at least
+       six and the second at most nine fast cycles after the fall.
+   * - 4
+     - Gives one ``clk_scan`` pulse, rising at least ten cycles of each fast
+       clock after the fall (81.4 ns at the ``clk_smp`` period).
+     - The ``clk_cfg`` flops capture on ``clk_scan``.
+   * - 5
+     - Parks ``clk_scan`` low, raises ``scan_en`` and shifts the result out.
+     - The OCCs pass ``clk_scan`` again and are ready for the next fall.
+
+``scan_en`` is timed in ``shift`` as a scan input, which bounds its arrival at
+the scan flops and clock gates to 25.8 ns, clock latency included. The first
+capture pulse comes later than that.
+
+Port budgets
+============
+
+The budgets are the constraints document's (section Port budgets). Each is the
+part of the period that lies outside the block, counted from the mean clock
+arrival at the block's registers (see Clocks), with every input driven by
+``sg13g2_buf_4`` and each output loaded with 20 fF. The resets have no budget,
+and their paths are bounded by a maximum delay of 7.299 ns. ``test_mode`` is a
+constant in each mode.
+
+The measured columns give the slack that the block leaves on each interface,
+the worst over all ports of the interface and over the three corners: setup
+at the slow corner and hold at the fast corner. They were read on the layout
+and parasitics of sign-off run ``base`` with the committed constraints of the
+mode, which gave the same figures as its sign-off items wherever both exist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - modes
+     - input min / max (ns)
+     - output min / max (ns)
+     - setup slack (ns)
+     - hold slack (ns)
+   * - ``smp_valid``, ``smp_sop``, ``smp_i``, ``smp_q``
+     - ``clk_smp``
+     - ``func``, ``capture``
+     - 0.5 / 3.7
+     -
+     - +3.088
+     - +0.577
+   * - AXI inputs
+     - ``clk_cfg``
+     - ``func``
+     - 0.0 / 7.3
+     -
+     - +4.843
+     - +0.103
+   * - AXI outputs
+     - ``clk_cfg``
+     - ``func``
+     -
+     - 0.0 / 7.3
+     - +5.930
+     - +0.143
+   * - ``rpt_ready``
+     - ``clk_core``
+     - ``func``
+     - 0.0 / 3.3
+     -
+     - +0.513
+     - +0.174
+   * - ``rpt_valid``, ``rpt_data``
+     - ``clk_core``
+     - ``func``
+     -
+     - 0.0 / 2.9
+     - +3.217
+     - +0.169
+   * - ``scan_in``
+     - ``clk_scan``
+     - ``shift``
+     - 0.0 / 16.0
+     -
+     - +21.265
+     - +0.255
+   * - ``scan_en``
+     - ``clk_scan``
+     - ``shift``
+     - 0.0 / 16.0
+     -
+     - +10.775
+     - +0.275
+   * - ``scan_out``
+     - ``clk_scan``
+     - ``shift``
+     -
+     - 0.0 / 16.0
+     - +21.553
+     - +0.183
+
+The chip must meet the budgets. The slack belongs to the block and may shrink
+when the layout is built again. ``rpt_ready`` has the least, on its paths to
+the report queue's output registers at the east edge.
+
+Basis of the figures
+====================
+
+Sign-off reads the layout flat, with the SRAMs timed from the kit's Liberty
+at each corner. Cell and net delays are derated by 5% early and late in all
+modes, and no further derate applies to the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - cells
+     - SRAMs
+     - parasitics
+     - used for
+   * - slow
+     - ``slow_1p08V_125C``
+     - ``slow_1p08V_125C``
+     - nominal capacitance x 1.12
+     - setup, insertion delay, power and drop
+   * - typical
+     - ``typ_1p20V_25C``
+     - ``typ_1p20V_25C``
+     - nominal
+     - clock slew, setup and hold
+   * - fast
+     - ``fast_1p32V_m40C``
+     - ``fast_1p32V_m55C``, the kit's only fast view
+     - nominal capacitance x 0.88
+     - hold
+
+The kit's extraction rules are nominal only, so the slow and fast corners
+scale the extracted capacitance and keep its resistance.
+
+The following was not checked:
+
+* The SRAMs are black boxes to DRC and LVS. Their layout and netlist are the
+  kit's.
+* Metal density was not checked.
+* Current density is not judged by sign-off, and the segment currents of the
+  grid were not compared with the kit's limits.
+* The drop is static, on the workload at the slow corner and without glitch
+  power. Dynamic drop was not measured, and the drop on the chip's TopMetal2
+  and TopVia2 up to the feed points lies outside the model.
+* The crossings check judges structure only. Gray coding and the stability of
+  qualified data rest on the testbench.
+* The equivalence proofs hold ``scan_en`` at 0. The scan path is covered by
+  the scan shift check only.
+* The hand-off views cover the slow and fast corners. The typical corner was
+  timed at sign-off but has no view.
+
+Hand-off views
+==============
+
+``make views`` writes the views from the final database into
+``build/views/`` and then checks them against the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - use in the chip
+   * - layout
+     - ``gds/cayenne.gds``
+     - Merged into the chip's GDS, placed by its origin. It holds the kit
+       SRAMs' layouts.
+   * - abstract
+     - ``lef/cayenne.lef``
+     - Placement and routing: outline, pins with antenna data, obstructions
+       on Metal1 to TopMetal1. The pin table above is generated from it by
+       ``make pin-table``.
+   * - netlist
+     - ``verilog/cayenne.v``
+     - Flat timing and simulation of the chip, with the parasitics below. It
+       has no supply pins and no fill or other cells without signal pins.
+   * - netlist with supplies
+     - ``verilog/cayenne.pg.v``
+     - The chip's LVS. It has all cells and their supply connections.
+   * - parasitics
+     - ``spef/cayenne_slow.spef``, ``spef/cayenne_fast.spef``
+     - Flat timing of the chip with ``cayenne.v``, at the slow and fast
+       corners.
+   * - constraints
+     - ``sdc/cayenne_func.sdc``, ``sdc/cayenne_shift.sdc``,
+       ``sdc/cayenne_capture.sdc``
+     - The block's constraints in each mode, written after the clock tree with
+       propagated clocks and all delays as numbers. They serve to time the
+       block alone inside a flat chip run and to carry its exceptions into the
+       chip's. ``sdc/source/`` holds the constraint files they come from.
+   * - timing models
+     - ``lib/cayenne_MODE_CORNER.lib``, MODE ``func``, ``shift`` or
+       ``capture``, CORNER ``slow`` or ``fast``
+     - Hierarchical timing of the chip. Each model holds the block's arcs in
+       one mode, its clock insertion included, and no driver at the inputs,
+       so the chip's drivers are timed with it. The chip times each of its modes
+       with the block's model of the same mode.
