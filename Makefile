@@ -82,7 +82,7 @@ final: route
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL)/cayenne.def LAYOUT_IMAGE=$(FINAL)/cayenne.png \
 	  $(VIEWER_EXE) -exit flow/picture.tcl
 
-# sign-off, the own checks on the final layout first
+# sign-off, the own checks on the final layout first and the hand-off views last
 SIGNOFF_CHECKS ?= own-checks
 
 signoff-slack:
@@ -91,6 +91,15 @@ signoff-slack:
 signoff: final
 	$(MAKE) --no-print-directory $(SIGNOFF_CHECKS)
 	signoff run signoff/cayenne.toml --out $(ROOT)/build/signoff/full
+	$(MAKE) --no-print-directory views SIGNOFF_RUN=$(ROOT)/build/signoff/full
+
+# ten worst setup and hold endpoints of each mode and corner, on a sign-off run's parasitics
+.PHONY: margins
+margins:
+	python3 scripts/margins.py --db $(RESULTS)/6_final.odb --constraints $(ROOT)/constraints \
+	  --spef-slow $(SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef --spef-fast $(SIGNOFF_RUN)/parasitics/fast_1p32V_m40C.spef \
+	  --libs-slow $(SLOW_LIBS) --libs-fast $(FAST_VIEW_LIBS) --timer '$(TIMER)' --script flow/margins.tcl \
+	  --out $(ROOT)/build/margins/$(notdir $(SIGNOFF_RUN))
 
 # supply feed points at the chip's TopMetal2 straps
 .PHONY: feed-points
@@ -114,12 +123,6 @@ equiv-layout: $(NETLIST)
 	LAYOUT_DB=$(RESULTS)/3_place.odb LAYOUT_NETLIST=$(BUILD)/placed.v $(LAYOUT_EXE) -exit flow/write_netlist.tcl
 	$(call prove_layout,$(BUILD)/equiv/layout,$(NETLIST),$(BUILD)/placed.v)
 
-# checks after placement
-FLOW_CHECK_DB ?= $(RESULTS)/3_place.odb
-FLOW_CHECK_MODES ?= func $(SDC) $(foreach mode,shift capture,$(if $(wildcard constraints/$(mode).sdc),$(mode) $(ROOT)/constraints/$(mode).sdc))
-FLOW_CHECK_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(foreach size,1P 2P,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(size)_256x32_c2_bm_bist_slow_1p08V_125C.lib)
-
 # formal proofs
 PROOF_DIR ?= $(ROOT)/build/formal
 
@@ -130,21 +133,18 @@ proof:
 	  || (grep -E 'summary|DONE|ERROR' $(abspath $(PROOF_DIR))/load_abort.log; false)
 	grep -E 'summary: successful|DONE' $(PROOF_DIR)/load_abort.log
 
+# checks after placement
+FLOW_CHECK_DB ?= $(RESULTS)/3_place.odb
+FLOW_CHECK_MODES ?= func $(SDC) $(foreach mode,shift capture,$(if $(wildcard constraints/$(mode).sdc),$(mode) $(ROOT)/constraints/$(mode).sdc))
+FLOW_CHECK_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach size,1P 2P,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(size)_256x32_c2_bm_bist_slow_1p08V_125C.lib)
+
 flow-checks:
 	LAYOUT_DB=$(FLOW_CHECK_DB) CHECK_MODES="$(FLOW_CHECK_MODES)" LIB_FILES="$(FLOW_CHECK_LIBS)" \
 	  $(LAYOUT_EXE) -threads 4 -exit flow/checks.tcl > $(BUILD)/flow_checks.log 2>&1 \
 	  || (grep -E 'FLW-00[56][0-9]|Error' $(BUILD)/flow_checks.log; false)
 	grep -E 'FLW-00[56][0-9]' $(BUILD)/flow_checks.log
 
-# continuous integration of the implementation flow
-# The stock flow is told that its netlist is up to date, so the variant's layout is removed
-# first, or an old placement would outlive a new netlist.
-ci-flow:
-	$(MAKE) --no-print-directory synth
-	rm -rf $(LAYOUT)/*/ihp-sg13g2/cayenne/$(VARIANT)
-	$(MAKE) --no-print-directory place
-	$(MAKE) --no-print-directory flow-checks
-	$(MAKE) --no-print-directory equiv
 # exception report
 # Each mode's port values are the specification's, and the report's proofs rest on them. The
 # layout flow's reading of the functional SDC is reported as mode layout.
@@ -164,6 +164,15 @@ exceptions:
 	$(call exception_report,layout,$(SDC),)
 	tail -n 2 $(EXCEPTIONS)/*.txt
 
+# continuous integration of the implementation flow
+# The stock flow is told that its netlist is up to date, so the variant's layout is removed
+# first, or an old placement would outlive a new netlist.
+ci-flow:
+	$(MAKE) --no-print-directory synth
+	rm -rf $(LAYOUT)/*/ihp-sg13g2/cayenne/$(VARIANT)
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory flow-checks
+	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory equiv-layout
 	signoff run signoff/cayenne.toml -j 4 --early $(BUILD)/placed.def --out build/signoff/early
 	$(MAKE) --no-print-directory check-floorplan
@@ -223,6 +232,135 @@ clock-skew:
 	  --rules $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules --out $(CHECK_OUT)/clock
 
 own-checks: scan-shift reset-sim occ-check clock-skew check-floorplan
+
+# hand-off views
+# Every view is taken from the final database. The netlist check compares with the database that
+# the LVS of a whole sign-off run passed, so views follow that run.
+VIEWS ?= $(ROOT)/build/views
+VIEWS_WORK ?= $(ROOT)/build/views-work
+SIGNOFF_RUN ?= $(ROOT)/build/signoff/full
+VIEW_SOURCE := $(RESULTS)/6_final
+VIEW_NETLISTS := $(VIEWS)/verilog/cayenne.v $(VIEWS)/verilog/cayenne.pg.v
+VIEW_SPEFS := $(VIEWS)/spef/cayenne_slow.spef $(VIEWS)/spef/cayenne_fast.spef
+VIEW_SDCS := $(foreach mode,func shift capture,$(VIEWS)/sdc/cayenne_$(mode).sdc)
+VIEW_BLOCKED_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+VIEW_FREE_LAYERS := TopMetal2
+FAST_VIEW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach m,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist, \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+run_view = $(1) > $(VIEWS_WORK)/$(2).log 2>&1 || { tail -5 $(VIEWS_WORK)/$(2).log; rm -f $(3); exit 1; }
+
+.PHONY: views views-gds views-lef views-netlist views-spef views-sdc check-views equiv-views
+
+views: views-gds views-lef views-netlist views-spef views-sdc views-liberty
+	$(MAKE) --no-print-directory check-views
+
+views-gds: $(VIEWS)/gds/cayenne.gds
+views-lef: $(VIEWS)/lef/cayenne.lef
+views-netlist: $(VIEW_NETLISTS)
+views-spef: $(VIEW_SPEFS)
+
+views-sdc: $(VIEW_SDCS)
+	mkdir -p $(VIEWS)/sdc/source
+	cp constraints/* $(VIEWS)/sdc/source/
+
+$(VIEWS)/gds/cayenne.gds: $(VIEW_SOURCE).gds
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(VIEWS)/lef/cayenne.lef: $(VIEW_SOURCE).odb flow/view_lef.tcl
+	mkdir -p $(dir $@) $(VIEWS_WORK)
+	$(call run_view,LAYOUT_DB=$< ABSTRACT_LEF=$(VIEWS_WORK)/abstract.lef VIEW_LEF=$@ \
+	  BLOCKED_LAYERS="$(VIEW_BLOCKED_LAYERS)" $(LAYOUT_EXE) -threads 4 -exit flow/view_lef.tcl,lef,$@)
+
+$(VIEW_NETLISTS) &: $(VIEW_SOURCE).odb flow/view_netlist.tcl
+	mkdir -p $(VIEWS)/verilog $(VIEWS_WORK)
+	$(call run_view,LAYOUT_DB=$< TIMING_NETLIST=$(word 1,$(VIEW_NETLISTS)) SUPPLY_NETLIST=$(word 2,$(VIEW_NETLISTS)) \
+	  $(LAYOUT_EXE) -threads 4 -exit flow/view_netlist.tcl,netlist,$(VIEW_NETLISTS))
+
+# The kit's extraction rules are nominal. As at sign-off, the slow corner takes 1.12 times the
+# extracted capacitance and the fast corner 0.88 times, and resistance stays as extracted. Each
+# corner has a session of its own, because in one session the second corner came out at the
+# ratio of the two scales.
+RC_SCALE_slow := 1.12
+RC_SCALE_fast := 0.88
+
+$(VIEW_SPEFS): $(VIEWS)/spef/cayenne_%.spef: $(VIEW_SOURCE).def flow/view_spef.tcl
+	mkdir -p $(dir $@) $(VIEWS_WORK)
+	$(call run_view,LEF_FILES="$(LAYOUT_LEFS)" LAYOUT_DEF=$< RC_SCALE=$(RC_SCALE_$*) VIEW_SPEF=$@ \
+	  RC_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	  $(EXTRACT_EXE) -threads 4 -exit flow/view_spef.tcl,spef_$*,$@)
+
+$(VIEW_SDCS): $(VIEWS)/sdc/cayenne_%.sdc: constraints/%.sdc $(wildcard constraints/*.tcl) $(VIEW_SOURCE).odb \
+  $(VIEW_SPEFS) flow/view_sdc.tcl
+	mkdir -p $(dir $@) $(VIEWS_WORK)
+	$(call run_view,SIGNOFF_MODE=$* MODE_SDC=$(ROOT)/$< LAYOUT_DB=$(VIEW_SOURCE).odb \
+	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_VIEW_LIBS)" SLOW_SPEF=$(word 1,$(VIEW_SPEFS)) \
+	  FAST_SPEF=$(word 2,$(VIEW_SPEFS)) VIEW_SDC=$@ $(LAYOUT_EXE) -threads 4 -exit flow/view_sdc.tcl,sdc_$*,$@)
+
+check-views:
+	python3 scripts/check_lef.py --lef $(VIEWS)/lef/cayenne.lef --def $(FINAL)/cayenne.def \
+	  --netlist $(word 1,$(VIEW_NETLISTS)) --lefs $(LAYOUT_LEFS) --blocked $(VIEW_BLOCKED_LAYERS) \
+	  --free $(VIEW_FREE_LAYERS) --timer '$(TIMER)' --script flow/view_read_lef.tcl --out $(VIEWS_WORK)/lef
+	python3 scripts/check_sdc.py $(VIEW_SDCS)
+	python3 scripts/check_lvs_netlist.py --netlist $(word 2,$(VIEW_NETLISTS)) --run $(SIGNOFF_RUN) \
+	  --def $(FINAL)/cayenne.def --gds $(VIEWS)/gds/cayenne.gds
+	$(MAKE) --no-print-directory check-liberty
+	$(MAKE) --no-print-directory equiv-views
+
+# The netlist with supplies is proven against the synthesized one, and that against the source.
+# The proof reads no supply pins, so a copy without them and without the fill is proven.
+equiv-views:
+	mkdir -p $(VIEWS_WORK)/equiv
+	$(call run_view,LEF_FILES="$(LAYOUT_LEFS)" SUPPLY_NETLIST=$(word 2,$(VIEW_NETLISTS)) TOP=$(TOP) \
+	  LOGIC_NETLIST=$(VIEWS_WORK)/equiv/logic.v $(LAYOUT_EXE) -threads 1 -exit flow/view_logic.tcl,equiv/logic,)
+	$(call prove_rtl,$(VIEWS_WORK)/equiv/rtl,$(NETLIST),$(dir $(NETLIST))stages,$(RTL_LIST),$(TAPS))
+	$(call prove_layout,$(VIEWS_WORK)/equiv/layout,$(NETLIST),$(VIEWS_WORK)/equiv/logic.v)
+
+# timing models
+# Each mode and corner is written in a session of its own, because with both corners loaded the
+# fast model would get the slow delays.
+LIBERTY_DIR ?= $(VIEWS)/lib
+LIBERTY_WORK ?= $(ROOT)/build/views-lib-work
+LIBERTY_SPEF = $(VIEWS)/spef/cayenne_$(1).spef
+LIBERTY_LIBS_slow = $(SLOW_LIBS)
+LIBERTY_LIBS_fast = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach m,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist, \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+LIBERTY_slow := $(foreach mode,func shift capture,$(LIBERTY_DIR)/cayenne_$(mode)_slow.lib)
+LIBERTY_fast := $(foreach mode,func shift capture,$(LIBERTY_DIR)/cayenne_$(mode)_fast.lib)
+liberty_view = mkdir -p $(LIBERTY_DIR) $(LIBERTY_WORK) && \
+  VIEW_MODE=$(1) VIEW_SDC=$(ROOT)/constraints/$(1).sdc LIB_FILES="$(LIBERTY_LIBS_$(2))" \
+  LAYOUT_DB=$(RESULTS)/6_final.odb VIEW_SPEF=$(call LIBERTY_SPEF,$(2)) VIEW_LIB=$@ \
+  $(LAYOUT_EXE) -threads 1 -exit flow/view_liberty.tcl > $(LIBERTY_WORK)/$(1)_$(2).log 2>&1 \
+  || { tail -5 $(LIBERTY_WORK)/$(1)_$(2).log; rm -f $@; exit 1; }
+
+.PHONY: views-liberty check-liberty
+
+views-liberty: $(LIBERTY_slow) $(LIBERTY_fast)
+
+$(LIBERTY_slow): $(LIBERTY_DIR)/cayenne_%_slow.lib: $(RESULTS)/6_final.odb $(call LIBERTY_SPEF,slow) \
+  $(wildcard constraints/*) flow/view_liberty.tcl
+	$(call liberty_view,$*,slow)
+
+$(LIBERTY_fast): $(LIBERTY_DIR)/cayenne_%_fast.lib: $(RESULTS)/6_final.odb $(call LIBERTY_SPEF,fast) \
+  $(wildcard constraints/*) flow/view_liberty.tcl
+	$(call liberty_view,$*,fast)
+
+LIBERTY_CHECKED ?= $(LIBERTY_DIR)
+
+check-liberty:
+	python3 scripts/check_liberty.py --views $(LIBERTY_CHECKED) --layout $(RESULTS)/6_final.odb \
+	  --netlist $(RESULTS)/6_final.v --slow-libs $(LIBERTY_LIBS_slow) --fast-libs $(LIBERTY_LIBS_fast) \
+	  --slow-spef $(call LIBERTY_SPEF,slow) --fast-spef $(call LIBERTY_SPEF,fast) --timer '$(TIMER)' \
+	  --out $(LIBERTY_WORK)/check
+
+# integration notes
+PIN_LEF ?= $(VIEWS)/lef/cayenne.lef
+
+.PHONY: pin-table
+pin-table:
+	python3 scripts/pin_table.py $(PIN_LEF) --out doc/pins.inc
 
 clean:
 	rm -rf $(BUILD)
