@@ -4,10 +4,14 @@ design = "design.json"
 # clk_cfg is clk_core divided by two outside the block, rising edges aligned
 related_clocks = [["clk_cfg", "clk_core"]]
 
+# another layout is judged with -D build=FOLDER
+[vars]
+build = "build/cayenne"
+
 [files]
-synth = "build/cayenne/synth/cayenne.v"
-def = "build/cayenne/final/cayenne.def"
-gds = "build/cayenne/final/cayenne.gds"
+synth = "$build/synth/cayenne.v"
+def = "$build/final/cayenne.def"
+gds = "$build/final/cayenne.gds"
 
 [[mode]]
 name = "func"
