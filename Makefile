@@ -88,9 +88,14 @@ SIGNOFF_CHECKS ?= own-checks
 signoff-slack:
 	signoff run signoff/cayenne.toml --only slack,electrical --out $(ROOT)/build/signoff-slack
 
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, and --release applies the
+# release bars
+SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
+
 signoff: final
 	$(MAKE) --no-print-directory $(SIGNOFF_CHECKS)
-	signoff run signoff/cayenne.toml --out $(ROOT)/build/signoff/full
+	signoff run signoff/cayenne.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ROOT)/build/signoff/full
 	$(MAKE) --no-print-directory views SIGNOFF_RUN=$(ROOT)/build/signoff/full
 
 # ten worst setup and hold endpoints of each mode and corner, on a sign-off run's parasitics
