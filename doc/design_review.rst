@@ -7,7 +7,8 @@ by working concrete cases through it. Each finding below gives the failing
 case, its severity, the fix now in the specification or the reason for none,
 and the test or run that covers it. Rows R1 to R14 come from the first review
 of the plan, rows S1 to S4 from a second reading of the plan and the
-requirements. Bench runs are named by their plusargs (see the testbench
+requirements, and rows C1 onward from a review of the first full pass and
+from reading its timing margins. Bench runs are named by their plusargs (see the testbench
 section of the README), layout runs by their record in ``runs/``.
 
 .. list-table::
@@ -158,3 +159,71 @@ section of the README), layout runs by their record in ``runs/``.
      - ``shift`` timing of ``scan_en``; the OCC netlist check
        (``make occ-check``), first pulse at least six fast cycles after the
        fall
+   * - C1
+     - The static IR drop of 0.048% was measured with every TopMetal1 pin
+       shape as an ideal supply, close to a perfect grid, while the chip
+       feeds the block only where its TopMetal2 straps cross those stripes,
+       and no document stated where that is.
+     - serious
+     - The specification's power grid section states the assumed strap plan
+       (10 um TopMetal2 straps, 180 um per net) and its derivation, and the
+       sign-off configuration feeds each rail only at the crossings, which a
+       script finds in the final DEF.
+     - run ``ir-feeds``; the sign-off ir check at the feed points (run
+       ``closure``)
+   * - C2
+     - 10,066 of 46,366 endpoints sat under 20 exceptions with no count or
+       proof per exception, and the ports that a mode does not use had a
+       false path inside one clock without a proof.
+     - serious
+     - Those ports are bounded like asynchronous inputs, only the shift
+       inputs keep a false path, and the constraints document lists each
+       exception with its endpoint count and reason.
+     - ``make exceptions``, which fails on an unproved false path inside one
+       clock; the sign-off sdc, constrained and exceptions checks
+   * - C3
+     - The load-abort mutant was called equivalent on a proof that was kept
+       outside the repository, and the ``engine_en`` survivor had no written
+       condition.
+     - minor
+     - The k-induction proof is committed, and the exposing condition of the
+       ``engine_en`` mutant is written down with an assertion that fails once
+       the window can be reached.
+     - ``make proof``; assertion ``idle_clear_when_enabled`` in every bench
+       run
+   * - C4
+     - The CI entry installed only make, python3 and git, so a new machine
+       failed somewhere inside ``make ci`` without saying what was missing.
+     - minor
+     - The entry checks every program that ``make ci`` runs, installs the
+       Debian packages among them and names the rest when they are missing.
+     - fresh clones with an empty build folder and an empty HOME
+   * - C5
+     - The macro and pin scripts typed the SRAM sizes, so another macro
+       variant would have been placed on the old outlines.
+     - minor
+     - The sizes come from the masters in the database.
+     - byte-identical placed DEF; the floorplan rules check in CI
+   * - C6
+     - The report queue's entries spread 1 mm west of the east edge, and
+       ``rpt_ready`` reached the output registers over 600 um with a buf_1 at
+       the end, the worst port path at +0.513 ns.
+     - minor
+     - The queue is placed in a region at the east end of the middle band,
+       which is removed before timing repair and the clock tree.
+     - ``make margins`` on run ``closure``
+   * - C7
+     - Port buffers were placed next to their loads, up to 800 um from the
+       pin (``scan_in[7]``), so the chip saw a long wire at the pin, and the
+       block's timing model differed from flat timing by 48 ps there.
+     - minor
+     - Every port's buffer is moved beside its pin before timing repair.
+     - ``make check-liberty``
+   * - C8
+     - The layout tool's extraction reads long wires at a fifth of
+       sign-off's resistance, so repair left X1 drivers on 100 to 160 fF at
+       up to 1.4 ns slew, and a path through three of them lost 0.4 ns at
+       sign-off.
+     - minor
+     - The layout flow repairs every net to 0.6 ns of slew.
+     - the sign-off slack check (run ``closure``)
