@@ -441,6 +441,11 @@ Sizes
      - 10 um
      - room for the pin flops and hold cells at each pin edge
 
+The outline was frozen with the RTL at these figures and is given to the
+layout as coordinates, die (0, 0) to (1895.545, 1263.760) and core (34.02,
+22.68) to (1861.525, 1241.08), so that later changes of the synthesized area
+do not move it.
+
 The two rows of SRAMs in the north need 702.83 + 211 + 2 x 416.64 + 80 um,
 so the core width of 1827.5 um leaves the sample buffer pair in the
 northwest with a 211 um gap to the work quad.

@@ -58,4 +58,51 @@ SRAMs inside the core. The record of each run gives the cause and the fix.
      - 2 tracks on 2 edges, router clean
      - 0
      - 1,335,308
-
+   * - ``ir-feeds`` (layout of ``signoff-pass``)
+     - power and IR at the strap crossings
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - 1,335,308
+   * - ``margins``, trial ``rq`` 1
+     - GDS, slack only
+     - -0.316
+     - not read
+     - +0.007 (fast)
+     - not read
+     - not run
+     - not read
+   * - ``margins``, trial ``rq`` 4
+     - GDS, slack, clocks, electrical
+     - +0.232
+     - not read
+     - -0.095 (fast)
+     - not read
+     - not run
+     - not read
+   * - ``margins``, trial ``rq`` 6
+     - GDS, slack, clocks, electrical
+     - +0.212
+     - 0.000
+     - +0.104 (fast)
+     - not read
+     - not run
+     - not read
+   * - ``margins``, trial ``cand``
+     - GDS, whole sign-off run, FAIL (die-area goal)
+     - +0.575
+     - 0.000
+     - +0.107 (fast)
+     - not read
+     - 0
+     - 1,354,171
+   * - ``closure``
+     - GDS, whole sign-off run from a fresh clone, SIGNOFF PASS
+     - +0.546
+     - 0.000
+     - +0.110 (fast)
+     - not read
+     - 0
+     - 1,355,368

@@ -1,15 +1,15 @@
 name,figure,value
 cayenne,bench_users4_cycles,16124
-cayenne,cell_area_um2,746867
+cayenne,cell_area_um2,766927
 cayenne,core_area_um2,2.22419e+06
 cayenne,die_area_um2,2.39551e+06
-cayenne,excepted_endpoints,10066
+cayenne,excepted_endpoints,10203
 cayenne,exceptions,20
-cayenne,hold_slack_ns,0.081281
+cayenne,hold_slack_ns,0.110289
 cayenne,max_delays_ns,7.299
 cayenne,period_ns,7.299
-cayenne,power_mw,29.5257
-cayenne,setup_slack_ns,0.407518
-cayenne,synth_cells,38822
-cayenne,timed_endpoints,46366
-cayenne,wire_length_um,2.4037e+06
+cayenne,power_mw,30.0969
+cayenne,setup_slack_ns,0.545751
+cayenne,synth_cells,38918
+cayenne,timed_endpoints,46592
+cayenne,wire_length_um,2.35658e+06
