@@ -181,8 +181,8 @@ Exceptions
 ==========
 
 Every exception of the sign-off modes, and the clock groups of the layout flow,
-is listed below with the endpoints it covers on the final layout of sign-off
-run ``base``, at commit be4540b. ``make exceptions`` makes the counts. It reads
+is listed below with the endpoints it covers on the final layout of sign-off run
+``closure``, at commit 11213aa. ``make exceptions`` makes the counts. It reads
 each mode's SDC on that layout in the layout tool at the slow corner and writes
 ``build/exceptions/MODE.txt``. A path exception covers the endpoints of the
 paths that its ``-from`` and ``-to`` name, counted before any false path
@@ -221,7 +221,7 @@ have a row each.
    * - ``func``
      - resets, ``scan_in``
      - every endpoint
-     - 18
+     - 17
      - max delay 7.299 ns
      - The resets are asynchronous to every clock and reach the reset
        synchronizers. ``scan_in`` reaches the chain heads of every domain and
@@ -229,7 +229,7 @@ have a row each.
    * - ``func``
      - resets, ``scan_in``
      - every endpoint
-     - 18
+     - 17
      - false path, hold
      - Goes with the bound. The inputs have no clock, so the cut covers no
        hold check inside one clock.
@@ -330,7 +330,7 @@ have a row each.
    * - ``capture``
      - resets, AXI inputs, ``rpt_ready``, ``scan_in``
      - every endpoint
-     - 1,669
+     - 1,668
      - max delay 7.299 ns
      - The resets as in ``shift`` and ``scan_in`` as in ``func``. The tester
        holds the AXI inputs and ``rpt_ready`` steady around the capture
@@ -338,7 +338,7 @@ have a row each.
    * - ``capture``
      - resets, AXI inputs, ``rpt_ready``, ``scan_in``
      - every endpoint
-     - 1,669
+     - 1,668
      - false path, hold
      - Goes with the bound. The inputs have no clock in ``capture``.
    * - ``capture``
@@ -412,25 +412,25 @@ or the GATE pin of a clock gate whose SCE is 1. It fails otherwise.
 Ports that a mode does not use
 ------------------------------
 
-The constraints at commit be4540b give every port that a mode does not use a
-nominal clock and cut all of its paths. The exception report finds these false
-paths inside one clock with nothing to prove them (6, 106 and 248 endpoints in
-``func``, ``shift`` and ``capture``) and fails on them. Timing the ports against
-their nominal clock instead is not possible, because sign-off then asks for a
-budget that the specification gives only in the mode that uses the port. The
-unused inputs therefore have no clock, and the paths through unused ports get
-the crossing bound, which still checks each of them. ``scan_out`` keeps its
-nominal clock for hold, which also keeps the chain tails of the other domains
-crossings into it. The functional inputs in ``shift`` stay cut, because the
-proof above covers them, and a nominal clock keeps them synchronous inputs of
-the mode.
+The constraints at commit be4540b gave every port that a mode does not use a
+nominal clock and cut all of its paths. On the final layout of sign-off run
+``base`` the exception report found these false paths inside one clock with
+nothing to prove them (6, 106 and 248 endpoints in ``func``, ``shift`` and
+``capture``) and failed on them. Timing the ports against their nominal clock
+instead is not possible, because sign-off then asks for a budget that the
+specification gives only in the mode that uses the port. The unused inputs
+therefore have no clock, and the paths through unused ports get the crossing
+bound, which still checks each of them. ``scan_out`` keeps its nominal clock for
+hold, which also keeps the chain tails of the other domains crossings into it.
+The functional inputs in ``shift`` stay cut, because the proof above covers
+them, and a nominal clock keeps them synchronous inputs of the mode.
 
 .. list-table::
    :header-rows: 1
 
    * - mode
      - false path at be4540b
-     - endpoints
+     - endpoints, run ``base``
      - now
    * - ``func``
      - to ``scan_out``
@@ -461,16 +461,19 @@ the mode.
      - 65
      - max delay 7.299 ns
 
-Sign-off run ``base`` records 20 exceptions over 10,066 endpoints, with 46,366
-endpoints timed in the three modes. The exception figure counts each call of the
-constraints once, case analysis included, and the endpoint figure adds up the
-path exceptions of every mode. The exception report counts 10,090 on the same
-constraints. The difference is the reset pins of the twelve OCC flops in
-``shift``, under both the reset bound and its hold cut, which the layout tool
-times and the sign-off timer leaves out because their clocks are held. The
-partial sign-off run ``after`` (sdc, constrained, exceptions, slack and clocks)
-passes on the same layout with the constraints above, and a run of the
-crossings check on them passes too.
+Sign-off run ``closure`` records 20 exceptions over 10,203 endpoints, with
+46,592 endpoints timed in the three modes. The exception figure counts each call
+of the constraints once, case analysis included, and the endpoint figure adds
+up the path exceptions of every mode. The exception report counts 10,227 on the
+same layout and constraints. The difference is the reset pins of the twelve OCC
+flops in ``shift``, under both the reset bound and its hold cut, which the
+layout tool times and the sign-off timer leaves out because their clocks are
+held.
+
+Sign-off run ``base`` judged its final layout with the constraints of commit
+be4540b. The partial sign-off run ``after`` (sdc, constrained, exceptions,
+slack and clocks) passed on that layout with the constraints above, and a run
+of the crossings check on them passed too.
 
 .. list-table::
    :header-rows: 1
@@ -478,36 +481,49 @@ crossings check on them passes too.
    * - figure
      - run ``base``
      - run ``after``
+     - run ``closure``
    * - exceptions
+     - 20
      - 20
      - 20
    * - excepted endpoints, sign-off
      - 10,066
      - 10,207
+     - 10,203
    * - excepted endpoints, exception report
      - 10,090
      - 10,231
+     - 10,227
    * - endpoints under a false path for setup and hold
      - 536
+     - 167
      - 167
    * - timed endpoints
      - 46,366
      - 46,594
+     - 46,592
    * - worst setup slack, all modes
      - +0.408 ns
      - +0.408 ns
+     - +0.546 ns
    * - worst hold slack, all modes
      - +0.081 ns
      - +0.081 ns
+     - +0.110 ns
    * - worst slack on a newly bounded output
      -
      - +6.051 ns (``scan_out[6]`` in ``capture``, slow)
+     - +5.557 ns (``scan_out[7]`` in ``func`` and ``capture``, slow)
    * - worst hold slack on ``scan_out`` in ``capture``
      -
      - +1.020 ns (fast)
+     - +0.963 ns (fast)
 
-The excepted endpoints rise by 141 because the inputs that ``capture`` does not
-use now count twice, under the bound and under its hold cut.
+The excepted endpoints rise by 141 from run ``base`` to run ``after`` because
+the inputs that ``capture`` does not use now count twice, under the bound and
+under its hold cut. On the final layout of run ``closure`` the four rows of the
+resets and ``scan_in`` in ``func`` and ``capture`` each cover one endpoint fewer
+than in run ``after``.
 
 Hand-off constraints
 ====================

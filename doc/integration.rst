@@ -3,7 +3,7 @@ Cayenne-SIC integration
 =========================
 
 ``cayenne`` is handed to the chip as one hard block, a routed layout of
-46,601 placed instances and ten kit SRAMs in IHP SG13G2, with its signal pins
+48,670 placed instances and ten kit SRAMs in IHP SG13G2, with its signal pins
 on three edges, its supply pins on TopMetal1 and nothing drawn on TopMetal2.
 It runs on four clocks (``clk_core`` at 7.299 ns, ``clk_smp`` at 8.138 ns,
 ``clk_cfg`` at 14.598 ns and ``clk_scan`` at 40 ns) in three modes (``func``,
@@ -12,10 +12,10 @@ It runs on four clocks (``clk_core`` at 7.299 ns, ``clk_smp`` at 8.138 ns,
 document (Cayenne-SIC interface), and its timing constraints in the
 constraints document (Constraints).
 
-Figures name the run that made them. Sign-off run ``base`` judged the final
-layout in all three modes at three corners and ended SIGNOFF PASS. Run
-``signoff-pass`` is the record of the same layout, and run ``ir-feeds``
-measured its supply drop at the chip's feed points.
+Figures name the run that made them. Sign-off run ``closure`` built the
+final layout from a fresh clone of commit 11213aa (``make signoff`` with
+``--record``), judged it in all three modes at three corners with the supply
+fed at the chip's feed points, and ended SIGNOFF PASS.
 
 Placement
 =========
@@ -133,8 +133,8 @@ needs its feed points found and the drop measured again.
 Drop and current
 ----------------
 
-On the workload at the slow corner the block draws 29.5 mW (sign-off run
-``base``), which is 27.3 mA on each net at 1.08 V. Run ``ir-feeds`` measured
+On the workload at the slow corner the block draws 30.1 mW (sign-off run
+``closure``), which is 27.9 mA on each net at 1.08 V. The same run measured
 the static drop from the feed points to the cell and SRAM supply pins:
 
 .. list-table::
@@ -145,19 +145,19 @@ the static drop from the feed points to the cell and SRAM supply pins:
      - drop (mV)
      - limit
    * - ``VDD``
-     - 0.0512
-     - 0.553
+     - 0.0585
+     - 0.632
      - 2% (21.6 mV)
    * - ``VSS``
-     - 0.0529
-     - 0.571
+     - 0.0544
+     - 0.588
      - 2% (21.6 mV)
 
 The limit is the specification's and holds per rail. Drops at the two levels
 add, because a cell sees the chip's drop from its supply to the feed points
 plus the block's drop from the feed points on. The chip's IR budget must
 therefore set aside 2% per rail for the block, of which the block uses about
-0.05%. The rest of the budget is what the chip's grid, TopMetal2 and
+0.06%. The rest of the budget is what the chip's grid, TopMetal2 and
 TopVia2 included, may drop up to the feed points.
 
 The block holds no decoupling cells, because the kit's decap cells break rule
@@ -172,7 +172,7 @@ budgets count from the mean clock arrival at the block's registers. The block
 therefore expects nothing of the chip's tree up to its pins. The chip's
 registers that talk to the block should see each clock edge when the block's
 registers do, so the chip's tree treats each clock pin as a sink with the
-block's mean arrival as its insertion delay (sign-off run ``base``):
+block's mean arrival as its insertion delay (sign-off run ``closure``):
 
 .. list-table::
    :header-rows: 1
@@ -184,35 +184,37 @@ block's mean arrival as its insertion delay (sign-off run ``base``):
      - fast (ns)
    * - ``clk_core``
      - ``func``, ``capture``
-     - 1.796
-     - 1.157
-     - 0.795
+     - 1.869
+     - 1.208
+     - 0.830
    * - ``clk_smp``
      - ``func``, ``capture``
-     - 1.327
-     - 0.856
-     - 0.586
+     - 1.315
+     - 0.838
+     - 0.567
    * - ``clk_cfg``
      - ``func``
-     - 1.688
-     - 1.067
-     - 0.713
+     - 1.841
+     - 1.163
+     - 0.791
    * - ``clk_scan``
      - ``shift``
-     - 1.718
-     - 1.099
-     - 0.755
+     - 1.707
+     - 1.091
+     - 0.748
    * - ``clk_scan`` at the ``clk_cfg`` flops
      - ``capture``
-     - 1.779
-     - 1.125
-     - 0.754
+     - 1.661
+     - 1.048
+     - 0.710
 
-Insertion delay and skew over all flop, latch and SRAM clock pins come from
-the clock check (``make clock-skew``) on the final layout with the slow
-parasitics of sign-off run ``base``, at the slow corner with 5% derate. They
-equal those of run ``signoff-pass``. The specification's budget is 3.0 ns of
-insertion delay and 0.6 ns of skew per domain.
+Insertion delay and skew over all flop, latch and SRAM clock pins come from the
+clock check (``make clock-skew``) on the final layout with the slow parasitics
+of sign-off run ``closure``, at the slow corner with 5% derate. The clock check
+inside run ``closure`` extracted its own parasitics from the routing and read up
+to 0.12 ns less insertion delay (1.938 ns at most) and 0.357 ns of skew for
+``clk_core`` with ``clk_cfg``. The specification's budget is 3.0 ns of insertion
+delay and 0.6 ns of skew per domain.
 
 .. list-table::
    :header-rows: 1
@@ -225,38 +227,38 @@ insertion delay and 0.6 ns of skew per domain.
    * - ``func``
      - ``clk_core``
      - 3,497
-     - 1.582 to 1.995
-     - 0.414
+     - 1.668 to 2.054
+     - 0.386
    * - ``func``
      - ``clk_cfg``
      - 1,295
-     - 1.724 to 1.802
-     - 0.078
+     - 1.903 to 1.967
+     - 0.064
    * - ``func``
      - ``clk_core`` with ``clk_cfg``
      - 4,792
-     - 1.582 to 1.995
-     - 0.414
+     - 1.668 to 2.054
+     - 0.386
    * - ``func``, ``capture``
      - ``clk_smp``
      - 937
-     - 1.155 to 1.427
-     - 0.273
+     - 1.182 to 1.417
+     - 0.235
    * - ``capture``
      - ``clk_core``
      - 3,497
-     - 1.582 to 1.995
-     - 0.414
+     - 1.668 to 2.054
+     - 0.386
    * - ``capture``
      - ``clk_scan`` at the ``clk_cfg`` flops
      - 1,295
-     - 1.819 to 1.897
-     - 0.078
+     - 1.714 to 1.778
+     - 0.064
    * - ``shift``
      - ``clk_scan``
      - 5,717
-     - 1.464 to 1.917
-     - 0.453
+     - 1.527 to 1.920
+     - 0.393
 
 The constraints keep 3% of each period as setup uncertainty (0.219 ns on
 ``clk_core``) and 0.05 ns for hold. The chip's jitter and the skew of its tree
@@ -270,11 +272,11 @@ was timed driven by ``sg13g2_buf_4``.
 paths between the two as synchronous, both clocks rising at 0. The chip must
 make ``clk_cfg`` from the same source as ``clk_core``, with its rising edges on
 rising edges of ``clk_core``, and deliver the two to the block's pins with
-their rising edges aligned. ``clk_cfg`` may reach its pin at most 0.111 ns
-before ``clk_core`` or 0.188 ns after it. These margins are the worst hold
+their rising edges aligned. ``clk_cfg`` may reach its pin at most 0.153 ns
+before ``clk_core`` or 0.219 ns after it. These margins are the worst hold
 slack of the paths from ``clk_cfg`` to ``clk_core`` and from ``clk_core`` to
 ``clk_cfg``, read at the fast corner on the layout and parasitics of sign-off
-run ``base``. The setup margins are larger at all corners (0.767 ns from
+run ``closure``. The setup margins are larger at all corners (0.754 ns from
 ``clk_cfg`` to ``clk_core`` at the slow corner).
 
 Resets
@@ -347,7 +349,7 @@ domain for half a ``clk_scan`` cycle and adds no shift cycle. The lengths
 below were counted from the final DEF, and the scan check (``make
 scan-shift``) shifted a walking one, a walking zero and a random pattern
 through each chain of the final netlist in the simulator (run
-``signoff-pass``).
+``closure``).
 
 .. list-table::
    :header-rows: 1
@@ -390,7 +392,7 @@ Each OCC cuts exactly two pulses from its own clock. The test controller
 drives the sequence below. The OCC check (``make occ-check``) counted two
 pulses at each watched sink over 200 phases of the ``scan_en`` fall, none
 in shift, with the first pulse six fast cycles after the fall (run
-``signoff-pass``).
+``closure``).
 
 .. list-table::
    :header-rows: 1
@@ -432,11 +434,11 @@ arrival at the block's registers (see Clocks), with every input driven by
 and their paths are bounded by a maximum delay of 7.299 ns. ``test_mode`` is a
 constant in each mode.
 
-The measured columns give the slack that the block leaves on each interface,
-the worst over all ports of the interface and over the three corners: setup
-at the slow corner and hold at the fast corner. They were read on the layout
-and parasitics of sign-off run ``base`` with the committed constraints of the
-mode, which gave the same figures as its sign-off items wherever both exist.
+The measured columns give the slack that the block leaves on each interface, the
+worst over all ports of the interface and over the three corners: setup at the
+slow corner and hold at the fast corner. They were read on the layout and
+parasitics of sign-off run ``closure`` with the committed constraints of the
+mode, and equal the endpoint slacks that its timer recorded.
 
 .. list-table::
    :header-rows: 1
@@ -453,57 +455,57 @@ mode, which gave the same figures as its sign-off items wherever both exist.
      - ``func``, ``capture``
      - 0.5 / 3.7
      -
-     - +3.088
-     - +0.577
+     - +3.267
+     - +0.561
    * - AXI inputs
      - ``clk_cfg``
      - ``func``
      - 0.0 / 7.3
      -
-     - +4.843
-     - +0.103
+     - +5.204
+     - +0.124
    * - AXI outputs
      - ``clk_cfg``
      - ``func``
      -
      - 0.0 / 7.3
-     - +5.930
-     - +0.143
+     - +5.616
+     - +0.168
    * - ``rpt_ready``
      - ``clk_core``
      - ``func``
      - 0.0 / 3.3
      -
-     - +0.513
-     - +0.174
+     - +0.978
+     - +0.152
    * - ``rpt_valid``, ``rpt_data``
      - ``clk_core``
      - ``func``
      -
      - 0.0 / 2.9
-     - +3.217
-     - +0.169
+     - +3.344
+     - +0.186
    * - ``scan_in``
      - ``clk_scan``
      - ``shift``
      - 0.0 / 16.0
      -
-     - +21.265
-     - +0.255
+     - +21.156
+     - +0.274
    * - ``scan_en``
      - ``clk_scan``
      - ``shift``
      - 0.0 / 16.0
      -
-     - +10.775
-     - +0.275
+     - +12.405
+     - +0.368
    * - ``scan_out``
      - ``clk_scan``
      - ``shift``
      -
      - 0.0 / 16.0
-     - +21.553
-     - +0.183
+     - +20.973
+     - +0.177
 
 The chip must meet the budgets. The slack belongs to the block and may shrink
 when the layout is built again. ``rpt_ready`` has the least, on its paths to
@@ -563,8 +565,11 @@ The following was not checked:
 Hand-off views
 ==============
 
-``make views`` writes the views from the final database into
-``build/views/`` and then checks them against the layout.
+``make views`` writes the views from the final database into ``build/views/``
+and then checks them against the layout. In run ``closure`` the slack of every
+port path through the timing models was within 9.1 ps of the flat timing of the
+layout (setup of ``scan_out[2]`` in ``capture`` at the slow corner), where 20 ps
+is allowed.
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,6 @@
-=========================
+==========================
 Closure at the feed points
-=========================
+==========================
 
 Run ``closure`` is the release-grade run of the layout that closed the
 timing margins (run ``margins``) with the IR drop fed at the chip's strap
@@ -64,10 +64,10 @@ Before and after
      - 0.059% (171 and 168 strap crossings)
    * - insertion delay, worst (ns)
      - 1.995
-     - 1.938
+     - 2.054 (1.938 by the layout tool's extraction)
    * - skew ``clk_core`` with ``clk_cfg`` (ns)
      - 0.414
-     - 0.357
+     - 0.386 (0.357)
    * - placed instances
      - 46,601
      - 48,670
@@ -139,5 +139,10 @@ Not checked
 * The kit SRAMs are black boxes to DRC and LVS by the sign-off command's
   rule, and are timed from the kit's Liberty at each corner.
 * Current density in the grid, and dynamic drop, are not measured.
-* The own clock check extracts its wires with the layout tool, whose
-  resistance is a fifth of sign-off's.
+* The own clock check inside ``make signoff`` extracts its wires with the
+  layout tool, whose resistance is a fifth of sign-off's. Run again on the
+  run's sign-off parasitics (``make clock-skew CHECK_SPEF=...``) it read up to
+  0.12 ns more insertion delay: 2.054 ns at most, and skew 0.386 ns
+  (``clk_core`` with ``clk_cfg``), 0.235 ns (``clk_smp``) and 0.393 ns
+  (``clk_scan`` in ``shift``), still within the specification's 3.0 and
+  0.6 ns. The table gives both.
