@@ -106,3 +106,11 @@ SRAMs inside the core. The record of each run gives the cause and the fix.
      - not read
      - 0
      - 1,355,368
+   * - ``release-1.0`` (commit b012c70)
+     - GDS, make signoff and the release run, SIGNOFF PASS
+     - +0.546
+     - 0.000
+     - +0.110 (fast)
+     - not read
+     - 0
+     - 1,355,368
