@@ -131,6 +131,163 @@ figures above; their delay cells remain, as the plan requires. The reset
 recovery margin fell from +2.9 to +1.4 ns with the new placement. Its cause
 was not read, and it is far from the limit.
 
+Ten worst endpoints
+===================
+
+The ten worst setup and the ten worst hold endpoints of each mode and
+corner on the same layout (``make margins``), grouped by class, slack in ns.
+The cause of the worst path of each class is given above and in run
+``margins``. In ``shift`` the paths to D pins are functional paths clocked
+by ``clk_scan``, which the mode times but never captures at speed.
+
+::
+
+   func slow setup
+        0.545  register             u_core.u_rebuild.g_tap[0].u_conv.b_re_q[2]/Q -> u_core.u_rebuild.g_tap[0].u_conv.k1_q[23]/D
+        0.558  register             u_core.u_rebuild.g_tap[0].u_conv.b_re_q[1]/Q -> u_core.u_rebuild.g_tap[0].u_conv.k1_q[32]/D
+        0.571  register             u_core.u_rebuild.g_tap[0].u_conv.b_re_q[1]/Q -> u_core.u_rebuild.g_tap[0].u_conv.k1_q[31]/D
+        0.586  register             u_core.u_rebuild.g_tap[0].u_conv.k1_q[0]/Q -> u_core.u_rebuild.h_q[0][3]/D
+        0.596  register             u_core.u_rebuild.g_tap[0].u_conv.b_re_q[2]/Q -> u_core.u_rebuild.g_tap[0].u_conv.k1_q[22]/D
+        0.605  register             u_core.u_rebuild.g_tap[0].u_conv.k1_q[0]/Q -> u_core.u_rebuild.h_q[0][6]/D
+        0.612  register             u_core.u_rebuild.u_ramp.a_sum_q[5]/Q -> u_core.u_rebuild.u_ramp.k1_q[32]/D
+        0.614  register             u_core.u_rebuild.g_tap[0].u_conv.b_sum_q[2]/Q -> u_core.u_rebuild.g_tap[0].u_conv.k3_q[32]/D
+        0.617  register             u_core.u_peak.mag_low_q[1]/Q -> u_core.u_peak.imbalance_q[31]/D
+        0.619  register             u_core.u_rebuild.g_tap[0].u_conv.k1_q[0]/Q -> u_core.u_rebuild.h_q[0][1]/D
+   func slow hold
+        0.405  scan path            u_core.u_rptq.g_entry[6].value[55]/Q -> u_core.u_rptq.g_entry[4].value[51]/SCD
+        0.406  scan path            u_core.u_rptq.g_entry[3].value[63]/Q -> u_core.u_rptq.stored[1]/SCD
+        0.412  scan path            u_core.u_rptq.g_entry[3].value[28]/Q -> u_core.u_rptq.g_entry[5].value[31]/SCD
+        0.414  scan path            u_core.u_rptq.g_entry[6].value[8]/Q -> u_core.u_rptq.g_entry[0].value[8]/SCD
+        0.414  scan path            u_core.u_rptq.g_entry[6].value[15]/Q -> u_core.u_rptq.head[2]/SCD
+        0.331  register             u_occ_core.scan_en_meta/Q -> u_occ_core.scan_en_sync/D
+        0.332  register             u_occ_smp.scan_en_meta/Q -> u_occ_smp.scan_en_sync/D
+        0.362  register             u_occ_core.scan_en_sync/Q -> u_occ_core.pulse_open/D
+        0.365  register             u_occ_smp.count[0]/Q -> u_occ_smp.count[0]/D
+        0.369  register             u_occ_smp.scan_en_sync/Q -> u_occ_smp.pulse_open/D
+   func fast setup
+        2.685  port                 rpt_ready -> u_core.u_rptq.rpt_data[39]/D
+        2.688  port                 rpt_ready -> u_core.u_rptq.rpt_data[41]/D
+        2.703  port                 rpt_ready -> u_core.u_rptq.rpt_data[45]/D
+        2.709  port                 rpt_ready -> u_core.u_rptq.rpt_data[1]/D
+        2.716  port                 rpt_ready -> u_core.u_rptq.rpt_data[5]/D
+        2.716  port                 rpt_ready -> u_core.u_rptq.rpt_data[42]/D
+        2.719  port                 rpt_ready -> u_core.u_rptq.rpt_data[53]/D
+        2.723  port                 rpt_ready -> u_core.u_rptq.rpt_data[57]/D
+        2.725  port                 rpt_ready -> u_core.u_rptq.rpt_data[48]/D
+        2.726  port                 rpt_ready -> u_core.u_rptq.rpt_data[37]/D
+   func fast hold
+        0.115  scan path            u_core.u_rptq.g_entry[3].value[63]/Q -> u_core.u_rptq.stored[1]/SCD
+        0.120  scan path            u_core.u_rebuild.u_resid0.mem_addr[7]/Q -> u_core.u_rebuild.u_resid0.rd_data[15]/SCD
+        0.122  scan path            u_core.u_rptq.g_entry[2].value[62]/Q -> u_core.u_rptq.stored[2]/SCD
+        0.122  scan path            u_cfg.taper[6]/Q -> u_cfg.kernel_offsets[20]/SCD
+        0.123  scan path            u_core.u_rptq.g_entry[6].value[15]/Q -> u_core.u_rptq.head[2]/SCD
+        0.110  register             u_occ_core.scan_en_meta/Q -> u_occ_core.scan_en_sync/D
+        0.111  register             u_occ_smp.scan_en_meta/Q -> u_occ_smp.scan_en_sync/D
+        0.120  register             u_occ_smp.count[0]/Q -> u_occ_smp.count[0]/D
+        0.120  register             u_occ_core.scan_en_sync/Q -> u_occ_core.pulse_open/D
+        0.121  register             u_occ_smp.scan_en_sync/Q -> u_occ_smp.pulse_open/D
+   shift slow setup
+        1.344  reset recovery       rst_core_n -> u_core.u_bfly.write_req[1]/RESET_B
+        1.344  reset recovery       rst_core_n -> u_core.u_bfly.read_req[1]/RESET_B
+        1.345  reset recovery       rst_core_n -> u_core.u_bfly.read_req[0]/RESET_B
+        1.351  reset recovery       rst_core_n -> u_core.u_bfly.write_req[2]/RESET_B
+        1.351  reset recovery       rst_core_n -> u_core.u_bfly.write_req[3]/RESET_B
+        1.352  reset recovery       rst_core_n -> u_core.u_bfly.write_req[0]/RESET_B
+        1.638  reset recovery       rst_core_n -> u_core.u_bfly.buf_rd_en/RESET_B
+        1.644  reset recovery       rst_core_n -> u_core.u_bfly.issued[0]/RESET_B
+        1.645  reset recovery       rst_core_n -> u_core.u_bfly.stage[0]/RESET_B
+        1.664  reset recovery       rst_core_n -> u_core.u_bfly.stage_valid/RESET_B
+   shift slow hold
+        0.405  scan path            u_core.u_rptq.g_entry[6].value[55]/Q -> u_core.u_rptq.g_entry[4].value[51]/SCD
+        0.406  scan path            u_core.u_rptq.g_entry[3].value[63]/Q -> u_core.u_rptq.stored[1]/SCD
+        0.408  scan path            u_front.taper_copy[31][15]/Q -> scan_out[1]
+        0.412  scan path            u_core.u_rptq.g_entry[3].value[28]/Q -> u_core.u_rptq.g_entry[5].value[31]/SCD
+        0.414  scan path            u_core.u_rptq.g_entry[6].value[8]/Q -> u_core.u_rptq.g_entry[0].value[8]/SCD
+        0.414  scan path            u_core.u_rptq.g_entry[6].value[15]/Q -> u_core.u_rptq.head[2]/SCD
+        0.415  scan path            u_core.u_rptq.g_entry[6].value[35]/Q -> u_core.u_rptq.g_entry[5].value[35]/SCD
+        0.415  scan path            u_core.u_rptq.g_entry[6].value[23]/Q -> u_core.u_rptq.g_entry[5].value[29]/SCD
+        0.416  scan path            u_core.u_rptq.g_entry[6].value[45]/Q -> u_core.u_rptq.g_entry[2].value[45]/SCD
+        0.417  scan path            u_core.u_rptq.g_entry[6].value[12]/Q -> u_core.u_rptq.g_entry[0].value[12]/SCD
+   shift fast setup
+        4.941  reset recovery       rst_core_n -> u_core.u_bfly.read_req[1]/RESET_B
+        4.941  reset recovery       rst_core_n -> u_core.u_bfly.read_req[0]/RESET_B
+        4.942  reset recovery       rst_core_n -> u_core.u_bfly.write_req[1]/RESET_B
+        4.944  reset recovery       rst_core_n -> u_core.u_bfly.write_req[2]/RESET_B
+        4.944  reset recovery       rst_core_n -> u_core.u_bfly.write_req[3]/RESET_B
+        4.946  reset recovery       rst_core_n -> u_core.u_bfly.write_req[0]/RESET_B
+        5.063  reset recovery       rst_core_n -> u_core.u_bfly.buf_rd_en/RESET_B
+        5.067  reset recovery       rst_core_n -> u_core.u_bfly.issued[0]/RESET_B
+        5.067  reset recovery       rst_core_n -> u_core.u_bfly.stage[0]/RESET_B
+        5.068  reset recovery       rst_core_n -> u_core.u_bfly.read_req[3]/RESET_B
+   shift fast hold
+        0.101  scan path            u_front.taper_copy[31][15]/Q -> scan_out[1]
+        0.115  scan path            u_core.u_rptq.g_entry[3].value[63]/Q -> u_core.u_rptq.stored[1]/SCD
+        0.120  scan path            u_core.u_rebuild.u_resid0.mem_addr[7]/Q -> u_core.u_rebuild.u_resid0.rd_data[15]/SCD
+        0.122  scan path            u_core.u_rptq.g_entry[2].value[62]/Q -> u_core.u_rptq.stored[2]/SCD
+        0.122  scan path            u_cfg.taper[6]/Q -> u_cfg.kernel_offsets[20]/SCD
+        0.123  scan path            u_core.u_rptq.g_entry[6].value[15]/Q -> u_core.u_rptq.head[2]/SCD
+        0.124  scan path            u_core.u_peak.in_index_q[3]/Q -> u_core.u_peak.alias_index[8]/SCD
+        0.126  scan path            u_core.u_rebuild.g_tap[0].u_conv.a_re_q[9]/Q -> u_core.u_rebuild.u_ref0.mem_din[14]/SCD
+        0.116  register             u_front.clear_ack/Q -> u_sbuf.u_sync_ack.meta/D
+        0.117  register             u_rst_level_smp.level/Q -> u_sbuf.u_sync_smp_reset.meta/D
+   capture slow setup
+        0.545  register             u_core.u_rebuild.g_tap[0].u_conv.b_re_q[2]/Q -> u_core.u_rebuild.g_tap[0].u_conv.k1_q[23]/D
+        0.558  register             u_core.u_rebuild.g_tap[0].u_conv.b_re_q[1]/Q -> u_core.u_rebuild.g_tap[0].u_conv.k1_q[32]/D
+        0.571  register             u_core.u_rebuild.g_tap[0].u_conv.b_re_q[1]/Q -> u_core.u_rebuild.g_tap[0].u_conv.k1_q[31]/D
+        0.586  register             u_core.u_rebuild.g_tap[0].u_conv.k1_q[0]/Q -> u_core.u_rebuild.h_q[0][3]/D
+        0.596  register             u_core.u_rebuild.g_tap[0].u_conv.b_re_q[2]/Q -> u_core.u_rebuild.g_tap[0].u_conv.k1_q[22]/D
+        0.605  register             u_core.u_rebuild.g_tap[0].u_conv.k1_q[0]/Q -> u_core.u_rebuild.h_q[0][6]/D
+        0.612  register             u_core.u_rebuild.u_ramp.a_sum_q[5]/Q -> u_core.u_rebuild.u_ramp.k1_q[32]/D
+        0.614  register             u_core.u_rebuild.g_tap[0].u_conv.b_sum_q[2]/Q -> u_core.u_rebuild.g_tap[0].u_conv.k3_q[32]/D
+        0.617  register             u_core.u_peak.mag_low_q[1]/Q -> u_core.u_peak.imbalance_q[31]/D
+        0.619  register             u_core.u_rebuild.g_tap[0].u_conv.k1_q[0]/Q -> u_core.u_rebuild.h_q[0][1]/D
+   capture slow hold
+        0.405  scan path            u_core.u_rptq.g_entry[6].value[55]/Q -> u_core.u_rptq.g_entry[4].value[51]/SCD
+        0.406  scan path            u_core.u_rptq.g_entry[3].value[63]/Q -> u_core.u_rptq.stored[1]/SCD
+        0.412  scan path            u_core.u_rptq.g_entry[3].value[28]/Q -> u_core.u_rptq.g_entry[5].value[31]/SCD
+        0.414  scan path            u_core.u_rptq.g_entry[6].value[8]/Q -> u_core.u_rptq.g_entry[0].value[8]/SCD
+        0.414  scan path            u_core.u_rptq.g_entry[6].value[15]/Q -> u_core.u_rptq.head[2]/SCD
+        0.331  register             u_occ_core.scan_en_meta/Q -> u_occ_core.scan_en_sync/D
+        0.332  register             u_occ_smp.scan_en_meta/Q -> u_occ_smp.scan_en_sync/D
+        0.362  register             u_occ_core.scan_en_sync/Q -> u_occ_core.pulse_open/D
+        0.365  register             u_occ_smp.count[0]/Q -> u_occ_smp.count[0]/D
+        0.369  register             u_occ_smp.scan_en_sync/Q -> u_occ_smp.pulse_open/D
+   capture fast setup
+        3.860  port                 smp_q[1] -> u_front.sample_q0[1]/D
+        3.861  port                 smp_i[8] -> u_front.sample_i0[8]/D
+        3.869  port                 smp_i[3] -> u_front.sample_i0[3]/D
+        3.873  port                 smp_i[2] -> u_front.sample_i0[2]/D
+        3.874  port                 smp_q[0] -> u_front.sample_q0[0]/D
+        3.877  port                 smp_q[8] -> u_front.sample_q0[8]/D
+        3.877  port                 smp_sop -> u_front.sop_in/D
+        3.885  port                 smp_valid -> u_front.valid_in/D
+        3.888  port                 smp_i[9] -> u_front.sample_i0[9]/D
+        3.552  scan path            u_sbuf.u_sbuf0.write_data[30]/Q -> scan_lockup_3_1/D
+   capture fast hold
+        0.115  scan path            u_core.u_rptq.g_entry[3].value[63]/Q -> u_core.u_rptq.stored[1]/SCD
+        0.120  scan path            u_core.u_rebuild.u_resid0.mem_addr[7]/Q -> u_core.u_rebuild.u_resid0.rd_data[15]/SCD
+        0.122  scan path            u_core.u_rptq.g_entry[2].value[62]/Q -> u_core.u_rptq.stored[2]/SCD
+        0.122  scan path            u_cfg.taper[6]/Q -> u_cfg.kernel_offsets[20]/SCD
+        0.123  scan path            u_core.u_rptq.g_entry[6].value[15]/Q -> u_core.u_rptq.head[2]/SCD
+        0.110  register             u_occ_core.scan_en_meta/Q -> u_occ_core.scan_en_sync/D
+        0.111  register             u_occ_smp.scan_en_meta/Q -> u_occ_smp.scan_en_sync/D
+        0.120  register             u_occ_smp.count[0]/Q -> u_occ_smp.count[0]/D
+        0.120  register             u_occ_core.scan_en_sync/Q -> u_occ_core.pulse_open/D
+        0.121  register             u_occ_smp.scan_en_sync/Q -> u_occ_smp.pulse_open/D
+
+Hand-off views
+==============
+
+``make views`` built all six kinds of view in this run, and each check
+passed. The timing models are held to the flat timing within 20 ps on every
+port path's setup and hold slack, in each mode at each corner: that is two
+fifths of the 50 ps hold uncertainty and under 0.3% of the shortest period.
+The worst difference was -9.1 ps (setup of ``scan_out[2]`` in ``capture`` at
+the slow corner, the model pessimistic). On the earlier layout, with port
+buffers beside their loads, ``scan_in[6]`` and ``scan_in[7]`` differed by up
+to 48 ps, which led to placing every port buffer at its pin (run
+``margins``, row C7 of the design review).
+
 Not checked
 ===========
 
