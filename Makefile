@@ -83,7 +83,7 @@ final: route
 	  $(VIEWER_EXE) -exit flow/picture.tcl
 
 # sign-off, the own checks on the final layout first and the hand-off views last
-SIGNOFF_CHECKS ?= own-checks
+SIGNOFF_CHECKS ?= scan-shift reset-sim occ-check check-floorplan
 
 signoff-slack:
 	signoff run signoff/cayenne.toml --only slack,electrical --out $(ROOT)/build/signoff-slack
@@ -93,10 +93,17 @@ signoff-slack:
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 
+# Release 1.0 and its sign-off run come first, then ECO 1 on its final database and the ECO's
+# run. Each run's own parasitics give its clock check, and the hand-off views are release 1.1's.
 signoff: final
 	$(MAKE) --no-print-directory $(SIGNOFF_CHECKS)
 	signoff run signoff/cayenne.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ROOT)/build/signoff/full
-	$(MAKE) --no-print-directory views SIGNOFF_RUN=$(ROOT)/build/signoff/full
+	$(MAKE) --no-print-directory clock-skew CHECK_SPEF=$(ROOT)/build/signoff/full/parasitics/slow_1p08V_125C.spef
+	$(MAKE) --no-print-directory eco-final
+	$(MAKE) --no-print-directory eco-checks
+	signoff run signoff/cayenne_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ROOT)/build/signoff/$(ECO)
+	$(MAKE) --no-print-directory eco-clock-skew ECO_SPEF=$(ROOT)/build/signoff/$(ECO)/parasitics/slow_1p08V_125C.spef
+	$(MAKE) --no-print-directory views SIGNOFF_RUN=$(ROOT)/build/signoff/$(ECO)
 
 # ten worst setup and hold endpoints of each mode and corner, on a sign-off run's parasitics
 .PHONY: margins
@@ -112,8 +119,10 @@ feed-points:
 	python3 scripts/feed_points.py --def $(FINAL)/cayenne.def --out signoff/cayenne.feeds.toml
 
 # checks
-check-floorplan: $(BUILD)/placed.def
-	python3 scripts/check_floorplan.py --def $(BUILD)/placed.def --config flow/config.mk --netlist $(NETLIST) \
+FLOORPLAN_DEF ?= $(BUILD)/placed.def
+
+check-floorplan: $(FLOORPLAN_DEF)
+	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --config flow/config.mk --netlist $(NETLIST) \
 	  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 
@@ -182,10 +191,13 @@ ci-flow:
 	signoff run signoff/cayenne.toml -j 4 --early $(BUILD)/placed.def --out build/signoff/early
 	$(MAKE) --no-print-directory check-floorplan
 
-# the test command: model, bench, mutants and coverage, then the flow through placement
+# the test command: model, bench, mutants and coverage, the patched copy's bench, then the flow
+# through placement
 ci:
 	python3 model/test_model.py
 	signoff run signoff/cayenne.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
+	$(MAKE) --no-print-directory eco-src
+	signoff run signoff/cayenne_eco1.toml --only lock,design,bench --out build/signoff/ci-$(ECO)
 	$(MAKE) --no-print-directory ci-flow
 
 # every bench run in the four-state simulator
@@ -238,6 +250,90 @@ clock-skew:
 
 own-checks: scan-shift reset-sim occ-check clock-skew check-floorplan
 
+# ECO 1: the RESULT register
+# The patches in eco/ are applied to copies of the released sources, which stay as released. The
+# patched RTL is synthesized, and the changed registers' cones are brought into release 1.0's
+# final database, which make rebuilds first.
+ECO := eco1
+ECO_BUILD := $(ROOT)/build/$(ECO)
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL_LIST := $(ECO_BUILD)/rtl.f
+ECO_NETLIST := $(ECO_BUILD)/synth/cayenne.v
+ECO_LAYOUT := $(ECO_BUILD)/layout
+ECO_RESULTS := $(ECO_LAYOUT)/results/ihp-sg13g2/cayenne/$(ECO)
+ECO_REPORTS := $(ECO_LAYOUT)/reports/ihp-sg13g2/cayenne/$(ECO)
+ECO_FINAL := $(ECO_BUILD)/final
+LAYOUT_LEF_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(foreach m,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist, \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(m).lef)
+
+.PHONY: eco-src eco-synth eco-cones eco-final eco-checks eco-clock-skew
+
+eco-src:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb tests design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 scripts/eco_design.py $(ECO_SRC)/design.json --copy build/$(ECO)/src
+	python3 $(ECO_SRC)/model/test_model.py
+	python3 $(ECO_SRC)/tests/gen_cases.py
+	python3 -c 'import json; print("\n".join("$(ROOT)/" + f for f in json.load(open("$(ECO_SRC)/design.json"))["files"]))' \
+	  > $(ECO_RTL_LIST)
+
+eco-synth: eco-src
+	mkdir -p $(dir $(ECO_NETLIST))
+	$(call synthesize,$(TOP),$(ECO_NETLIST),$(SDC),$(ECO_RTL_LIST),$(TAPS)) > $(dir $(ECO_NETLIST))synth.log 2>&1 \
+	  || (tail -20 $(dir $(ECO_NETLIST))synth.log; false)
+	grep -E 'FLOW-04|PROOF' $(dir $(ECO_NETLIST))synth.log
+
+# released registers whose logic the patch changes: the read data bits that RESULT and the new ID
+# reach, and the read error bit
+ECO_REGISTERS := $(foreach bit,0 1 2 3 4 8 9 10 11,u_cfg.axi_rdata[$(bit)]) u_cfg.axi_rresp[1] u_cfg.axi_bresp[1]
+
+eco-cones: eco-synth
+	mkdir -p $(ECO_RESULTS)
+	python3 scripts/eco_cones.py --released $(NETLIST) --patched $(ECO_NETLIST) --layout $(RESULTS)/6_final.v \
+	  --lef $(LAYOUT_LEF_FILES) \
+	  --registers $(ECO_REGISTERS) --tcl $(ECO_RESULTS)/eco_patch.tcl --report $(ECO_RESULTS)/eco_cones.json
+
+eco_layout = $(call layout,$(ECO_LAYOUT),$(ECO),$(ECO_NETLIST),$(SDC))
+
+# the patch placed and routed, proven equal to the patched netlist, then the final database
+eco-final: final eco-cones
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
+	rm -f $(ECO_RESULTS)/6_* $(ECO_RESULTS)/eco_routed.*
+	ECO_PATCH=$(ECO_RESULTS)/eco_patch.tcl \
+	  $(eco_layout) run RUN_SCRIPT=$(ROOT)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=eco_patch
+	$(call prove_layout,$(ECO_BUILD)/equiv/patched,$(ECO_NETLIST),$(ECO_RESULTS)/eco_routed.v)
+	ECO_REPORT=$(ECO_REPORTS)/eco_patch.txt \
+	  $(eco_layout) run RUN_SCRIPT=$(ROOT)/flow/eco_finish.tcl RUN_LOG_NAME_STEM=eco_finish
+	$(eco_layout) do-6_report do-gds
+	mkdir -p $(ECO_FINAL)
+	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL)/cayenne.def
+	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/cayenne.v
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/cayenne.gds
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_FINAL)/cayenne.def LAYOUT_IMAGE=$(ECO_FINAL)/cayenne.png \
+	  $(VIEWER_EXE) -exit flow/picture.tcl
+
+# the frozen table of the ECO's sign-off, from its patch report
+.PHONY: eco-frozen
+eco-frozen:
+	python3 scripts/eco_frozen.py $(ECO_REPORTS)/eco_patch.txt --start build/cayenne/final/cayenne.def \
+	  --out signoff/cayenne_eco1.frozen.toml
+
+# own checks on the ECO's final netlist and layout
+ECO_CHECKS := CHECK_NETLIST=$(ECO_FINAL)/cayenne.v CHECK_DEF=$(ECO_FINAL)/cayenne.def CHECK_OUT=$(ECO_BUILD)/checks
+ECO_SPEF ?=
+
+eco-checks:
+	$(MAKE) --no-print-directory scan-shift reset-sim occ-check $(ECO_CHECKS)
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(ECO_FINAL)/cayenne.def NETLIST=$(ECO_NETLIST)
+
+eco-clock-skew:
+	$(MAKE) --no-print-directory clock-skew $(ECO_CHECKS) CHECK_SPEF=$(ECO_SPEF)
+
 # hand-off views
 # Every view is taken from the final database. The netlist check compares with the database that
 # the LVS of a whole sign-off run passed, so views follow that run.
@@ -255,9 +351,15 @@ FAST_VIEW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
 run_view = $(1) > $(VIEWS_WORK)/$(2).log 2>&1 || { tail -5 $(VIEWS_WORK)/$(2).log; rm -f $(3); exit 1; }
 
-.PHONY: views views-gds views-lef views-netlist views-spef views-sdc check-views equiv-views
+.PHONY: views view-files views-gds views-lef views-netlist views-spef views-sdc check-views equiv-views
 
-views: views-gds views-lef views-netlist views-spef views-sdc views-liberty
+# The views are release 1.1's, from the ECO's final database; VIEW_RELEASE= takes release 1.0's.
+VIEW_RELEASE ?= RESULTS=$(ECO_RESULTS) FINAL=$(ECO_FINAL) NETLIST=$(ECO_NETLIST) RTL_LIST=$(ECO_RTL_LIST)
+
+views:
+	$(MAKE) --no-print-directory view-files $(VIEW_RELEASE)
+
+view-files: views-gds views-lef views-netlist views-spef views-sdc views-liberty
 	$(MAKE) --no-print-directory check-views
 
 views-gds: $(VIEWS)/gds/cayenne.gds
