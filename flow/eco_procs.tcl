@@ -241,9 +241,10 @@ proc sinks { net } {
   return $count
 }
 
-# The leaf of the flop's own clock nearest to it that has room, at most six
-# sinks before and two new flops, and the flop then moves beside that leaf's
-# sinks, so that the leaf's wire and slew stay as built.
+# The leaf of the flop's own clock nearest to it that has room, at most five
+# sinks and no other new flop, and the flop then moves beside the leaf's
+# buffer, so that the leaf's load and slew stay close to those the tree
+# builder balanced.
 proc clock_leaf { flop peers } {
   set leaves [dict create]
   foreach peer $peers {
@@ -255,7 +256,7 @@ proc clock_leaf { flop peers } {
   set best_distance ""
   foreach net [dict keys $leaves] {
     set added [expr { [dict exists $::eco_leaf_use $net] ? [dict get $::eco_leaf_use $net] : 0 }]
-    if { [sinks $net] - $added > 6 || $added >= 2 } {
+    if { [sinks $net] > 5 || $added > 0 } {
       continue
     }
     foreach iterm [$net getITerms] {
@@ -273,18 +274,12 @@ proc clock_leaf { flop peers } {
     utl::error FLW 75 "no clock leaf with room for [$flop getName]"
   }
   dict incr ::eco_leaf_use $best
-  set sum_x 0
-  set sum_y 0
-  set count 0
   foreach iterm [$best getITerms] {
-    if { [$iterm isInputSignal] } {
-      lassign [centre [$iterm getInst]] sink_x sink_y
-      set sum_x [expr { $sum_x + $sink_x }]
-      set sum_y [expr { $sum_y + $sink_y }]
-      incr count
+    if { [$iterm isOutputSignal] } {
+      lassign [centre [$iterm getInst]] driver_x driver_y
     }
   }
-  place_in_fill $flop [expr { $sum_x / $count }] [expr { $sum_y / $count }]
+  place_in_fill $flop $driver_x $driver_y
   utl::info FLW 76 "[$flop getName] on [$best getName], [sinks $best] sinks with it"
   return $best
 }
