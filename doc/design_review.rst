@@ -7,8 +7,11 @@ by working concrete cases through it. Each finding below gives the failing
 case, its severity, the fix now in the specification or the reason for none,
 and the test or run that covers it. Rows R1 to R14 come from the first review
 of the plan, rows S1 to S4 from a second reading of the plan and the
-requirements, and rows C1 onward from a review of the first full pass and
-from reading its timing margins. Bench runs are named by their plusargs (see the testbench
+requirements, and rows C1 to C8 from a review of the first full pass and
+from reading its timing margins. Rows E1 to E9 come from working cases through
+the ``RESULT`` change of release 1.1, as first proposed, against the release
+1.0 specification, the interface document and the RTL. Nothing was simulated
+in that review. Bench runs are named by their plusargs (see the testbench
 section of the README), layout runs by their record in ``runs/``.
 
 .. list-table::
@@ -227,3 +230,130 @@ section of the README), layout runs by their record in ``runs/``.
      - minor
      - The layout flow repairs every net to 0.6 ns of slew.
      - the sign-off slack check (run ``closure``)
+   * - E1
+     - ``RESULT`` was to be written in the cycle in which the engine goes
+       idle, but the idle bit stays 0 while ``ENGINE_EN`` is 1, so ``RESULT``
+       would never change while the engine runs. A write two edges late
+       could take the next occasion's number.
+     - serious
+     - An occasion finishes on the ``clk_core`` edge on which the sequencer
+       leaves its last user, and ``RESULT`` is written on that edge with the
+       number the occasion ran under. With the engine enabled, firmware
+       compares ``RESULT`` bits 11:8 with ``OCCASIONS``.
+     - bench ``test=edges`` (the sixth occasion starts in the cycle after the
+       fifth finishes), ``test=workload`` and ``test=users8``, which read
+       ``RESULT`` throughout with the engine enabled and accept only the held
+       or the next result in order; bench ``test=disabled`` (``ENGINE_EN``
+       cleared during an occasion, ``STATUS`` idle, then ``RESULT``)
+   * - E2
+     - At a last user whose peak is not above ``THRESHOLD`` both end
+       conditions hold, and the proposed bit 4 had a different value under
+       each (0x100 for ``MAX_USERS`` 1 with no peak). Bit 4 was also stated
+       against ``THRESHOLD`` and ``MAX_USERS``, which may be rewritten during
+       the occasion, and a write on the start edge had no stated outcome.
+     - serious
+     - Bit 4 is set when the occasion made fewer reports than the
+       ``MAX_USERS`` sampled at its start, which happens exactly when a
+       user's peak, the last included, was not above the sampled
+       ``THRESHOLD``. A write that completes on the start edge leaves the
+       occasion with the old value.
+     - the reference model's tests (``RESULT`` at the limits of ``MAX_USERS``
+       and ``THRESHOLD``, bit 4 against the report count); bench
+       ``test=edges`` (``THRESHOLD`` and ``MAX_USERS`` written during an
+       occasion, ``MAX_USERS`` 1 with no peak above) and ``test=resets`` (one
+       user under ``MAX_USERS`` 1). No run aims a write at the ``clk_cfg``
+       edge on which an occasion starts, so that case is covered by the RTL
+       alone (the settings flops load on the start edge) and stays open.
+   * - E3
+     - A load abandoned by ``rst_smp_n`` counts in ``OCCASIONS`` but makes no
+       report. Writing ``RESULT`` on every return to idle would record a
+       result that the occasion never had, built from the previous
+       occasion's last decision.
+     - serious
+     - An abandoned load does not finish an occasion and leaves ``RESULT``
+       unchanged, and the register keeps its proposed fields with no
+       abandoned bit. ``RESULT`` bits 11:8 lag ``OCCASIONS`` until the next
+       occasion finishes. ``RESULT`` is written only when an occasion leaves
+       its last user.
+     - bench ``test=resets`` (``rst_smp_n`` during a load leaves ``RESULT``
+       unchanged and counts in ``OCCASIONS``, and the next occasion gives its
+       own result)
+   * - E4
+     - A core reset between the ``STATUS`` read and the ``RESULT`` read
+       clears ``RESULT``, so firmware got SLVERR or a 0 with no stated
+       meaning, and the reset table did not list ``RESULT``.
+     - minor
+     - ``rst_core_n`` and ``rst_cfg_n`` clear ``RESULT``, and the reset table
+       says so. ``RESULT`` reads 0 until an occasion finishes after the last
+       core or cfg reset, and no occasion writes 0. The firmware procedure
+       allows SLVERR or 0 after a core reset.
+     - bench ``test=slverr`` (SLVERR in a core reset, 0 after it, and the
+       first OKAY read after the level falls returns 0); bench
+       ``test=resets`` (0 after core and cfg resets, the first read after a
+       cfg reset SLVERR or 0); the four-state reset check (``make
+       reset-sim``) on the ECO's final netlist
+   * - E5
+     - A core reset reaches the result flops and the core reset level flop at
+       different times, so the ``clk_cfg`` copy could take a partly cleared
+       value (0x110 from 0x113) one cycle before the level is seen and return
+       it OKAY. ``DISCARDED`` and ``OCCASIONS`` have the same window.
+     - serious
+     - ``RESULT`` crosses through a two-flop synchronizer and a third flop
+       that is cleared while the core reset level is seen, which holds while
+       the reset reaches the result flops and the level flop within one
+       ``clk_cfg`` period. ``DISCARDED`` and ``OCCASIONS`` keep the crossing
+       of release 1.0, so their window stays open, and the specification
+       states it.
+     - No simulation covers the window, because the bench and the netlist
+       checks run with zero delay and cannot show it. It is covered by the
+       structure of the RTL, which the equivalence check proves to be kept in
+       the routed layout (``make eco-final``). The assertion skew of the core
+       reset network was not measured.
+   * - E6
+     - With ``MAX_USERS`` 8 and eight users above ``THRESHOLD``, a count
+       formed as the user index plus one in three bits wraps to 0. That gives
+       0 users with bit 4 clear, and the reset value 0 at occasion numbers
+       that are multiples of 16.
+     - serious
+     - The count is formed in four bits, so bits 3:0 range from 0 to 8.
+     - bench ``test=users8`` and ``test=edges`` (eight users, bits 3:0 read
+       8); the reference model's tests
+   * - E7
+     - The proposed change kept ``ID``, and a read of 0x002C just after a
+       cfg reset answers SLVERR in both releases (release 1.0 as an unmapped
+       address, release 1.1 while the core reset level is seen), so firmware
+       could not tell the releases apart.
+     - serious
+     - ``ID`` bits 15:8 hold the major and bits 7:4 the minor release, so
+       ``ID`` changes in release 1.1, and firmware identifies the release by
+       ``ID``. The netlist change is one bit of the constant.
+     - every bench run, which reads ``ID`` at bring-up against the model's
+       value; bench ``test=slverr`` (0x002C read-only, writes SLVERR with any
+       strobes) and ``test=resets`` (the first read of ``RESULT`` after a cfg
+       reset SLVERR or 0 OKAY); release 1.0's bench ``test=slverr``, which
+       lists 0x002C among the unmapped addresses
+   * - E8
+     - An occasion finishes when its last report enters the report queue, so
+       with ``rpt_ready`` low ``RESULT`` counts reports that have not left,
+       and a core reset discards them.
+     - minor
+     - Bits 3:0 count the reports placed in the report queue, and the
+       interface document states that they may not have left and that a core
+       reset discards them.
+     - bench ``test=backpressure`` (``RESULT`` of the first occasion read
+       while ``rpt_ready`` is low and no report has left)
+   * - E9
+     - New flops left off the chains break full scan, and stitching them in
+       changes the chains and the load length against the integration notes.
+       New clock sinks on full leaves need another buffer, and a clock gate
+       for the result flops would add a clock-tree cell.
+     - serious
+     - ``RESULT`` is loaded through an enable with no clock gate. The 27 new
+       ``clk_cfg`` flops and the 9 new ``clk_core`` flops are stitched into
+       chains of their own domains and take their clock from leaves with
+       spare fanout. The integration notes give the new chain lengths.
+     - the scan check (``make scan-shift``) and the four-state reset check
+       (``make reset-sim``) on the ECO's final netlist and DEF; the
+       equivalence check of the routed ECO netlist (``make eco-final``); the
+       clock check (``make clock-skew``) on the parasitics of the ECO's
+       sign-off run ``eco1``

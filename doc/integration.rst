@@ -2,9 +2,9 @@
 Cayenne-SIC integration
 =========================
 
-``cayenne`` is handed to the chip as one hard block, a routed layout of
-48,670 placed instances and ten kit SRAMs in IHP SG13G2, with its signal pins
-on three edges, its supply pins on TopMetal1 and nothing drawn on TopMetal2.
+``cayenne`` is handed to the chip as one hard block, a routed layout with ten
+kit SRAMs in IHP SG13G2, with its signal pins on three edges, its supply pins
+on TopMetal1 and nothing drawn on TopMetal2.
 It runs on four clocks (``clk_core`` at 7.299 ns, ``clk_smp`` at 8.138 ns,
 ``clk_cfg`` at 14.598 ns and ``clk_scan`` at 40 ns) in three modes (``func``,
 ``shift``, ``capture``). Its function is defined in the specification
@@ -12,10 +12,21 @@ It runs on four clocks (``clk_core`` at 7.299 ns, ``clk_smp`` at 8.138 ns,
 document (Cayenne-SIC interface), and its timing constraints in the
 constraints document (Constraints).
 
+Release 1.1 is the routed layout of release 1.0 with the ``RESULT`` register
+added as a functional ECO. The ECO keeps the outline, the pins, and the
+placement and clock tree of the release 1.0 cells, and the sign-off of release
+1.1 compares them with the final layout of release 1.0. To firmware the two
+releases differ in ``RESULT`` and in the value of ``ID``, by which firmware
+tells them apart (Cayenne-SIC interface, section ID and RESULT). For test they
+differ in the lengths of two scan chains (section Test).
+
 Figures name the run that made them. Sign-off run ``closure`` built the
 final layout from a fresh clone of commit 11213aa (``make signoff`` with
 ``--record``), judged it in all three modes at three corners with the supply
-fed at the chip's feed points, and ended SIGNOFF PASS.
+fed at the chip's feed points, and ended SIGNOFF PASS. Release 1.0 has
+48,670 placed instances and release 1.1 has 49,351, and the sign-off run
+of release 1.1 is ``eco1``. Unless a figure names release 1.1, it is release
+1.0's from run ``closure``.
 
 Placement
 =========
@@ -159,10 +170,6 @@ plus the block's drop from the feed points on. The chip's IR budget must
 therefore set aside 2% per rail for the block, of which the block uses about
 0.06%. The rest of the budget is what the chip's grid, TopMetal2 and
 TopVia2 included, may drop up to the feed points.
-
-The block holds no decoupling cells, because the kit's decap cells break rule
-M1.b, and its GDS holds no metal fill. Decoupling, fill and metal density over
-the block are the chip's work.
 
 Clocks
 ======
@@ -323,9 +330,9 @@ of one domain may be as short as one cycle of its clock.
        in progress with no report. An occasion already loaded goes on.
 
 The host may start an AXI access in the first ``clk_cfg`` cycle after the cfg
-synchronizer releases. Reads of the core's status (``STATUS``, ``DISCARDED``,
-``OCCASIONS``) answer SLVERR while the slave sees the core reset level, and
-reference accesses do so for three ``clk_cfg`` cycles more. The level falls ten
+synchronizer releases. Reads of the core's status (``STATUS``, ``RESULT``,
+``DISCARDED``, ``OCCASIONS``) answer SLVERR while the slave sees the core reset
+level, and reference accesses do so for three ``clk_cfg`` cycles more. The level falls ten
 ``clk_core`` edges after ``rst_core_n`` (or ``rst_cfg_n``) rises and reaches the
 slave two ``clk_cfg`` cycles later, so these accesses succeed from about the
 tenth ``clk_cfg`` cycle after the rise.
@@ -342,46 +349,55 @@ must be low whenever ``test_mode`` is low. The clock muxes are plain muxes, so
 ``test_mode`` changes only on entry to and exit from test. The first shift
 loads the chains after entry, and the chip resets the block after exit.
 
-Eight chains hold the 5,703 scan flops and shift on ``clk_scan`` at up to
-25 MHz. The twelve OCC flops are not on a chain. Where a chain passes from one
-clock domain to the next, a lockup latch holds the last bit of the first
-domain for half a ``clk_scan`` cycle and adds no shift cycle. The lengths
-below were counted from the final DEF, and the scan check (``make
-scan-shift``) shifted a walking one, a walking zero and a random pattern
-through each chain of the final netlist in the simulator (run
-``closure``).
+Eight chains hold the scan flops, 5,703 in release 1.0 and 5,739 in release
+1.1, and shift on ``clk_scan`` at up to 25 MHz. The twelve OCC flops are not on
+a chain. Where a chain passes from one clock domain to the next, a lockup
+latch holds the last bit of the first domain for half a ``clk_scan`` cycle and
+adds no shift cycle. The ECO stitched its 27 new ``clk_cfg`` flops into chain 0
+and its 9 new ``clk_core`` flops into the ``clk_core`` part of chain 3. The
+lengths below were counted from the final DEF of each release, and the scan
+check (``make scan-shift``) shifted a walking one, a walking zero and a random
+pattern through each chain of the final netlist in the simulator (run
+``closure`` for release 1.0, run ``eco1`` for release 1.1).
 
 .. list-table::
    :header-rows: 1
 
    * - chain
      - in, out
-     - flops
+     - flops, release 1.0
+     - flops, release 1.1
      - clock domains in shift order
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - 712
+     - 739
      - ``clk_cfg``
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
+     - 713
      - 713
      - ``clk_cfg`` (582), lockup latch, ``clk_smp`` (131)
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - 713
+     - 713
      - ``clk_smp``
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - 713
-     - ``clk_smp`` (84), lockup latch, ``clk_core`` (629)
+     - 722
+     - ``clk_smp`` (84), lockup latch, ``clk_core`` (629 in release 1.0, 638
+       in release 1.1)
    * - 4 to 7
      - ``scan_in[4]`` to ``scan_in[7]``, ``scan_out[4]`` to ``scan_out[7]``
      - 713 each
+     - 713 each
      - ``clk_core``
 
-A load therefore takes 713 ``clk_scan`` cycles (28.5 us at 25 MHz). The
-functional inputs are held steady while the chains shift, and the functional
-outputs are not strobed.
+A load therefore takes 713 ``clk_scan`` cycles in release 1.0 (28.5 us at
+25 MHz) and 739 in release 1.1 (29.6 us). The functional inputs are held
+steady while the chains shift, and the functional outputs are not strobed.
 
 Capture
 -------
@@ -510,6 +526,18 @@ mode, and equal the endpoint slacks that its timer recorded.
 The chip must meet the budgets. The slack belongs to the block and may shrink
 when the layout is built again. ``rpt_ready`` has the least, on its paths to
 the report queue's output registers at the east edge.
+
+Left to the chip
+================
+
+The block does not provide the following:
+
+* Decoupling cells. The kit's decap cells break rule M1.b, so decoupling over
+  the block is the chip's work.
+* Metal fill. The GDS holds none, so fill and metal density over the block are
+  the chip's work.
+* Spare cells. The base layers hold no spare cells, so a fix after tape-out
+  could not be made in the metal layers alone.
 
 Basis of the figures
 ====================

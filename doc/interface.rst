@@ -6,6 +6,11 @@ This document gives every port and register of ``cayenne`` and the outcome
 wherever two requests can meet on one address or resource. The function behind
 the registers is defined in the Cayenne-SIC specification.
 
+The document covers releases 1.0 and 1.1, which differ in two registers only.
+Release 1.1 adds ``RESULT`` at 0x002C, an address that release 1.0 answers
+with SLVERR on every access, and changes the value of ``ID``. Every other rule
+applies to both releases.
+
 Ports
 =====
 
@@ -137,8 +142,9 @@ Registers
    * - 0x0000
      - ``ID``
      - RO
-     - 0xCA5E0100 + ``KERNEL_TAPS``
-     - block identifier and taps per kernel
+     - 0xCA5E0110 + ``KERNEL_TAPS``, 0xCA5E0100 + ``KERNEL_TAPS`` in
+       release 1.0
+     - block identifier, release and taps per kernel
    * - 0x0004
      - ``CTRL``
      - RW
@@ -190,6 +196,11 @@ Registers
      - RW engine
      - 0x1000
      - 16-bit unsigned, Q4.12
+   * - 0x002C
+     - ``RESULT``
+     - RO core
+     - 0
+     - result of the last finished occasion
    * - 0x0030
      - ``FRAMING_ERRORS``
      - RO front
@@ -264,11 +275,73 @@ The access column gives the rule:
 * RO front: counters cross from ``clk_smp`` as Gray codes and are always
   OKAY; they read 0 after a smp reset once the level has crossed.
 
-A write to a read-only register (``ID``, ``STATUS`` or a counter) completes
-with SLVERR. ``MAX_USERS`` and ``TAPER_LEN`` are range-checked on the whole
-32-bit word. A write to ``CTRL`` is always accepted. Clearing ``ENGINE_EN`` lets the
-occasion in progress finish; the engine counts as idle once that occasion
+A write to a read-only register (``ID``, ``STATUS``, ``RESULT`` or a counter)
+completes with SLVERR. ``MAX_USERS`` and ``TAPER_LEN`` are range-checked on the
+whole 32-bit word. A write to ``CTRL`` is always accepted. Clearing
+``ENGINE_EN`` lets the occasion in progress finish; the engine counts as idle once that occasion
 has ended and the core has seen the cleared enable.
+
+ID and RESULT
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ID`` bits
+     - field
+   * - 31:16
+     - 0xCA5E
+   * - 15:8
+     - major release, 1
+   * - 7:4
+     - minor release, 0 in release 1.0 and 1 in release 1.1
+   * - 3:0
+     - ``KERNEL_TAPS``
+
+With ``KERNEL_TAPS`` 1, ``ID`` reads 0xCA5E0111 in release 1.1. Firmware identifies the
+release by ``ID`` and not by probing 0x002C, because a read of 0x002C in the
+first cycles after a cfg reset answers SLVERR in both releases.
+
+``RESULT`` holds the outcome of the last finished occasion, as defined in the
+specification (Cayenne-SIC specification, section Occasion, Result).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``RESULT`` bits
+     - field
+   * - 3:0
+     - reports the occasion placed in the report queue, 0 to 8
+   * - 4
+     - set when the occasion made fewer reports than the ``MAX_USERS``
+       sampled at its start
+   * - 11:8
+     - occasion number modulo 16, the low four bits of ``OCCASIONS`` after the
+       increment at its start, as carried by its reports
+   * - 7:5, 31:12
+     - 0
+
+``RESULT`` follows the RO core rule, so a read answers SLVERR with data 0
+while the core reset level is seen. A read in the first ``clk_cfg`` cycle
+after the level is no longer seen returns 0 OKAY.
+
+Firmware reads the result of an occasion in one of two ways:
+
+* With ``ENGINE_EN`` at 0, it reads ``STATUS`` until the engine idle bit is
+  set and then reads ``RESULT``, which returns the result of the occasion that
+  ended last. The idle bit rises one ``clk_core`` cycle after the finish at the
+  earliest, the ``RESULT`` copy changes at most one ``clk_cfg`` cycle after the
+  idle bit, and consecutive reads are sampled at least four ``clk_cfg`` edges
+  apart. If a core reset comes between the two reads, the ``RESULT`` read
+  answers SLVERR or returns 0.
+* With the engine enabled, the idle bit stays 0. Firmware reads ``OCCASIONS``
+  and then ``RESULT``. When ``RESULT`` bits 11:8 equal ``OCCASIONS`` bits 3:0,
+  ``RESULT`` holds the result of the last occasion started. Otherwise that
+  occasion is still running, or a smp reset abandoned its load.
+
+The reports counted in bits 3:0 have entered the report queue, but they may
+not yet have left on the report stream (``rpt_valid``, ``rpt_ready``), and a
+core reset discards them.
 
 Where requests meet
 -------------------
@@ -282,6 +355,9 @@ Where requests meet
      - SLVERR, the engine is not disturbed (the engine rule)
    * - AXI write to an engine register while an occasion runs
      - SLVERR, no change
+   * - AXI write of ``THRESHOLD`` or ``MAX_USERS`` that completes on the
+       ``clk_cfg`` edge on which an occasion starts
+     - the occasion keeps the old value, and the next one takes the new value
    * - AXI write and read presented together
      - the write is served first
    * - ``rst_core_n`` during a reference access
@@ -291,7 +367,8 @@ Where requests meet
      - the access is abandoned with no response; the host must treat the
        cfg reset as ending every outstanding transaction
    * - ``rst_smp_n`` during a load
-     - the load is abandoned and no report is made
+     - the load is abandoned, no report is made and ``RESULT`` is left
+       unchanged
    * - new ``smp_sop`` inside a symbol
      - capture restarts, ``FRAMING_ERRORS`` increments
    * - symbol while the buffer holds an unreleased one

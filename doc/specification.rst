@@ -19,6 +19,11 @@ This document defines the function bit-exactly. The reference model in
 from that model. Ports, registers and access rules are in the interface
 document (Cayenne-SIC interface).
 
+The document covers releases 1.0 and 1.1. Release 1.1 adds ``RESULT``, the
+result of the last finished occasion, and a new ``ID`` value. Every rule that
+names ``RESULT`` applies to release 1.1 only, and every other rule to both
+releases.
+
 Number formats
 ==============
 
@@ -171,6 +176,56 @@ For user ``u`` (0 to ``MAX_USERS - 1``):
 
 The occasion ends after user ``MAX_USERS - 1`` or at the first user without a
 peak above ``THRESHOLD``.
+
+Result
+------
+
+An occasion finishes on the ``clk_core`` edge on which the sequencer leaves
+its last user. That is after user ``MAX_USERS - 1`` has made its report, or at
+the first user whose peak is not above the sampled ``THRESHOLD``, the last
+user included. ``RESULT`` is written on that edge with the number of reports
+the occasion placed in the report queue (0 to 8), a below-threshold bit and
+the occasion number that its reports carry. The bit is set when the occasion
+made fewer reports than the sampled ``MAX_USERS``, which happens exactly when
+a user's peak was not above the sampled ``THRESHOLD``. The bit positions are
+given in the interface document.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``MAX_USERS``
+     - peaks above ``THRESHOLD``
+     - reports
+     - below-threshold bit
+   * - 1
+     - user 0
+     - 1
+     - clear
+   * - 1
+     - none
+     - 0
+     - set
+   * - 4
+     - users 0 to 2, not user 3
+     - 3
+     - set
+   * - 8
+     - users 0 to 7
+     - 8
+     - clear
+
+Writes to ``THRESHOLD`` or ``MAX_USERS`` during an occasion change neither the
+occasion nor its result, because both are sampled at its start.
+
+A load abandoned by a smp reset has counted in ``OCCASIONS`` but does not
+finish an occasion. ``RESULT`` is left unchanged, and its occasion number lags
+``OCCASIONS`` until the next occasion finishes. A smp reset alone never
+changes ``RESULT``.
+
+A core or cfg reset clears ``RESULT``, and an occasion that such a reset
+abandons leaves it at 0. ``RESULT`` therefore reads 0 until an occasion
+finishes after the last core or cfg reset. No occasion writes 0, because an
+occasion that makes no report has the below-threshold bit set.
 
 Reports
 =======
@@ -332,13 +387,14 @@ there as a synchronous clear or abort.
      - effect
    * - ``rst_cfg_n``
      - Configuration returns to its reset values, which disable the front and
-       the engine. The core resets with it. The front sees its enable fall and
-       drops any partial symbol. AXI ready outputs stay low.
+       the engine. The core resets with it, which clears ``RESULT``. The front
+       sees its enable fall and drops any partial symbol. AXI ready outputs
+       stay low.
    * - ``rst_core_n``
-     - The engine, the report queue and the buffer's read side reset, and
-       ``rpt_valid`` is low. The read side then raises a clear request to the
-       front, which clears its write pointer and capture state while it sees
-       the request and acknowledges it. The read side stays cleared until the
+     - The engine, the report queue and the buffer's read side reset,
+       ``RESULT`` is cleared and ``rpt_valid`` is low. The read side then
+       raises a clear request to the front, which clears its write pointer and
+       capture state while it sees the request and acknowledges it. The read side stays cleared until the
        acknowledgement has risen and fallen again, so a short reset never
        compares an old write pointer with a cleared read pointer. The AXI slave
        answers reference and core status accesses with SLVERR while it sees the
@@ -347,7 +403,7 @@ there as a synchronous clear or abort.
      - The front and the buffer's write side reset, and samples are ignored.
        The core sees the smp reset level: the read pointer clears and a load
        in progress is abandoned with no report. An occasion already loaded
-       goes on.
+       goes on, and ``RESULT`` is kept.
 
 Core and configuration handshakes
 ---------------------------------
@@ -360,6 +416,21 @@ two-flop synchronizers only, because a core reset changes core flops
 asynchronously: the engine's idle level, the core reset level, the reference
 access acknowledgement, and the ``DISCARDED`` and ``OCCASIONS`` counters as
 registered Gray codes.
+
+``RESULT`` crosses into ``clk_cfg`` through a two-flop synchronizer and a third
+flop that is cleared while the core reset level is seen. A core reset clears
+the result flops asynchronously, but it does not reach them and the reset
+level flop at the same instant, so the synchronizer can hold a partly cleared
+value one ``clk_cfg`` cycle before the level is seen. The third flop keeps
+such a value from being read, provided the reset reaches the result flops and
+the level flop within one ``clk_cfg`` period of each other. All bits of a
+normal update are captured on one ``clk_cfg`` edge, because the two clocks are
+timed together, and the copy changes on the third ``clk_cfg`` edge after the
+finish.
+
+``DISCARDED`` and ``OCCASIONS`` have no such third flop. A read sampled in the
+``clk_cfg`` cycle before the core reset level is seen can therefore return a
+partly cleared count. This window is left open.
 
 A reference access is a toggle handshake. The AXI slave toggles a request
 with address, data and mask held in its own flops; the core performs the SRAM
