@@ -37,7 +37,7 @@ diff -ru -x __pycache__ -x '*.hex' a/model/cayenne_model.py b/model/cayenne_mode
      return reports
 diff -ru -x __pycache__ -x '*.hex' a/model/test_model.py b/model/test_model.py
 --- a/model/test_model.py	2026-12-22 21:22:38.539246642 +0000
-+++ b/model/test_model.py	2026-12-22 21:27:20.813578598 +0000
++++ b/model/test_model.py	2026-12-22 22:19:26.185700616 +0000
 @@ -7,8 +7,8 @@
  sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
  from cayenne_model import (N, W, Config, Front, bitrev, cmul, cmuls, conj, example_config,
@@ -71,12 +71,11 @@ diff -ru -x __pycache__ -x '*.hex' a/model/test_model.py b/model/test_model.py
      before = steps[0]["magnitudes"][37]
      after = steps[1]["magnitudes"][37]
      check(after * 1000 < before, "cancellation of user 0")
-@@ -148,6 +156,21 @@
+@@ -148,6 +156,20 @@
              print("  report delay %d gain %d%+dj, 8 x amplitude %.0f%+.0fj"
                    % (f["delay"], f["gain_re"], f["gain_im"], 8 * amplitude.real, 8 * amplitude.imag))
  
-+# RESULT at the limits of MAX_USERS and THRESHOLD
-+stream = user_samples(sequence, users, prefix_len=32, noise=8.0, seed=5)
++# RESULT at the limits of MAX_USERS and THRESHOLD, on the three users
 +cfg = example_config(1, 1)
 +words = taper_symbol(stream[32:], cfg)
 +for max_users, threshold, occasion, expected in ((1, 0x00100000, 1, 0x101), (1, 0xFFFFFFFF, 2, 0x210),

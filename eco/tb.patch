@@ -1,6 +1,6 @@
 diff -ru -x __pycache__ -x '*.hex' a/tb/cayenne_tb.sv b/tb/cayenne_tb.sv
 --- a/tb/cayenne_tb.sv	2026-12-22 21:22:38.541070926 +0000
-+++ b/tb/cayenne_tb.sv	2026-12-22 22:16:44.049682013 +0000
++++ b/tb/cayenne_tb.sv	2026-12-22 22:27:47.053371150 +0000
 @@ -14,6 +14,7 @@
    localparam logic [15:0] ADDR_INV_SCALE      = 16'h0020;
    localparam logic [15:0] ADDR_ALIAS_OFFSET   = 16'h0024;
@@ -249,7 +249,7 @@ diff -ru -x __pycache__ -x '*.hex' a/tb/cayenne_tb.sv b/tb/cayenne_tb.sv
      apply_any_time(expect_config[4]);
      run_occasion(4, -1, 0);
      core_cycles(3000);
-@@ -1143,28 +1264,37 @@
+@@ -1143,28 +1264,38 @@
      core_cycles(200);
      run_occasion(5, -1, 0);
      expect_quiet(80.0);
@@ -271,6 +271,7 @@ diff -ru -x __pycache__ -x '*.hex' a/tb/cayenne_tb.sv b/tb/cayenne_tb.sv
 +    // one user allowed and none above THRESHOLD, with ENGINE_EN cleared while it runs
 +    apply_any_time(expect_config[8]);
 +    run_occasion(8, -1, 0);
++    core_cycles(200);
 +    set_ctrl(CTRL_FRONT);
 +    idle_then_result("MAX_USERS 1 with no peak");
 +    expect_quiet(20.0);
@@ -292,7 +293,7 @@ diff -ru -x __pycache__ -x '*.hex' a/tb/cayenne_tb.sv b/tb/cayenne_tb.sv
      logic [31:0] data;
      logic [31:0] original;
      logic [1:0] response;
-@@ -1243,6 +1373,7 @@
+@@ -1243,6 +1374,7 @@
      core_cycles(1000);
      read_check(ADDR_REF + 40, 0, 32'hFFFF_FFFF, SLVERR, "reference read during an occasion");
      write_check(ADDR_REF + 40, 32'h7FFF_7FFF, 4'hF, SLVERR, "reference write during an occasion");
@@ -300,7 +301,7 @@ diff -ru -x __pycache__ -x '*.hex' a/tb/cayenne_tb.sv b/tb/cayenne_tb.sv
      set_ctrl(CTRL_FRONT);
      core_cycles(1000);
      read_check(ADDR_STATUS, 32'h0, 32'h1, OKAY, "STATUS engine busy after ENGINE_EN cleared");
-@@ -1251,7 +1382,7 @@
+@@ -1251,7 +1383,7 @@
      write_check(ADDR_REF + 2044, 32'h7FFF_7FFF, 4'b0011, SLVERR, "masked reference write while the engine finishes");
      write_check(ADDR_FWD_SCALE, 32'h0000_0001, 4'hF, SLVERR, "engine register while the engine finishes");
      wait_done(0, 400.0);
@@ -309,7 +310,7 @@ diff -ru -x __pycache__ -x '*.hex' a/tb/cayenne_tb.sv b/tb/cayenne_tb.sv
      read_check(ADDR_REF + 40, config_value(0, ADDR_REF + 40), 32'hFFFF_FFFF, OKAY, "reference 10 unchanged");
      read_check(ADDR_REF + 44, config_value(0, ADDR_REF + 44), 32'hFFFF_FFFF, OKAY, "reference 11 unchanged");
      read_check(ADDR_REF + 2044, config_value(0, ADDR_REF + 2044), 32'hFFFF_FFFF, OKAY, "reference 511 unchanged");
-@@ -1259,9 +1390,15 @@
+@@ -1259,9 +1391,15 @@
      set_ctrl(CTRL_ENGINE | CTRL_FRONT);
      run_occasion(1, -1, 1);
  
@@ -327,7 +328,7 @@ diff -ru -x __pycache__ -x '*.hex' a/tb/cayenne_tb.sv b/tb/cayenne_tb.sv
      @(posedge clk_core);
      #(random_range(100, 7000) / 1000.0);
      rst_core_n = 0;
-@@ -1269,6 +1406,7 @@
+@@ -1269,6 +1407,7 @@
      read_check(ADDR_STATUS, 0, 32'hFFFF_FFFF, SLVERR, "STATUS in core reset");
      read_check(ADDR_DISCARDED, 0, 32'hFFFF_FFFF, SLVERR, "DISCARDED in core reset");
      read_check(ADDR_OCCASIONS, 0, 32'hFFFF_FFFF, SLVERR, "OCCASIONS in core reset");
@@ -335,7 +336,7 @@ diff -ru -x __pycache__ -x '*.hex' a/tb/cayenne_tb.sv b/tb/cayenne_tb.sv
      read_check(ADDR_REF + 8, 0, 32'hFFFF_FFFF, SLVERR, "reference read in core reset");
      write_check(ADDR_REF + 8, 32'h1111_1111, 4'hF, SLVERR, "reference write in core reset");
      write_check(ADDR_GAIN, 32'h0000_0123, 4'hF, SLVERR, "engine register in core reset");
-@@ -1277,13 +1415,75 @@
+@@ -1277,13 +1416,75 @@
      read_check(ADDR_ID, value_of(0, 0), 32'hFFFF_FFFF, OKAY, "ID in core reset");
      #(random_range(100, 7000) / 1000.0);
      rst_core_n = 1;
@@ -411,7 +412,7 @@ diff -ru -x __pycache__ -x '*.hex' a/tb/cayenne_tb.sv b/tb/cayenne_tb.sv
    endtask
  
    // resets at random phases of an occasion
-@@ -1325,9 +1525,50 @@
+@@ -1325,9 +1526,50 @@
      read_occasions(occasions);
      entry = pick_entry();
      run_occasion(entry, (occasions + 1) % 16, 1);
@@ -462,7 +463,7 @@ diff -ru -x __pycache__ -x '*.hex' a/tb/cayenne_tb.sv b/tb/cayenne_tb.sv
    // an AXI access, a sample and rpt_ready in the first cycle after the synchronizers release
    task automatic first_cycle_after(input int which, input int victim, input int follower, input string what);
      logic [31:0] data;
-@@ -1342,6 +1583,9 @@
+@@ -1342,6 +1584,9 @@
            axi_read(ADDR_ID, 1, data, response, lost);
            if (response !== OKAY || data !== value_of(0, 0))
              error($sformatf("%s: first read of ID gave %h (%b)", what, data, response));
@@ -472,7 +473,7 @@ diff -ru -x __pycache__ -x '*.hex' a/tb/cayenne_tb.sv b/tb/cayenne_tb.sv
            load_config(0, 0);
            set_ctrl(CTRL_ENGINE | CTRL_FRONT);
          end else begin
-@@ -1378,7 +1622,11 @@
+@@ -1378,7 +1623,11 @@
      int occasions;
      int hold;
      int seen_before;
@@ -484,7 +485,7 @@ diff -ru -x __pycache__ -x '*.hex' a/tb/cayenne_tb.sv b/tb/cayenne_tb.sv
      case (phase)
        0: what = {reset_name(which), " in capture"};
        1: what = {reset_name(which), " in load"};
-@@ -1387,6 +1635,8 @@
+@@ -1387,6 +1636,8 @@
      endcase
      $display("reset event: %s", what);
      read_occasions(occasions);
@@ -493,7 +494,7 @@ diff -ru -x __pycache__ -x '*.hex' a/tb/cayenne_tb.sv b/tb/cayenne_tb.sv
      victim = pick_entry();
      follower = pick_entry();
      seen_before = reports_seen;
-@@ -1422,6 +1672,17 @@
+@@ -1422,6 +1673,17 @@
      join
      stream_abort = 0;
  
@@ -511,7 +512,7 @@ diff -ru -x __pycache__ -x '*.hex' a/tb/cayenne_tb.sv b/tb/cayenne_tb.sv
      // the loaded occasion and the follower may still report
      core_cycles(16000);
      $display("  %0d reports from the interrupted occasion and the follower", reports_seen - seen_before);
-@@ -1430,6 +1691,7 @@
+@@ -1430,6 +1692,7 @@
        expect_count_register(ADDR_FRAMING_ERRORS, 0, $sformatf("FRAMING_ERRORS after %s", what));
        expect_count_register(ADDR_OVERFLOWS, 0, $sformatf("OVERFLOWS after %s", what));
      end
@@ -519,7 +520,7 @@ diff -ru -x __pycache__ -x '*.hex' a/tb/cayenne_tb.sv b/tb/cayenne_tb.sv
      settle_and_check(what);
    endtask
  
-@@ -1449,7 +1711,7 @@
+@@ -1449,7 +1712,7 @@
      realtime released;
      $display("reset event: rst_core_n during reference loads");
      set_ctrl(CTRL_FRONT);
@@ -528,7 +529,7 @@ diff -ru -x __pycache__ -x '*.hex' a/tb/cayenne_tb.sv b/tb/cayenne_tb.sv
      start_bin = int'(value_of(1, 0));
      for (int attempt = 0; attempt < tries; attempt++) begin
        first = start_bin + 16 * (attempt % 4);
-@@ -1472,6 +1734,8 @@
+@@ -1472,6 +1735,8 @@
        $display("  bins %0d to %0d answered %s, rst_core_n low from %0.3f to %0.3f ns", first, first + 15, pattern,
                 asserted, released);
        wait_core_status();
@@ -537,7 +538,7 @@ diff -ru -x __pycache__ -x '*.hex' a/tb/cayenne_tb.sv b/tb/cayenne_tb.sv
        for (int n = 0; n < 16; n++) begin
          bin = first + n;
          old = config_value(0, ADDR_REF + 16'(4 * bin));
-@@ -1511,6 +1775,8 @@
+@@ -1511,6 +1776,8 @@
      expect_quiet(80.0);
      wait_core_status();
      expect_count_register(ADDR_OCCASIONS, 0, "OCCASIONS after a one-cycle core reset");
@@ -546,7 +547,7 @@ diff -ru -x __pycache__ -x '*.hex' a/tb/cayenne_tb.sv b/tb/cayenne_tb.sv
      settle_and_check("a one-cycle rst_core_n");
    endtask
  
-@@ -1576,6 +1842,7 @@
+@@ -1576,6 +1843,7 @@
      end
      $display("  %0d of %0d STATUS reads inside the smp reset level", checked, pulses);
      if (checked == 0) error("no STATUS read fell inside the smp reset level");
@@ -554,7 +555,7 @@ diff -ru -x __pycache__ -x '*.hex' a/tb/cayenne_tb.sv b/tb/cayenne_tb.sv
      settle_and_check("short rst_smp_n pulses");
    endtask
  
-@@ -1585,6 +1852,7 @@
+@@ -1585,6 +1853,7 @@
      watchdog_ns = 6.0e6;
      bring_up(0);
      run_occasion(pick_entry(), 1, 1);
@@ -562,7 +563,7 @@ diff -ru -x __pycache__ -x '*.hex' a/tb/cayenne_tb.sv b/tb/cayenne_tb.sv
      for (int which = 0; which < 3; which++) begin
        for (int n = 0; n < 4; n++) phases[n] = n;
        for (int n = 3; n > 0; n--) begin
-@@ -1603,6 +1871,7 @@
+@@ -1603,6 +1872,7 @@
      int occasions;
      watchdog_ns = 8.0e6;
      bring_up(0);
@@ -570,7 +571,7 @@ diff -ru -x __pycache__ -x '*.hex' a/tb/cayenne_tb.sv b/tb/cayenne_tb.sv
  
      // with PREFIX_LEN 0 every smp_sop is a first symbol sample, and each after the first restarts the capture
      send_pattern(int'(value_of(1, 0)), 1);
-@@ -1636,7 +1905,7 @@
+@@ -1636,7 +1906,7 @@
  
      // symbols released by the disabled engine
      set_ctrl(CTRL_FRONT);
@@ -579,7 +580,7 @@ diff -ru -x __pycache__ -x '*.hex' a/tb/cayenne_tb.sv b/tb/cayenne_tb.sv
      send_pattern(int'(value_of(1, 5)) * int'(value_of(1, 6)), int'(value_of(1, 6)));
      wait_us(2.0);
      expect_count_register(ADDR_DISCARDED, int'(value_of(1, 7)), "DISCARDED");
-@@ -1748,7 +2017,8 @@
+@@ -1748,7 +2018,8 @@
      void'($value$plusargs("period_ns=%f", period_ns));
      random_state = random_state ^ (longint'(seed) * 64'hD6E8_FEB8_6659_FD93);
      void'(random_word());
@@ -589,7 +590,7 @@ diff -ru -x __pycache__ -x '*.hex' a/tb/cayenne_tb.sv b/tb/cayenne_tb.sv
      void'($value$plusargs("case=%s", path));
      $display("test %s, seed %0d, clk_core %0.3f ns", test_name, seed, period_ns);
      load_case(path);
-@@ -1760,6 +2030,7 @@
+@@ -1760,6 +2031,7 @@
      test_go = 1;
      wait (test_done);
      wait_all_done(500.0);
