@@ -13,3 +13,17 @@ cayenne,setup_slack_ns,0.545751
 cayenne,synth_cells,38918
 cayenne,timed_endpoints,46592
 cayenne,wire_length_um,2.35658e+06
+cayenne_eco1,bench_users4_cycles,16124
+cayenne_eco1,cell_area_um2,774752
+cayenne_eco1,core_area_um2,2.22419e+06
+cayenne_eco1,die_area_um2,2.39551e+06
+cayenne_eco1,excepted_endpoints,10365
+cayenne_eco1,exceptions,20
+cayenne_eco1,hold_slack_ns,0.110289
+cayenne_eco1,max_delays_ns,7.299
+cayenne_eco1,period_ns,7.299
+cayenne_eco1,power_mw,30.2953
+cayenne_eco1,setup_slack_ns,0.545751
+cayenne_eco1,synth_cells,38451
+cayenne_eco1,timed_endpoints,46952
+cayenne_eco1,wire_length_um,2.49747e+06
