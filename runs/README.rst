@@ -114,3 +114,21 @@ SRAMs inside the core. The record of each run gives the cause and the fix.
      - not read
      - 0
      - 1,355,368
+   * - ``eco1``
+     - ECO 1 on release 1.0's routed database, whole sign-off run of the
+       ECO configuration, SIGNOFF PASS
+     - +0.546
+     - 0.000
+     - +0.110 (fast)
+     - not read
+     - 0
+     - 1,363,193
+   * - ``release-1.1`` (commit ee336eb)
+     - GDS of both releases, make signoff and the release run of ECO 1,
+       SIGNOFF PASS
+     - +0.546
+     - 0.000
+     - +0.110 (fast)
+     - not read
+     - 0
+     - 1,363,193

@@ -41,9 +41,9 @@ drive nothing are swept.
    * - released cells moved or resized
      - 0
 
-The 27 ``clk_cfg`` flops join chain 0 after ``u_cfg.ref_we``, which grows
-from 712 to 739 flops. The 9 ``clk_core`` flops join chain 3 after
-``u_core.u_rebuild.ref_rdata[14]``, which grows from 713 to 722. No domain
+The 27 ``clk_cfg`` flops join chain 0 after ``u_cfg.ref_addr[5]``, which
+grows from 712 to 739 flops. The 9 ``clk_core`` flops join chain 3 after
+``u_core.u_rebuild.ref_pend_q[2]``, which grows from 713 to 722. No domain
 segment ends on a synchronizer's first stage. Each new flop hangs on a leaf
 of its unit's clock that had at most five sinks, one new flop to a leaf, and
 sits beside the leaf's buffer.
