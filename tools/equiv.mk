@@ -7,3 +7,6 @@ prove_rtl = $(equiv_env) $(EQUIV_SCRIPT) rtl $(1) $(2) $(3) $(4) $(5)
 
 # synthesized netlist against the netlist of a layout
 prove_layout = $(equiv_env) $(EQUIV_SCRIPT) layout $(1) $(2) $(3)
+
+# two netlists of layouts, with the lockup latches of both chains bypassed
+prove_layouts = $(equiv_env) $(EQUIV_SCRIPT) layouts $(1) $(2) $(3)

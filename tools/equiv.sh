@@ -1,6 +1,7 @@
 #!/bin/sh
 # equiv.sh rtl WORK NETLIST STAGES FILELIST KERNEL_TAPS
 # equiv.sh layout WORK SYNTHESIZED PLACED
+# equiv.sh layouts WORK RELEASED PATCHED
 set -eu
 
 kind=$1
@@ -32,6 +33,11 @@ rtl)
 layout)
   python3 "$tools/drop_outputs.py" "$3" "$work/in/synthesized.v" --top $top --port scan_out
   python3 "$tools/drop_outputs.py" "$4" "$work/in/netlist.v" --top $top --port scan_out --bypass scan_lockup
+  ;;
+layouts)
+  python3 "$tools/drop_outputs.py" "$3" "$work/in/synthesized.v" --top $top --port scan_out --bypass scan_lockup
+  python3 "$tools/drop_outputs.py" "$4" "$work/in/netlist.v" --top $top --port scan_out --bypass scan_lockup
+  kind=layout
   ;;
 *)
   echo "unknown check $kind" >&2
