@@ -471,3 +471,33 @@ pin-table:
 
 clean:
 	rm -rf $(BUILD)
+
+# Decap trial: release 1.1's final database with a decap cell in place of each filler of its
+# width, streamed, and the sign-off command's DRC on that GDS. It records why fill holds no decap
+# cells; the run is expected to find violations, so its verdict does not stop make.
+PYTHON_EXE ?= python3
+TRIAL := decap-trial
+TRIAL_BUILD := $(ROOT)/build/$(TRIAL)
+TRIAL_RESULTS := $(TRIAL_BUILD)/layout/results/ihp-sg13g2/cayenne/$(TRIAL)
+trial_layout = $(call layout,$(TRIAL_BUILD)/layout,$(TRIAL),$(ECO_NETLIST),$(SDC))
+
+.PHONY: decap-trial
+decap-trial:
+	mkdir -p $(TRIAL_RESULTS) $(TRIAL_BUILD)/final $(TRIAL_BUILD)/synth
+	cp $(ECO_RESULTS)/6_final.odb $(TRIAL_RESULTS)/trial_start.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(TRIAL_RESULTS)/trial_start.sdc
+	rm -f $(TRIAL_RESULTS)/6_*
+	$(trial_layout) run RUN_SCRIPT=$(ROOT)/flow/decap_trial.tcl RUN_LOG_NAME_STEM=decap_trial
+	$(trial_layout) do-6_report do-gds
+	cp $(TRIAL_RESULTS)/6_final.def $(TRIAL_BUILD)/final/cayenne.def
+	cp $(TRIAL_RESULTS)/6_final.gds $(TRIAL_BUILD)/final/cayenne.gds
+	cp $(ECO_NETLIST) $(TRIAL_BUILD)/synth/cayenne.v
+	python3 scripts/eco_map.py --def $(TRIAL_BUILD)/final/cayenne.def --lef $(LAYOUT_LEFS) --out $(TRIAL_BUILD)/final/cayenne.png
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TRIAL_BUILD)/final/cayenne.def LAYOUT_IMAGE=$(TRIAL_BUILD)/final/detail.png \
+	  LAYOUT_VIEW=cells LAYOUT_RESOLUTION=0.05 LAYOUT_AREA="600 300 660 330" $(VIEWER_EXE) -exit flow/picture.tcl
+	for gds in $(ECO_FINAL)/cayenne.gds $(TRIAL_BUILD)/final/cayenne.gds; do \
+	  echo $$gds; $(PYTHON_EXE) scripts/layer_density.py $$gds || exit 1; \
+	done
+	signoff run signoff/cayenne_eco1.toml --only drc -D build=build/$(TRIAL) -j 4 --out $(TRIAL_BUILD)/drc \
+	  > $(TRIAL_BUILD)/drc.log 2>&1; tail -3 $(TRIAL_BUILD)/drc.log
+

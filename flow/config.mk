@@ -67,7 +67,8 @@ export FASTROUTE_TCL = $(CAYENNE_FLOW)fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(CAYENNE_FLOW)route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(CAYENNE_FLOW)route_report.tcl
 
-# fill, without decap cells, which break rule M1.b
+# fill cells alone in releases 1.0 and 1.1; release 1.2 adds decap cells to the
+# routed layout, where they broke no rule (run decap-trial)
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # final database and reports

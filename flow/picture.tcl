@@ -12,6 +12,11 @@ if { [info exists ::env(LAYOUT_VIEW)] && $::env(LAYOUT_VIEW) eq "clock" } {
     lappend options -display_option [list Nets/$kind false]
   }
 }
+if { [info exists ::env(LAYOUT_VIEW)] && $::env(LAYOUT_VIEW) eq "cells" } {
+  foreach kind {Signal Power Ground Clock} {
+    lappend options -display_option [list Nets/$kind false]
+  }
+}
 
 set resolution 2
 if { [info exists ::env(LAYOUT_RESOLUTION)] } {
