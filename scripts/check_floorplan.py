@@ -20,6 +20,7 @@ PIN_SIDES = {
 SIGNAL_LAYERS = {f"Metal{n}" for n in range(1, 6)}
 SYNC_FIRST = re.compile(r"[./]meta(\[[0-9]+\])?(\$|$)")
 OCC = re.compile(r"^u_occ_(core|smp)[./]")
+SPARES = "spare_"
 CHAINS = 8
 BALANCE = 0.05
 UTILIZATION = 53
@@ -311,7 +312,12 @@ def main():
     check(not occ_on, f"{len(occ_on)} clock controller flops on chains")
     occ_scan = [n for n in scan_flops if OCC.search(n)]
     check(not occ_scan, f"{len(occ_scan)} clock controller flops swapped to scan flops")
-    stray = scan_flops - on_chain
+    spares = {n for n in scan_flops if n.startswith(SPARES)}
+    if spares:
+        stitched = sorted(spares & on_chain)
+        check(not stitched, f"{len(spares)} spare flops ({SPARES}*) left out of the chain rule, "
+                            f"{len(stitched)} of them on a chain {stitched[:3]}")
+    stray = scan_flops - on_chain - spares
     check(not stray, f"{len(stray)} scan flops off every chain {sorted(stray)[:3]}")
 
     print(f"{len(failures)} failures")

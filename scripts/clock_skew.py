@@ -10,18 +10,47 @@ import sys
 import time
 from pathlib import Path
 
+from check_floorplan import read_def
+
 TAG = "own-clock-skew"
 MODES = ("func", "capture", "shift")
 INSERTION_MAX = 3.0
 SKEW_MAX = 0.6
 TOGETHER = {"func": ("clk_core", "clk_cfg")}
 OCC = re.compile(r"^u_occ_(core|smp)[./]")
+SPARES = "spare_"
 
 
 def fail(message):
     print(f"{TAG} FAIL {message}")
     print(f"pending row: {TAG}  {message}")
     sys.exit(1)
+
+
+def spare_clock_pins(layout):
+    """Spare flops and clock gates of a DEF, and those whose CLK net is not a spare tie net."""
+    design = read_def(layout)
+    components = design["components"]
+    clock_nets = {}
+    for net, pins in design["nets"].items():
+        for comp, pin in pins:
+            if pin == "CLK" and comp.startswith(SPARES):
+                clock_nets[comp] = net
+    flops, gates, loose = [], [], []
+    for name, (master, *_) in sorted(components.items()):
+        if not name.startswith(SPARES):
+            continue
+        if re.match(r"sg13g2_s?df", master):
+            flops.append(name)
+        elif re.match(r"sg13g2_s?lgcp", master):
+            gates.append(name)
+        else:
+            continue
+        pins = design["nets"].get(clock_nets.get(name), [])
+        tied = any(components.get(comp, ("",))[0].startswith("sg13g2_tielo") and pin == "L_LO" for comp, pin in pins)
+        if not tied or not all(comp.startswith(SPARES) for comp, _ in pins):
+            loose.append((name, clock_nets.get(name)))
+    return flops, gates, loose
 
 
 def main():
@@ -46,6 +75,7 @@ def main():
             fail(f"missing file {path}")
     folder = Path(args.out)
     folder.mkdir(parents=True, exist_ok=True)
+    flops, gates, loose = spare_clock_pins(args.layout) if args.layout.endswith(".def") else (None, None, None)
 
     # one timer session for each mode, side by side
     start = time.monotonic()
@@ -74,6 +104,8 @@ def main():
 
     # groups of sinks by clock
     misses = []
+    spare_sinks = {}
+    spare_clocked = []
     for mode in MODES:
         groups = {}
         macro_pins = set()
@@ -88,6 +120,11 @@ def main():
                 fail(f"unread line in {mode}.sinks: {line}")
             clocks, arrival, master, pin = match.groups()
             pin = pin.replace("\\", "")
+            if pin.startswith(SPARES):
+                spare_sinks.setdefault(mode, []).append(pin)
+                if clocks != "none":
+                    spare_clocked.append(f"{mode} spare {pin} is a sink of {clocks}")
+                continue
             kinds["SRAM pins" if master.startswith("RM_") else "latches" if master.startswith("sg13g2_dl") else "flops"] += 1
             if clocks == "none":
                 if not (mode == "shift" and OCC.match(pin)):
@@ -128,6 +165,21 @@ def main():
                 misses.append(f"{mode} {clock} insertion delay {high:.2f} ns against {INSERTION_MAX} at {late} sinks, worst {pins[-1][1]}")
             if skew > SKEW_MAX:
                 misses.append(f"{mode} {clock} skew {skew:.2f} ns against {SKEW_MAX}")
+
+    # spares are no sinks and stay out of the skew
+    if spare_sinks or flops or gates:
+        misses += spare_clocked
+        if flops is None:
+            misses.append("spare clock gates are read from a DEF only, and the layout is a database")
+        else:
+            for mode in MODES:
+                timed = len(spare_sinks.get(mode, []))
+                if timed != len(flops):
+                    misses.append(f"{mode} timed {timed} spare flop clock pins, the layout has {len(flops)} spare flops")
+            misses += [f"spare {name} has CLK on {net or 'no net'}, which is not a spare tie net" for name, net in loose]
+        print(f"{TAG} spares: {len(flops or [])} spare flops and {len(gates or [])} spare clock gates ({SPARES}*) left out "
+              f"of the skew, {len(loose or [])} with CLK off a spare tie net, {len(spare_clocked)} spare clock pins "
+              f"reached by a clock in {len(MODES)} modes")
 
     for miss in misses:
         print(f"{TAG} miss {miss}")

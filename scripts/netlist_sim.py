@@ -72,5 +72,16 @@ def read_instances(netlist):
     return instances
 
 
+def tie_nets(instances, prefix):
+    """Nets that a tie-low cell drives and that reach instances named with the prefix alone."""
+    members = {}
+    for name, (cell, pins) in instances.items():
+        for pin, net in pins.items():
+            members.setdefault(net, []).append((name, cell, pin))
+    return {net for net, pins in members.items()
+            if all(name.startswith(prefix) for name, _, _ in pins)
+            and any(cell.startswith("sg13g2_tielo") and pin == "L_LO" for _, cell, pin in pins)}
+
+
 def escaped(name):
     return f"\\{name} "

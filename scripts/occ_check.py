@@ -6,11 +6,12 @@ import re
 import sys
 from pathlib import Path
 
-from netlist_sim import escaped, fail, options, read_instances, require, simulate
+from netlist_sim import escaped, fail, options, read_instances, require, simulate, tie_nets
 
 TAG = "own-occ"
 OCCS = {"u_occ_core": 0, "u_occ_smp": 1}
 SINKS_PER_OCC = 4
+SPARES = "spare_"
 REPEATERS = {"sg13g2_buf_": ("X", 0), "sg13g2_dlygate": ("X", 0), "sg13g2_inv_": ("Y", 1)}
 
 
@@ -22,6 +23,7 @@ def occ_sinks(instances):
 
     # the OCC output, then flop clock pins behind buffers and pairs of inverters
     sinks = []
+    reached = set()
     for occ, domain in OCCS.items():
         muxes = [name for name, (cell, pins) in instances.items()
                  if re.match(rf"{occ}[./]u_clk_mux$", name) and cell.startswith("sg13g2_mux2")]
@@ -41,11 +43,33 @@ def occ_sinks(instances):
                     found.append((escaped(name) + ".CLK", domain, name + "/CLK"))
         if not found:
             fail(TAG, f"no flop is clocked by {occ} through buffers and inverter pairs alone")
+        reached.update(name[:-len("/CLK")] for _, _, name in found)
 
         # the nearest and the deepest, and some between
         picks = sorted({round(index * (len(found) - 1) / (SINKS_PER_OCC - 1)) for index in range(SINKS_PER_OCC)})
         sinks += [found[index] for index in picks]
-    return sinks
+    return sinks, reached
+
+
+def check_spares(instances, reached):
+    flops = sorted(name for name, (cell, _) in instances.items() if name.startswith(SPARES) and re.match(r"sg13g2_s?df", cell))
+    gates = sorted(name for name, (cell, _) in instances.items() if name.startswith(SPARES) and re.match(r"sg13g2_s?lgcp", cell))
+    if not flops and not gates:
+        return
+
+    # a clock pin held by a spare tie cell sees no pulse
+    ties = tie_nets(instances, SPARES)
+    loose = [name for name in flops + gates if instances[name][1].get("CLK") not in ties]
+    clocked = sorted(reached.intersection(flops))
+    print(f"{TAG} spares: {len(flops)} spare flops and {len(gates)} spare clock gates ({SPARES}*) left out, "
+          f"{len(loose)} with a clock pin not tied low, {len(clocked)} behind an OCC")
+    problems = [f"spare {name} has CLK on {instances[name][1].get('CLK') or 'no net'}, which no spare tie cell holds low"
+                for name in loose]
+    problems += [f"spare flop {name} is clocked by an OCC" for name in clocked]
+    for problem in problems:
+        print(f"{TAG} miss {problem}")
+    if problems:
+        fail(TAG, problems[0] + (f" ({len(problems) - 1} more misses)" if len(problems) > 1 else ""))
 
 
 def main():
@@ -56,7 +80,9 @@ def main():
     args = parser.parse_args()
     require(TAG, args.netlist, args.bench)
 
-    sinks = occ_sinks(read_instances(args.netlist))
+    instances = read_instances(args.netlist)
+    sinks, reached = occ_sinks(instances)
+    check_spares(instances, reached)
     folder = Path(args.out)
     folder.mkdir(parents=True, exist_ok=True)
     lines = [f"localparam int SINKS = {len(sinks)};",

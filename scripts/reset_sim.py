@@ -6,9 +6,10 @@ import re
 import sys
 from pathlib import Path
 
-from netlist_sim import escaped, fail, options, read_instances, require, simulate
+from netlist_sim import escaped, fail, options, read_instances, require, simulate, tie_nets
 
 TAG = "own-reset-x"
+SPARES = "spare_"
 
 # status that must be known once the resets are released, by register name
 STATUS = [
@@ -40,9 +41,14 @@ def main():
     flops = sorted(name for name, (cell, pins) in instances.items() if re.match(r"sg13g2_s?df", cell))
     if not flops:
         fail(TAG, f"no flops found in {args.netlist}")
-    with_reset = {name for name in flops if instances[name][1].get("RESET_B") not in tied_high}
-    status = {name for name in flops if any(re.search(rule, register(name)) for rule in STATUS)}
-    print(f"{TAG} {len(flops)} flops, {len(with_reset)} with a reset, {len(status)} status flops")
+
+    # spare flops are probed with the others but counted apart
+    spares = {name for name in flops if name.startswith(SPARES)}
+    ties = tie_nets(instances, SPARES) if spares else set()
+    unheld = sorted(name for name in spares if instances[name][1].get("RESET_B") not in ties)
+    with_reset = {name for name in flops if instances[name][1].get("RESET_B") not in tied_high} - spares
+    status = {name for name in flops if any(re.search(rule, register(name)) for rule in STATUS)} - spares
+    print(f"{TAG} {len(flops) - len(spares)} flops, {len(with_reset)} with a reset, {len(status)} status flops")
 
     folder = Path(args.out)
     folder.mkdir(parents=True, exist_ok=True)
@@ -64,6 +70,10 @@ def main():
         misses.append(f"output {name} unknown in {samples} samples from {time} ns")
     in_reset = [flops[int(k)] for k in re.findall(r"^unknown in reset (\d+)", text, re.M)]
     after = [flops[int(k)] for k in re.findall(r"^unknown after (\d+)", text, re.M)]
+    spares_in_reset = sorted(name for name in in_reset if name in spares)
+    spares_after = sorted(name for name in after if name in spares)
+    in_reset = [name for name in in_reset if name not in spares]
+    after = [name for name in after if name not in spares]
     unreset = sorted(name for name in in_reset if name in with_reset)
     unknown_status = sorted(name for name in after if name in status)
     print(f"{TAG} unknown at the end of reset: {len(in_reset)} flops, {len(unreset)} of them with a reset")
@@ -72,6 +82,15 @@ def main():
         misses.append(f"flop {name} is unknown with its reset asserted")
     for name in unknown_status:
         misses.append(f"status flop {name} is unknown after reset")
+    if spares:
+        print(f"{TAG} spares: {len(spares)} spare flops ({SPARES}*) counted apart, {len(unheld)} not held in reset "
+              f"by a tie cell, {len(spares_in_reset)} unknown in reset, {len(spares_after)} unknown after release")
+    for name in unheld:
+        misses.append(f"spare flop {name} has RESET_B on {instances[name][1].get('RESET_B') or 'no net'}, "
+                      f"which no spare tie cell holds low")
+    for name in sorted(set(spares_in_reset) | set(spares_after)):
+        phases = [phase for phase, names in (("in reset", spares_in_reset), ("after release", spares_after)) if name in names]
+        misses.append(f"spare flop {name} is unknown {' and '.join(phases)}")
 
     for miss in misses:
         print(f"{TAG} miss {miss}")

@@ -7,15 +7,15 @@ import sys
 from pathlib import Path
 
 from check_floorplan import read_def
-from netlist_sim import fail, options, require, simulate
+from netlist_sim import fail, options, read_instances, require, simulate, tie_nets
 
 TAG = "own-scan-shift"
 CHAINS = 8
+SPARES = "spare_"
 FOLLOW = {"sg13g2_buf_": ("A", "X", 0), "sg13g2_dlygate": ("A", "X", 0), "sg13g2_inv_": ("A", "Y", 1)}
 
 
-def layout_chains(def_file):
-    design = read_def(def_file)
+def layout_chains(design, def_file):
     components = design["components"]
     loads = {}
     drivers = {}
@@ -72,9 +72,31 @@ def main():
     args = parser.parse_args()
 
     require(TAG, args.def_file, args.netlist, args.bench)
-    chains = layout_chains(args.def_file)
+    design = read_def(args.def_file)
+    chains = layout_chains(design, args.def_file)
     lengths = [len(chain) for chain in chains]
     print(f"{TAG} layout chains {lengths}, {sum(lengths)} flops")
+
+    # spare flops, off the chains with scan enable tied low
+    instances = read_instances(args.netlist)
+    spares = sorted(name for name, (cell, _) in instances.items() if name.startswith(SPARES) and cell.startswith("sg13g2_sdf"))
+    placed = sorted(name for name, (master, *_) in design["components"].items()
+                    if name.startswith(SPARES) and master.startswith("sg13g2_sdf"))
+    if spares or placed:
+        ties = tie_nets(instances, SPARES)
+        stitched = [(flop, chain, position) for chain, flops in enumerate(chains)
+                    for position, flop in enumerate(flops) if flop.startswith(SPARES)]
+        enabled = [(name, instances[name][1].get("SCE")) for name in spares if instances[name][1].get("SCE") not in ties]
+        problems = [f"spare flop {flop} is on chain {chain} at position {position}" for flop, chain, position in stitched]
+        problems += [f"spare flop {name} has SCE on {net or 'no net'}, which no spare tie cell holds low" for name, net in enabled]
+        if spares != placed:
+            problems.append(f"netlist has {len(spares)} spare flops and layout {len(placed)}")
+        print(f"{TAG} spares: {len(spares)} spare flops ({SPARES}*) left out, {len(stitched)} on a chain, "
+              f"{len(enabled)} with scan enable not tied low")
+        for problem in problems:
+            print(f"{TAG} miss {problem}")
+        if problems:
+            fail(TAG, problems[0] + (f" ({len(problems) - 1} more misses)" if len(problems) > 1 else ""))
 
     # probes of every chain flop, in layout order
     Path(args.out).mkdir(parents=True, exist_ok=True)
