@@ -93,8 +93,9 @@ signoff-slack:
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 
-# Release 1.0 and its sign-off run come first, then ECO 1 on its final database and the ECO's
-# run. Each run's own parasitics give its clock check, and the hand-off views are release 1.1's.
+# Release 1.0 and its sign-off run come first, then ECO 1 on its final database and its run, then
+# ECO 2 on ECO 1's final database and its run. Each run's own parasitics give its clock check, and
+# the hand-off views are release 1.2's.
 signoff: final
 	$(MAKE) --no-print-directory $(SIGNOFF_CHECKS)
 	signoff run signoff/cayenne.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ROOT)/build/signoff/full
@@ -103,7 +104,11 @@ signoff: final
 	$(MAKE) --no-print-directory eco-checks
 	signoff run signoff/cayenne_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ROOT)/build/signoff/$(ECO)
 	$(MAKE) --no-print-directory eco-clock-skew ECO_SPEF=$(ROOT)/build/signoff/$(ECO)/parasitics/slow_1p08V_125C.spef
-	$(MAKE) --no-print-directory views SIGNOFF_RUN=$(ROOT)/build/signoff/$(ECO)
+	$(MAKE) --no-print-directory eco2-final
+	$(MAKE) --no-print-directory eco2-checks
+	signoff run signoff/cayenne_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ROOT)/build/signoff/$(ECO2)
+	$(MAKE) --no-print-directory eco2-clock-skew ECO2_SPEF=$(ROOT)/build/signoff/$(ECO2)/parasitics/slow_1p08V_125C.spef
+	$(MAKE) --no-print-directory views SIGNOFF_RUN=$(ROOT)/build/signoff/$(ECO2)
 
 # ten worst setup and hold endpoints of each mode and corner, on a sign-off run's parasitics
 .PHONY: margins
@@ -198,6 +203,7 @@ ci:
 	signoff run signoff/cayenne.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(MAKE) --no-print-directory eco-src
 	signoff run signoff/cayenne_eco1.toml --only lock,design,bench --out build/signoff/ci-$(ECO)
+	signoff run signoff/cayenne_eco2.toml --only lock,design --out build/signoff/ci-$(ECO2)
 	$(MAKE) --no-print-directory ci-flow
 
 # every bench run in the four-state simulator
@@ -351,18 +357,27 @@ FAST_VIEW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
 run_view = $(1) > $(VIEWS_WORK)/$(2).log 2>&1 || { tail -5 $(VIEWS_WORK)/$(2).log; rm -f $(3); exit 1; }
 
-.PHONY: views view-files views-gds views-lef views-netlist views-spef views-sdc check-views equiv-views
+.PHONY: views view-files views-gds views-lef views-netlist views-spef views-sdc views-spares check-views equiv-views
 
-# The views are release 1.1's, from the ECO's final database; VIEW_RELEASE= takes release 1.0's.
-VIEW_RELEASE ?= RESULTS=$(ECO_RESULTS) FINAL=$(ECO_FINAL) NETLIST=$(ECO_NETLIST) RTL_LIST=$(ECO_RTL_LIST)
+# The views are release 1.2's, from ECO 2's final database; RELEASE=1.1 or RELEASE=1.0 takes an
+# earlier release's, whose sign-off run SIGNOFF_RUN names.
+RELEASE ?= 1.2
+VIEW_RELEASE_1.0 =
+VIEW_RELEASE_1.1 = RESULTS=$(ECO_RESULTS) FINAL=$(ECO_FINAL) NETLIST=$(ECO_NETLIST) RTL_LIST=$(ECO_RTL_LIST)
+VIEW_RELEASE_1.2 = RESULTS=$(ECO2_RESULTS) FINAL=$(ECO2_FINAL) NETLIST=$(ECO_NETLIST) RTL_LIST=$(ECO_RTL_LIST)
+VIEW_RELEASE ?= $(VIEW_RELEASE_$(RELEASE))
 
 views:
 	$(MAKE) --no-print-directory view-files $(VIEW_RELEASE)
 
-view-files: views-gds views-lef views-netlist views-spef views-sdc views-liberty
+view-files: views-gds views-lef views-netlist views-spef views-sdc views-liberty $(if $(filter 1.2,$(RELEASE)),views-spares)
 	$(MAKE) --no-print-directory check-views
 
 views-gds: $(VIEWS)/gds/cayenne.gds
+
+# the place of every spare and tie cell, for a fix in the metal layers
+views-spares:
+	python3 scripts/spare_plan.py spares --def $(FINAL)/cayenne.def --lef $(LAYOUT_LEFS) --csv $(VIEWS)/spares/cayenne_spares.csv
 views-lef: $(VIEWS)/lef/cayenne.lef
 views-netlist: $(VIEW_NETLISTS)
 views-spef: $(VIEW_SPEFS)
@@ -501,3 +516,83 @@ decap-trial:
 	signoff run signoff/cayenne_eco1.toml --only drc -D build=build/$(TRIAL) -j 4 --out $(TRIAL_BUILD)/drc \
 	  > $(TRIAL_BUILD)/drc.log 2>&1; tail -3 $(TRIAL_BUILD)/drc.log
 
+# ECO 2: decap and spare cells in the base layers of release 1.1
+# The ECO starts from release 1.1's final database, which make rebuilds first, and changes no
+# function: the patched routed netlist is proven equal to release 1.1's.
+ECO2 := eco2
+ECO2_BUILD := $(ROOT)/build/$(ECO2)
+ECO2_LAYOUT := $(ECO2_BUILD)/layout
+ECO2_RESULTS := $(ECO2_LAYOUT)/results/ihp-sg13g2/cayenne/$(ECO2)
+ECO2_REPORTS := $(ECO2_LAYOUT)/reports/ihp-sg13g2/cayenne/$(ECO2)
+ECO2_FINAL := $(ECO2_BUILD)/final
+ECO2_PLAN := $(ECO2_RESULTS)/spare_plan
+eco2_layout = $(call layout,$(ECO2_LAYOUT),$(ECO2),$(ECO_NETLIST),$(SDC))
+
+# Every register lies within this Manhattan distance (um) of a spare flop.
+SPARE_REACH := 150
+# Spare cells stand within this distance (nm) of their group's point.
+SPARE_WINDOW := 60000
+# A new cell must not overlap the routed Metal1 of another net. The decap trial put 186 decap cells
+# within the 180 nm of rule M1.b of such Metal1, and none broke a rule, so no spacing is added.
+METAL1_SPACING := 0
+
+.PHONY: eco2-plan eco2-final eco2-checks eco2-clock-skew eco2-reach eco2-figures eco2-frozen eco2-decoupling
+
+eco2-plan:
+	mkdir -p $(ECO2_RESULTS)
+	python3 scripts/spare_plan.py plan --def $(ECO_FINAL)/cayenne.def --lef $(LAYOUT_LEFS) --reach $(SPARE_REACH) \
+	  --out $(ECO2_PLAN).json --tcl $(ECO2_PLAN).tcl
+
+# spare groups and decap cells placed, the tie nets routed, the result proven equal to release
+# 1.1's netlist, then the final database
+eco2-final: eco2-plan
+	cp $(ECO_RESULTS)/6_final.odb $(ECO2_RESULTS)/eco2_start.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/eco2_start.sdc
+	rm -f $(ECO2_RESULTS)/6_* $(ECO2_RESULTS)/eco2_routed.*
+	SPARE_PLAN=$(ECO2_PLAN).tcl SPARE_WINDOW=$(SPARE_WINDOW) METAL1_SPACING=$(METAL1_SPACING) \
+	  $(eco2_layout) run RUN_SCRIPT=$(ROOT)/flow/eco2_patch.tcl RUN_LOG_NAME_STEM=eco2_patch
+	$(call prove_layouts,$(ECO2_BUILD)/equiv/patched,$(ECO_FINAL)/cayenne.v,$(ECO2_RESULTS)/eco2_routed.v)
+	ECO_REPORT=$(ECO2_REPORTS)/eco2_patch.txt \
+	  $(eco2_layout) run RUN_SCRIPT=$(ROOT)/flow/eco2_finish.tcl RUN_LOG_NAME_STEM=eco2_finish
+	$(eco2_layout) do-6_report do-gds
+	mkdir -p $(ECO2_FINAL)
+	cp $(ECO2_RESULTS)/6_final.def $(ECO2_FINAL)/cayenne.def
+	cp $(ECO2_RESULTS)/6_final.v $(ECO2_FINAL)/cayenne.v
+	cp $(ECO2_RESULTS)/6_final.gds $(ECO2_FINAL)/cayenne.gds
+	python3 scripts/eco_map.py --def $(ECO2_FINAL)/cayenne.def --lef $(LAYOUT_LEFS) --out $(ECO2_FINAL)/cayenne.png
+
+# the frozen table of ECO 2's sign-off, from its patch report
+eco2-frozen:
+	python3 scripts/eco_frozen.py $(ECO2_REPORTS)/eco2_patch.txt --start build/eco1/final/cayenne.def \
+	  --out signoff/cayenne_eco2.frozen.toml --command "make eco2-frozen" \
+	  --reason "the spare flops and clock gates that the ECO adds; their clock pins are tied low, so none is on a clock tree"
+
+# own checks and figures on ECO 2's final netlist and layout
+ECO2_CHECKS := CHECK_NETLIST=$(ECO2_FINAL)/cayenne.v CHECK_DEF=$(ECO2_FINAL)/cayenne.def CHECK_OUT=$(ECO2_BUILD)/checks
+ECO2_SPEF ?=
+
+eco2-reach:
+	python3 scripts/spare_plan.py reach --def $(ECO2_FINAL)/cayenne.def --lef $(LAYOUT_LEFS) --reach $(SPARE_REACH) \
+	  --json $(ECO2_BUILD)/checks/reach.json
+
+# The decoupling need, from release 1.1's sign-off run and final layout; one clk_core cycle's charge
+# may lower the supply by this percentage.
+DECAP_DROOP := 10
+
+eco2-decoupling:
+	python3 scripts/spare_plan.py decoupling --report build/signoff/$(ECO)/report.json --netlist $(ECO_FINAL)/cayenne.v \
+	  --lib $(SLOW_LIBS) --def $(ECO_FINAL)/cayenne.def --lef $(LAYOUT_LEFS) --droop $(DECAP_DROOP) \
+	  --json $(ECO2_BUILD)/checks/decoupling.json
+
+eco2-figures:
+	python3 scripts/spare_plan.py figures --def $(ECO2_FINAL)/cayenne.def --lef $(LAYOUT_LEFS) \
+	  --start $(ECO_FINAL)/cayenne.def --json $(ECO2_BUILD)/checks/figures.json
+
+eco2-checks:
+	mkdir -p $(ECO2_BUILD)/checks
+	$(MAKE) --no-print-directory scan-shift reset-sim occ-check $(ECO2_CHECKS)
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(ECO2_FINAL)/cayenne.def NETLIST=$(ECO_NETLIST)
+	$(MAKE) --no-print-directory eco2-reach eco2-figures eco2-decoupling
+
+eco2-clock-skew:
+	$(MAKE) --no-print-directory clock-skew $(ECO2_CHECKS) CHECK_SPEF=$(ECO2_SPEF)

@@ -19,10 +19,12 @@ This document defines the function bit-exactly. The reference model in
 from that model. Ports, registers and access rules are in the interface
 document (Cayenne-SIC interface).
 
-The document covers releases 1.0 and 1.1. Release 1.1 adds ``RESULT``, the
-result of the last finished occasion, and a new ``ID`` value. Every rule that
-names ``RESULT`` applies to release 1.1 only, and every other rule to both
-releases.
+The document covers releases 1.0, 1.1 and 1.2. Release 1.1 adds ``RESULT``,
+the result of the last finished occasion, and a new ``ID`` value. Every rule
+that names ``RESULT`` applies to releases 1.1 and 1.2 only, and every other
+rule to all three. Release 1.2 has the function of release 1.1 and adds decap
+cells and spare cells to the base layers (sections Spare cells and
+Decoupling).
 
 Number formats
 ==============
@@ -592,6 +594,86 @@ window. ``clk_scan`` reaches every flop through the OCC muxes and the cfg
 mux. The budget is 3.0 ns of insertion delay at the slow corner and 0.6 ns
 of skew per domain; the measured figures are in the run records.
 
+Spare cells
+-----------
+
+From release 1.2 the base layers hold spare cells, so that a logic fix after
+tape-out needs new metal masks only. The spares stand in groups of twelve,
+chosen from the cell types of the release 1.1 patch and what a small logic
+fix needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per group
+     - use
+   * - ``sg13g2_inv_1``
+     - 2
+     - inversion, small delay
+   * - ``sg13g2_nand2_1``
+     - 2
+     - any gate, with the inverters
+   * - ``sg13g2_nor2_1``
+     - 2
+     - any gate, with the inverters
+   * - ``sg13g2_a22oi_1``
+     - 1
+     - AND-OR of two terms, the commonest gate of the release 1.1 patch
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - OR-AND
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select or a hold
+   * - ``sg13g2_buf_2``
+     - 1
+     - a repeater or a hold buffer
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - a register, the design's scan flop with reset
+   * - ``sg13g2_slgcp_1``
+     - 1
+     - a clock gate, the one the units use
+
+Every spare has its own ``sg13g2_tielo`` beside it, which holds all its
+inputs low. Outputs are open. The flop is thus held in reset at 0 with its
+clock low, and the clock gate passes no edge, so no spare drives an unknown
+value, and none is on a clock tree or in a scan chain. A fix cuts the tie
+net of each spare it uses and connects the spare in the metal layers. The
+spares are named ``spare_gNN_CELL_K`` and their tie cells
+``spare_gNN_tie_CELL_K``, with NN the group.
+
+Every register must lie within 150 um (Manhattan, cell centres) of a
+group's flop, so that a fix reaches a free register over a short wire. A
+checkerboard lattice of pitch a covers the plane within a Manhattan
+distance a of its nearest point, with one point per 2a\ :sup:`2`. A group's
+flop needs a filler gap of 16.8 um, which is rare near some SRAM pin edges,
+so each lattice point moves to the nearest gap that holds the flop, and 8 um
+is left for the snap to the site grid. The pitch is therefore 142 um. Points
+over an SRAM, or whose registers a moved point cannot reach, are moved or
+split into nearer points, and points that are the nearest of no register
+are dropped. On release 1.1 (run ``eco2``) this gives the figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - registers
+     - 5,753
+   * - lattice pitch
+     - 142 um
+   * - groups
+     - 73
+   * - spare cells
+     - 876, 1.78% of the 49,351 placed instances of release 1.1
+   * - tie cells
+     - 876
+   * - largest distance from a register to a planned flop
+     - 141.9 um
+
+
 Power grid
 ----------
 
@@ -672,3 +754,127 @@ must stay within 2% of the supply on each rail (21.6 mV at 1.08 V), at the
 slow corner on the workload activity. ``make feed-points`` writes the feed
 points from the final DEF for the sign-off configuration, and the measured
 drop is in the run records.
+
+Decoupling
+----------
+
+From release 1.2 the block carries decap cells in its free row sites. The
+chip places nothing in the block's rows, so decoupling over the block can
+only come from the block.
+
+The need is set by the charge of one ``clk_core`` cycle. If that charge came
+from the local capacitance alone, the supply would drop by the charge over
+that capacitance. The grid delivers much of the charge within the cycle, so
+this bound is pessimistic, and a droop of 10% of the supply is taken as the
+limit. The figures below come from the sign-off run of release 1.1 (run
+``eco1``) at the slow corner on the workload, by ``make eco2-decoupling``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - basis
+   * - dynamic power
+     - 30.24 mW
+     - power less leakage
+   * - charge per ``clk_core`` cycle
+     - 204.4 pC
+     - power x 7.299 ns / 1.08 V
+   * - switched capacitance per cycle
+     - 189.3 pF
+     - charge / supply
+   * - net capacitance
+     - 787.3 pF
+     - 410.3 pF of wire and 377.0 pF on 118,001 input pins
+   * - own decoupling
+     - 299 pF
+     - half of the net capacitance that does not switch, since a net held
+       high ties VDD to VSS through its driver and a net held low does not
+   * - droop without decap cells
+     - 684 mV
+     - charge / own decoupling
+   * - capacitance for a 10% droop
+     - 1,893 pF
+     - charge / 108 mV
+   * - decap capacitance needed
+     - 1,594 pF
+     - less the own decoupling
+
+The well and junction capacitance is left out of the own decoupling, so the
+droop without decap cells is overstated.
+
+The capacitance of a decap cell is estimated from the kit's device sizes as
+the gate oxide capacitance of its two transistors, with the oxide thickness
+of the kit's typical models (2.24 nm n-channel, 1.97 nm p-channel). The
+estimate leaves out poly depletion and the inversion layer, so it is an
+upper bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - devices (W x L, um)
+     - size (um)
+     - capacitance (estimate)
+   * - ``sg13g2_decap_4``
+     - n 0.42 x 1.0, p 1.0 x 1.0
+     - 1.92 x 3.78
+     - 24 fF
+   * - ``sg13g2_decap_8``
+     - n 0.84 x 1.0, p 2.0 x 1.0
+     - 3.36 x 3.78
+     - 48 fF
+
+The free four- and eight-site filler gaps of release 1.1 hold about
+2,049 pF, more than the need, so every free site that a spare does not take
+gets a decap cell, widest first. A decap cell may stand wherever a filler
+stands, provided that no routed Metal1 of a signal net lies on its sites
+(run ``decap-trial``). The free sites give the following amounts by region.
+A site is in the SRAM region within 20 um of an SRAM, and otherwise in the
+unit of the nearest named register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - free four-site gaps
+     - free eight-site gaps
+     - area (um2)
+     - capacitance (pF, estimate)
+   * - around the SRAMs
+     - 414
+     - 1,589
+     - 26,069
+     - 86
+   * - butterfly multipliers
+     - 1,266
+     - 5,961
+     - 95,713
+     - 316
+   * - rebuild multipliers
+     - 1,803
+     - 7,231
+     - 118,045
+     - 390
+   * - sample front
+     - 1,235
+     - 10,426
+     - 160,299
+     - 530
+   * - other logic
+     - 3,044
+     - 13,598
+     - 219,470
+     - 726
+   * - total
+     - 7,762
+     - 38,805
+     - 619,596
+     - 2,049
+
+With the free rows filled, the one-cycle droop falls to about 87 mV (8.1%
+of the supply). Decap cells are not in the netlist, so the sign-off power of
+release 1.2 leaves out their leakage. By the kit's slow-corner Liberty it
+is 197 pW for each eight-site cell and 99 pW for each four-site cell, about
+10 uW for the whole block.

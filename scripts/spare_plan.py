@@ -828,6 +828,27 @@ def decoupling(args):
     return 0
 
 
+def spare_table(args):
+    cells = read_lef(args.lef)
+    design = Design(args.def_file, cells)
+    groups, spare_cells, ties, errors = spares(design)
+    if not groups:
+        raise Failure(f"{args.def_file}: no spare cells")
+    if errors:
+        raise Failure("; ".join(errors[:5]))
+    lines = ["name,cell,group,tie,x_um,y_um,centre_x_um,centre_y_um,orientation"]
+    for component in sorted((c for c in design.components if c[0].startswith("spare_")), key=lambda c: c[0]):
+        name, master, x, y, orient = component
+        match = SPARE.match(name)
+        centre_x, centre_y = design.centre(component)
+        lines.append(f"{name},{master},spare_g{match.group(1)},{'yes' if match.group(2) else 'no'},"
+                     f"{design.um(x):.3f},{design.um(y):.3f},{design.um(centre_x):.3f},{design.um(centre_y):.3f},{orient}")
+    Path(args.csv).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.csv).write_text("\n".join(lines) + "\n")
+    print(f"{args.csv}: {len(groups)} groups, {sum(spare_cells.values())} spare cells, {sum(ties.values())} tie cells")
+    return 0
+
+
 def main():
     pdk = os.environ.get("PDK_ROOT", "/opt/pdk")
     parser = argparse.ArgumentParser(description=__doc__)
@@ -855,6 +876,11 @@ def main():
     command.add_argument("--cdl", default=f"{pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl")
     command.add_argument("--models", default=f"{pdk}/ihp-sg13g2/libs.tech/ngspice/models")
 
+    command = commands.add_parser("spares", help="place of every spare and tie cell, as CSV")
+    command.add_argument("--def", dest="def_file", required=True)
+    command.add_argument("--lef", nargs="+", required=True)
+    command.add_argument("--csv", required=True)
+
     command = commands.add_parser("decoupling", help="decap capacitance that a clk_core cycle's charge needs")
     command.add_argument("--report", required=True, help="sign-off report of the start layout")
     command.add_argument("--netlist", required=True, help="final netlist of the start layout")
@@ -869,7 +895,8 @@ def main():
 
     args = parser.parse_args()
     try:
-        return {"plan": plan, "reach": reach, "figures": figures, "decoupling": decoupling}[args.command](args)
+        return {"plan": plan, "reach": reach, "figures": figures, "decoupling": decoupling,
+                "spares": spare_table}[args.command](args)
     except Failure as failure:
         print(f"{args.command} FAIL {failure}")
         return 1
