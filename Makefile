@@ -536,7 +536,7 @@ SPARE_WINDOW := 60000
 # within the 180 nm of rule M1.b of such Metal1, and none broke a rule, so no spacing is added.
 METAL1_SPACING := 0
 
-.PHONY: eco2-plan eco2-final eco2-checks eco2-clock-skew eco2-reach eco2-figures eco2-frozen eco2-decoupling
+.PHONY: eco2-plan eco2-final eco2-checks eco2-clock-skew eco2-reach eco2-figures eco2-frozen eco2-decoupling eco2-reach-fails
 
 eco2-plan:
 	mkdir -p $(ECO2_RESULTS)
@@ -575,6 +575,12 @@ eco2-reach:
 	python3 scripts/spare_plan.py reach --def $(ECO2_FINAL)/cayenne.def --lef $(LAYOUT_LEFS) --reach $(SPARE_REACH) \
 	  --json $(ECO2_BUILD)/checks/reach.json
 
+# the reach check must fail on release 1.1, which has no spare flop
+eco2-reach-fails:
+	! python3 scripts/spare_plan.py reach --def $(ECO_FINAL)/cayenne.def --lef $(LAYOUT_LEFS) --reach $(SPARE_REACH) \
+	  > $(ECO2_BUILD)/checks/reach_release_1.1.log
+	grep 'reach FAIL' $(ECO2_BUILD)/checks/reach_release_1.1.log
+
 # The decoupling need, from release 1.1's sign-off run and final layout; one clk_core cycle's charge
 # may lower the supply by this percentage.
 DECAP_DROOP := 10
@@ -587,12 +593,13 @@ eco2-decoupling:
 eco2-figures:
 	python3 scripts/spare_plan.py figures --def $(ECO2_FINAL)/cayenne.def --lef $(LAYOUT_LEFS) \
 	  --start $(ECO_FINAL)/cayenne.def --json $(ECO2_BUILD)/checks/figures.json
+	$(PYTHON_EXE) scripts/layer_density.py $(ECO2_FINAL)/cayenne.gds
 
 eco2-checks:
 	mkdir -p $(ECO2_BUILD)/checks
 	$(MAKE) --no-print-directory scan-shift reset-sim occ-check $(ECO2_CHECKS)
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(ECO2_FINAL)/cayenne.def NETLIST=$(ECO_NETLIST)
-	$(MAKE) --no-print-directory eco2-reach eco2-figures eco2-decoupling
+	$(MAKE) --no-print-directory eco2-reach eco2-reach-fails eco2-figures eco2-decoupling
 
 eco2-clock-skew:
 	$(MAKE) --no-print-directory clock-skew $(ECO2_CHECKS) CHECK_SPEF=$(ECO2_SPEF)
