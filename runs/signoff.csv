@@ -27,3 +27,17 @@ cayenne_eco1,setup_slack_ns,0.545751
 cayenne_eco1,synth_cells,38451
 cayenne_eco1,timed_endpoints,46952
 cayenne_eco1,wire_length_um,2.49747e+06
+cayenne_eco2,bench_users4_cycles,16124
+cayenne_eco2,cell_area_um2,794355
+cayenne_eco2,core_area_um2,2.22419e+06
+cayenne_eco2,die_area_um2,2.39551e+06
+cayenne_eco2,excepted_endpoints,10365
+cayenne_eco2,exceptions,20
+cayenne_eco2,hold_slack_ns,0.110289
+cayenne_eco2,max_delays_ns,7.299
+cayenne_eco2,period_ns,7.299
+cayenne_eco2,power_mw,30.3073
+cayenne_eco2,setup_slack_ns,0.542975
+cayenne_eco2,synth_cells,38451
+cayenne_eco2,timed_endpoints,46952
+cayenne_eco2,wire_length_um,2.50437e+06
