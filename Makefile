@@ -487,9 +487,9 @@ pin-table:
 clean:
 	rm -rf $(BUILD)
 
-# Decap trial: release 1.1's final database with a decap cell in place of each filler of its
-# width, streamed, and the sign-off command's DRC on that GDS. It records why fill holds no decap
-# cells; the run is expected to find violations, so its verdict does not stop make.
+# Decap trial: release 1.1's final database with its fillers replaced by decap cells where they fit,
+# streamed, and the sign-off command's DRC on that GDS. Run decap-trial found no violation, and a
+# failing DRC stops make.
 PYTHON_EXE ?= python3
 TRIAL := decap-trial
 TRIAL_BUILD := $(ROOT)/build/$(TRIAL)
@@ -514,11 +514,13 @@ decap-trial:
 	  echo $$gds; $(PYTHON_EXE) scripts/layer_density.py $$gds || exit 1; \
 	done
 	signoff run signoff/cayenne_eco1.toml --only drc -D build=build/$(TRIAL) -j 4 --out $(TRIAL_BUILD)/drc \
-	  > $(TRIAL_BUILD)/drc.log 2>&1; tail -3 $(TRIAL_BUILD)/drc.log
+	  > $(TRIAL_BUILD)/drc.log 2>&1 || { tail -5 $(TRIAL_BUILD)/drc.log; exit 1; }
+	tail -4 $(TRIAL_BUILD)/drc.log
 
 # ECO 2: decap and spare cells in the base layers of release 1.1
-# The ECO starts from release 1.1's final database, which make rebuilds first, and changes no
-# function: the patched routed netlist is proven equal to release 1.1's.
+# The ECO starts from release 1.1's final database, which make eco-final builds (make signoff runs
+# both in turn), and changes no function: the patched routed netlist is proven equal to release
+# 1.1's.
 ECO2 := eco2
 ECO2_BUILD := $(ROOT)/build/$(ECO2)
 ECO2_LAYOUT := $(ECO2_BUILD)/layout
@@ -530,13 +532,15 @@ eco2_layout = $(call layout,$(ECO2_LAYOUT),$(ECO2),$(ECO_NETLIST),$(SDC))
 
 # Every register lies within this Manhattan distance (um) of a spare flop.
 SPARE_REACH := 150
-# Spare cells stand within this distance (nm) of their group's point.
+# Spare cells are placed in rows within this distance (nm) of their group's point, as near to it as
+# a free gap allows.
 SPARE_WINDOW := 60000
 # A new cell must not overlap the routed Metal1 of another net. The decap trial put 186 decap cells
 # within the 180 nm of rule M1.b of such Metal1, and none broke a rule, so no spacing is added.
 METAL1_SPACING := 0
 
-.PHONY: eco2-plan eco2-final eco2-checks eco2-clock-skew eco2-reach eco2-figures eco2-frozen eco2-decoupling eco2-reach-fails
+.PHONY: eco2-plan eco2-final eco2-checks eco2-clock-skew eco2-reach eco2-figures eco2-frozen eco2-decoupling eco2-reach-fails \
+  eco2-ties eco2-ties-fails eco2-room
 
 eco2-plan:
 	mkdir -p $(ECO2_RESULTS)
@@ -565,7 +569,8 @@ eco2-final: eco2-plan
 eco2-frozen:
 	python3 scripts/eco_frozen.py $(ECO2_REPORTS)/eco2_patch.txt --start build/eco1/final/cayenne.def \
 	  --out signoff/cayenne_eco2.frozen.toml --command "make eco2-frozen" \
-	  --reason "the spare flops and clock gates that the ECO adds; their clock pins are tied low, so none is on a clock tree"
+	  --keep ports,pins,pin_order,outline,placement,clock_tree,netlist --added all \
+	  --reason "the spare and tie cells that the ECO adds: netlist counts each as a new cell, and clock_tree counts the spare flops and clock gates as added although their clock pins are tied low"
 
 # own checks and figures on ECO 2's final netlist and layout
 ECO2_CHECKS := CHECK_NETLIST=$(ECO2_FINAL)/cayenne.v CHECK_DEF=$(ECO2_FINAL)/cayenne.def CHECK_OUT=$(ECO2_BUILD)/checks
@@ -575,11 +580,29 @@ eco2-reach:
 	python3 scripts/spare_plan.py reach --def $(ECO2_FINAL)/cayenne.def --lef $(LAYOUT_LEFS) --reach $(SPARE_REACH) \
 	  --json $(ECO2_BUILD)/checks/reach.json
 
-# the reach check must fail on release 1.1, which has no spare flop
+# the reach check must fail on release 1.1, which has no spare flop, and on release 1.2 with a limit
+# below its farthest register
 eco2-reach-fails:
 	! python3 scripts/spare_plan.py reach --def $(ECO_FINAL)/cayenne.def --lef $(LAYOUT_LEFS) --reach $(SPARE_REACH) \
 	  > $(ECO2_BUILD)/checks/reach_release_1.1.log
 	grep 'reach FAIL' $(ECO2_BUILD)/checks/reach_release_1.1.log
+	! python3 scripts/spare_plan.py reach --def $(ECO2_FINAL)/cayenne.def --lef $(LAYOUT_LEFS) --reach 140 \
+	  > $(ECO2_BUILD)/checks/reach_140.log
+	grep -h -e 'largest' -e 'reach FAIL' $(ECO2_BUILD)/checks/reach_140.log
+
+# every spare input on its own tie-low net and every output open, and the check must fail on a copy
+# with one spare input left open and one tie cell made a tie-high
+eco2-ties:
+	python3 scripts/spare_plan.py ties --netlist $(ECO2_FINAL)/cayenne.v --lef $(LAYOUT_LEFS)
+
+eco2-ties-fails:
+	sed -e 's/(\.A(spare_g00_nand2_1_0_tie),/(.A(),/' \
+	  -e 's/sg13g2_tielo spare_g05_tie_inv_1_0 (\.L_LO(/sg13g2_tiehi spare_g05_tie_inv_1_0 (.L_HI(/' \
+	  $(ECO2_FINAL)/cayenne.v > $(ECO2_BUILD)/checks/ties_doctored.v
+	! python3 scripts/spare_plan.py ties --netlist $(ECO2_BUILD)/checks/ties_doctored.v --lef $(LAYOUT_LEFS) \
+	  > $(ECO2_BUILD)/checks/ties_doctored.log
+	grep 'spare_g00_nand2_1_0/A is on nothing' $(ECO2_BUILD)/checks/ties_doctored.log
+	grep 'spare_g05_inv_1_0 has no' $(ECO2_BUILD)/checks/ties_doctored.log
 
 # The decoupling need, from release 1.1's sign-off run and final layout; one clk_core cycle's charge
 # may lower the supply by this percentage.
@@ -590,6 +613,12 @@ eco2-decoupling:
 	  --lib $(SLOW_LIBS) --def $(ECO_FINAL)/cayenne.def --lef $(LAYOUT_LEFS) --droop $(DECAP_DROOP) \
 	  --json $(ECO2_BUILD)/checks/decoupling.json
 
+# a scan flop of a later ECO finds room in release 1.2, where decap cells hold every free site
+eco2-room:
+	LAYOUT_DB=$(ECO2_RESULTS)/6_final.odb $(LAYOUT_EXE) -threads 1 -exit flow/eco2_room.tcl \
+	  > $(ECO2_BUILD)/checks/room.log 2>&1 || { tail -5 $(ECO2_BUILD)/checks/room.log; exit 1; }
+	grep FLW-0107 $(ECO2_BUILD)/checks/room.log
+
 eco2-figures:
 	python3 scripts/spare_plan.py figures --def $(ECO2_FINAL)/cayenne.def --lef $(LAYOUT_LEFS) \
 	  --start $(ECO_FINAL)/cayenne.def --json $(ECO2_BUILD)/checks/figures.json
@@ -599,7 +628,8 @@ eco2-checks:
 	mkdir -p $(ECO2_BUILD)/checks
 	$(MAKE) --no-print-directory scan-shift reset-sim occ-check $(ECO2_CHECKS)
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(ECO2_FINAL)/cayenne.def NETLIST=$(ECO_NETLIST)
-	$(MAKE) --no-print-directory eco2-reach eco2-reach-fails eco2-figures eco2-decoupling
+	$(MAKE) --no-print-directory eco2-reach eco2-reach-fails eco2-ties eco2-ties-fails eco2-room eco2-figures \
+	  eco2-decoupling
 
 eco2-clock-skew:
 	$(MAKE) --no-print-directory clock-skew $(ECO2_CHECKS) CHECK_SPEF=$(ECO2_SPEF)

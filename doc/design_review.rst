@@ -11,7 +11,11 @@ requirements, and rows C1 to C8 from a review of the first full pass and
 from reading its timing margins. Rows E1 to E9 come from working cases through
 the ``RESULT`` change of release 1.1, as first proposed, against the release
 1.0 specification, the interface document and the RTL. Nothing was simulated
-in that review. Bench runs are named by their plusargs (see the testbench
+in that review. Rows P1 to P15 come from working cases through the plan of
+ECO 2 and its first build against the requirements, the specification and
+the integration notes, with the own checks, the kit's density deck and
+short scripts on copies of the build's files; no whole sign-off run was
+part of it. Bench runs are named by their plusargs (see the testbench
 section of the README), layout runs by their record in ``runs/``.
 
 .. list-table::
@@ -357,3 +361,127 @@ section of the README), layout runs by their record in ``runs/``.
        equivalence check of the routed ECO netlist (``make eco-final``); the
        clock check (``make clock-skew``) on the parasitics of the ECO's
        sign-off run ``eco1``
+   * - P1
+     - The router took up and routed again 237 released nets beside the new
+       tie nets, 15 of them clock leaves and one the first stage of a
+       synchronizer, so the released wiring is not kept as the first text
+       said. The frozen ``clock_tree`` item compares cells, places and sinks
+       and does not see wires. Clock arrivals moved by 0.6 to 4.8 ps and
+       setup slack by 3 ps.
+     - moderate
+     - The flow comment, the integration notes and the README name the
+       rerouted nets. The sign-off bounds them with ``nets_rerouted``, the
+       frozen table also keeps ``netlist`` (every cell and connection) with
+       only the added spare and tie cells excepted, and timing is judged at
+       sign-off. Holding the released wires as special nets was not tried.
+     - run ``eco2`` (``frozen`` with ``netlist`` and ``clock_tree``, goal
+       ``nets_rerouted``, ``slack``)
+   * - P2
+     - Decap cells take every free site, so the widest free run of release
+       1.2 is 4.8 um and no 16.8 um flop of a later base-layer ECO fits. The
+       ECO flow's placement used fill cells only as room.
+     - moderate
+     - The placement of the ECO flow counts decap cells as room and removes
+       those it takes, and the specification says so.
+     - ``make eco2-room`` (a scan flop placed on a copy of release 1.2's
+       database in place of five decap cells, placement legal)
+   * - P3
+     - A copy of the netlist with one spare input left open and one tie
+       cell made a tie-high proves equal to release 1.1, since nothing
+       compared reads a spare. The reset and OCC checks catch the flop, and
+       no check catches the open gate input.
+     - moderate
+     - An own check reads the final netlist: every spare input on the
+       tie-low net of its own tie cell, every output open, and no other pin
+       on the tie net.
+     - ``make eco2-ties``, which fails on that doctored copy
+       (``make eco2-ties-fails``)
+   * - P4
+     - The specification and the run record said that the sign-off power
+       leaves out the decap cells' leakage. The sign-off run lists all
+       49,578 of them, 9.2 uW in all.
+     - minor
+     - Both texts give the decap leakage as part of the sign-off power.
+     - run ``eco2`` (power, leakage 0.061 mW against 0.051 mW)
+   * - P5
+     - The reach of 150 um is measured between cell centres. From the
+       register's pins to the spare flop's pins the farthest pair is 156 um.
+     - minor
+     - The specification states that the limit is between centres and gives
+       the pin distance.
+     - the reach check (``make eco2-reach``)
+   * - P6
+     - The failing case of the reach check only had no spare flop at all, not
+       a register too far away.
+     - minor
+     - The check must also fail on release 1.2 with a limit of 140 um.
+     - ``make eco2-reach-fails``
+   * - P7
+     - The decap trial's make target ignored the DRC verdict, and its
+       comment still said that violations were expected.
+     - minor
+     - The target fails unless the DRC passes, and the comment gives the
+       trial's result.
+     - ``make decap-trial``
+   * - P8
+     - The decoupling table counted one decap cell per four- and eight-site
+       filler and called the seven-site ``sg13g2_decap_8`` an eight-site cell,
+       while the ECO placed 2,229 pF.
+     - minor
+     - The table names the filler cells it counts, and the specification
+       quotes the placed figures.
+     - ``make eco2-figures``
+   * - P9
+     - The first whole sign-off run of the ECO failed its ``record`` check,
+       since no figures of the configuration were recorded, and it judged
+       the configuration before its goals were written.
+     - minor
+     - Run ``eco2`` records the figures with the goals in place, and the
+       release run is judged against them.
+     - runs ``eco2`` and ``release-1.2``
+   * - P10
+     - ``SPARE_WINDOW`` bounds the rows searched, not the distance along a
+       row, as its comment said. The farthest tie cell lies 46 um from its
+       group's point.
+     - minor
+     - The comment says what the setting bounds.
+     - 
+   * - P11
+     - The comment of the ECO 2 section said that make rebuilds release 1.1
+       first, which only ``make signoff`` does.
+     - minor
+     - The comment names the targets.
+     - 
+   * - P12
+     - A later ECO copied from ECO 1's script clears every do-not-touch
+       mark, the tie nets carried none, and the hand-off views carry none.
+     - moderate
+     - The tie nets are marked too, ECO 2 fails unless every spare cell, tie
+       cell and tie net is still marked when the database is written, and
+       the integration notes ask the chip to leave ``spare_*`` alone.
+     - ``make eco2-final`` (message FLW-0106 with 2,628 marks)
+   * - P13
+     - The chip's timing and test tools see 73 flops and 73 clock gates with
+       no clock, 73 scan flops on no chain and spare logic whose faults
+       cannot be observed.
+     - minor
+     - The integration notes say so and ask the chip to leave ``spare_*``
+       out of timing, test coverage and repair.
+     - 
+   * - P14
+     - The requirements ask that every cell serve the function. Spare, tie
+       and decap cells serve none.
+     - minor
+     - No change. The rule is read as one for the RTL, where it stands; the
+       spare and decap cells are layout cells that serve a later fix and the
+       supply, and the specification gives their reason.
+     - 
+   * - P15
+     - The worst static drop on ``VDD`` rose from 0.633 to 0.801 mV at the
+       same cell, although the decap cells only add conductance to the
+       rails and 2.8 uW of load.
+     - minor
+     - Listed in the README as read from the drop solver's logs (twice the
+       resistors, a lower average drop) and not traced further. The figure
+       is 0.074% against the limit of 2%.
+     - run ``eco2`` (``ir``)

@@ -20,6 +20,14 @@ releases differ in ``RESULT`` and in the value of ``ID``, by which firmware
 tells them apart (Cayenne-SIC interface, section ID and RESULT). For test they
 differ in the lengths of two scan chains (section Test).
 
+Release 1.2 is the routed layout of release 1.1 with decap cells and spare
+cells added as a physical ECO (ECO 2). Its function, pins, outline, scan
+chains, clock tree cells and every connection of release 1.1 are kept, and
+no release 1.1 cell moved. The router took up and routed again 237 released
+nets beside the new tie nets, 15 of them clock leaves, which moved clock
+arrivals by at most 5 ps. The sign-off of release 1.2 compares the layout
+with the final layout of release 1.1.
+
 Figures name the run that made them. Sign-off run ``closure`` built the
 final layout from a fresh clone of commit 11213aa (``make signoff`` with
 ``--record``), judged it in all three modes at three corners with the supply
@@ -170,6 +178,17 @@ plus the block's drop from the feed points on. The chip's IR budget must
 therefore set aside 2% per rail for the block, of which the block uses about
 0.06%. The rest of the budget is what the chip's grid, TopMetal2 and
 TopVia2 included, may drop up to the feed points.
+
+Decoupling
+----------
+
+From release 1.2 every free row site of the block that a spare cell does
+not take holds a decap cell, 43,308 ``sg13g2_decap_8`` and 6,270
+``sg13g2_decap_4`` (run ``eco2``), about 2.2 nF by an upper estimate from
+the kit's device sizes. The specification derives the need (section
+Floorplan, Decoupling). Releases 1.0 and 1.1 have no decap cells. The
+chip places nothing in the block's rows, so this is all the decoupling
+inside the outline apart from the SRAMs' own.
 
 Clocks
 ======
@@ -395,8 +414,11 @@ pattern through each chain of the final netlist in the simulator (run
      - 713 each
      - ``clk_core``
 
+Release 1.2 has the chains of release 1.1. Its 73 spare flops are on no
+chain and their scan enable is tied low.
+
 A load therefore takes 713 ``clk_scan`` cycles in release 1.0 (28.5 us at
-25 MHz) and 739 in release 1.1 (29.6 us). The functional inputs are held
+25 MHz) and 739 in releases 1.1 and 1.2 (29.6 us). The functional inputs are held
 steady while the chains shift, and the functional outputs are not strobed.
 
 Capture
@@ -527,17 +549,89 @@ The chip must meet the budgets. The slack belongs to the block and may shrink
 when the layout is built again. ``rpt_ready`` has the least, on its paths to
 the report queue's output registers at the east edge.
 
+Spare cells
+===========
+
+Release 1.2 holds 73 groups of spare cells in its base layers for a fix
+after tape-out that changes only the metal layers. Every register lies
+within 150 um (Manhattan, cell centres) of a group's flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per group
+     - in the block
+   * - ``sg13g2_inv_1``
+     - 2
+     - 146
+   * - ``sg13g2_nand2_1``
+     - 2
+     - 146
+   * - ``sg13g2_nor2_1``
+     - 2
+     - 146
+   * - ``sg13g2_a22oi_1``
+     - 1
+     - 73
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - 73
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 73
+   * - ``sg13g2_buf_2``
+     - 1
+     - 73
+   * - ``sg13g2_sdfrbpq_1`` (scan flop with reset)
+     - 1
+     - 73
+   * - ``sg13g2_slgcp_1`` (clock gate)
+     - 1
+     - 73
+   * - ``sg13g2_tielo``, one for each spare
+     - 12
+     - 876
+
+A spare is named ``spare_gNN_CELL_K`` and its tie cell
+``spare_gNN_tie_CELL_K``, where NN is the group and K counts the cells of
+one type in the group; the tie net is ``spare_gNN_CELL_K_tie``. The tie
+cell holds every input of its spare low, and the outputs are open. The
+spare flop is held in reset at 0 with its clock low, and the spare clock
+gate passes no edge. No spare is on a clock tree or in a scan chain. The
+spares and their tie cells carry a do-not-touch mark in the block's
+database, so that a repair step of a later ECO leaves them alone. The mark
+is not in the hand-off views, and a tool that repairs the chip's netlist
+must be told to leave ``spare_*`` alone.
+
+The chip team finds each spare's place in ``spares/cayenne_spares.csv`` of
+the hand-off views (name, cell, group, tie cell or not, lower left corner
+and centre in um from the block's origin, and orientation), which
+``make views`` writes from the final DEF. The spares are also in both
+netlists of the views, by the same names, so a fix is written against them
+there. To use a spare, the fix cuts its tie net at the spare's pins and
+connects the spare in the metal layers. The sign-off of such a fix is a new
+ECO of the block.
+
+The chip's tools see the spares as ordinary cells. Timing finds 73 flops
+and 73 clock gates with no clock and reports them as unclocked, and test
+finds 73 scan flops on no chain and spare logic whose faults cannot be
+observed. The chip's timing, test coverage and netlist repair should leave
+``spare_*`` out.
+
 Left to the chip
 ================
 
 The block does not provide the following:
 
-* Decoupling cells. The kit's decap cells break rule M1.b, so decoupling over
-  the block is the chip's work.
 * Metal fill. The GDS holds none, so fill and metal density over the block are
-  the chip's work.
-* Spare cells. The base layers hold no spare cells, so a fix after tape-out
-  could not be made in the metal layers alone.
+  the chip's work. The decap cells of release 1.2 raise the Activ share of
+  the outline from 31.2% to 34.7% (run ``eco2``), still under
+  the kit's 55% global limit and short of its 35% minimum, which the chip's
+  fill makes up.
+* Decoupling beyond the block's rows, and any decoupling in releases 1.0 and
+  1.1, which have no decap cells.
+* Spare cells in releases 1.0 and 1.1, which have none.
 
 Basis of the figures
 ====================
@@ -617,10 +711,14 @@ is allowed.
    * - netlist
      - ``verilog/cayenne.v``
      - Flat timing and simulation of the chip, with the parasitics below. It
-       has no supply pins and no fill or other cells without signal pins.
+       has no supply pins and no fill, decap or other cells without signal
+       pins. It holds the spare cells and their tie cells.
    * - netlist with supplies
      - ``verilog/cayenne.pg.v``
      - The chip's LVS. It has all cells and their supply connections.
+   * - spare cells (release 1.2)
+     - ``spares/cayenne_spares.csv``
+     - The place of every spare and tie cell, for a fix in the metal layers.
    * - parasitics
      - ``spef/cayenne_slow.spef``, ``spef/cayenne_fast.spef``
      - Flat timing of the chip with ``cayenne.v``, at the slow and fast

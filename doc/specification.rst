@@ -644,8 +644,11 @@ net of each spare it uses and connects the spare in the metal layers. The
 spares are named ``spare_gNN_CELL_K`` and their tie cells
 ``spare_gNN_tie_CELL_K``, with NN the group.
 
-Every register must lie within 150 um (Manhattan, cell centres) of a
-group's flop, so that a fix reaches a free register over a short wire. A
+Every register must lie within 150 um (Manhattan, between cell centres) of
+a group's flop, so that a fix reaches a free register over a short wire. A
+fix's wire runs from pin to pin, which can add a few micrometres: in run
+``eco2`` the farthest pair of register and spare flop pins is 156 um
+apart. A
 checkerboard lattice of pitch a covers the plane within a Manhattan
 distance a of its nearest point, with one point per 2a\ :sup:`2`. A group's
 flop needs a filler gap of 16.8 um, which is rare near some SRAM pin edges,
@@ -826,9 +829,10 @@ upper bound.
      - 3.36 x 3.78
      - 48 fF
 
-The free four- and eight-site filler gaps of release 1.1 hold about
-2,049 pF, more than the need, so every free site that a spare does not take
-gets a decap cell, widest first. A decap cell may stand wherever a filler
+If each free ``sg13g2_fill_4`` and ``sg13g2_fill_8`` of release 1.1 held
+the decap cell of its width class, the block would carry about 2,049 pF,
+more than the need, so every free site that a spare does not take gets a
+decap cell, widest first. A decap cell may stand wherever a filler
 stands, provided that no routed Metal1 of a signal net lies on its sites
 (run ``decap-trial``). The free sites give the following amounts by region.
 A site is in the SRAM region within 20 um of an SRAM, and otherwise in the
@@ -838,8 +842,8 @@ unit of the nearest named register.
    :header-rows: 1
 
    * - region
-     - free four-site gaps
-     - free eight-site gaps
+     - free ``sg13g2_fill_4``
+     - free ``sg13g2_fill_8``
      - area (um2)
      - capacitance (pF, estimate)
    * - around the SRAMs
@@ -874,7 +878,13 @@ unit of the nearest named register.
      - 2,049
 
 With the free rows filled, the one-cycle droop falls to about 87 mV (8.1%
-of the supply). Decap cells are not in the netlist, so the sign-off power of
-release 1.2 leaves out their leakage. By the kit's slow-corner Liberty it
-is 197 pW for each eight-site cell and 99 pW for each four-site cell, about
-10 uW for the whole block.
+of the supply). ECO 2 placed 43,308 ``sg13g2_decap_8`` and 6,270
+``sg13g2_decap_4``, 2,229 pF by the same estimate and an 80 mV droop (run
+``eco2``). That is more than the count above, because a gap of several
+fillers holds more ``sg13g2_decap_8`` cells, which are seven sites wide,
+than it had ``sg13g2_fill_8`` cells. The decap cells add leakage, 197 pW
+for each ``sg13g2_decap_8`` and 99 pW for each ``sg13g2_decap_4`` at the
+slow corner, 9.2 uW for the block, which the sign-off power includes.
+
+A later ECO that places cells in the base layers takes decap cells out for
+the room it needs, and the ECO flow's placement counts them as free sites.

@@ -59,6 +59,7 @@ foreach item $wanted {
   touch $net
   $spare setDoNotTouch 1
   $tie setDoNotTouch 1
+  $net setDoNotTouch 1
   lappend spares $spare $tie
 }
 utl::info FLW 103 "[llength $spare_points] spare groups, [llength $spares] cells with their tie cells"
@@ -100,7 +101,8 @@ global_connect
 # released cells stay where they were
 check_moved $released
 
-# the tie nets through the router, the released wires kept
+# the tie nets through the router; it may take up and route again released
+# nets beside them, which the sign-off counts
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco2_route_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
 if { [check_antennas] } {

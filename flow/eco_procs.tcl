@@ -117,12 +117,13 @@ proc sweep { nets } {
   return $removed
 }
 
-# filler cells by row, for cells placed into the gaps that they hold
+# filler cells by row, for cells placed into the gaps that they hold. Decap
+# cells count as fillers, since from release 1.2 they take every free site.
 proc filler_rows { } {
   set block [ord::get_db_block]
   set rows [dict create]
   foreach inst [$block getInsts] {
-    if { [string match sg13g2_fill_* [[$inst getMaster] getName]] } {
+    if { [regexp {^sg13g2_(fill|decap)_} [[$inst getMaster] getName]] } {
       lassign [$inst getLocation] x y
       dict lappend rows $y [list $x [[$inst getMaster] getWidth] $inst]
     }

@@ -849,6 +849,81 @@ def spare_table(args):
     return 0
 
 
+def lef_pins(paths):
+    """Signal pins of every LEF macro as {macro: {pin: direction}}."""
+    result, macro, pin = {}, None, None
+    for path in paths:
+        for line in Path(path).read_text(errors="replace").splitlines():
+            words = line.split()
+            if words[:1] == ["MACRO"] and len(words) == 2:
+                macro, pin = words[1], None
+                result[macro] = {}
+            elif macro and words[:1] == ["PIN"] and len(words) == 2:
+                pin = words[1]
+            elif macro and pin and words[:1] == ["DIRECTION"]:
+                result[macro][pin] = words[1].rstrip(";")
+            elif macro and pin and words[:1] == ["USE"] and words[1].rstrip(";") in ("POWER", "GROUND"):
+                result[macro].pop(pin, None)
+            elif words[:1] == ["END"] and words[1:2] == [pin]:
+                pin = None
+    return result
+
+
+def ties(args):
+    pins = lef_pins(args.lef)
+    if not Path(args.netlist).is_file():
+        raise Failure(f"missing netlist {args.netlist}")
+    text = Path(args.netlist).read_text(errors="replace")
+    instances, members = {}, {}
+    for cell, name, body in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
+        name = name.lstrip("\\")
+        connected = {}
+        for pin, net in re.findall(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?:,|$)", body, re.S):
+            connected[pin] = net
+            if net:
+                members.setdefault(net, []).append((name, pin))
+        instances[name] = (cell, connected)
+    spare_names = sorted(n for n in instances if n.startswith("spare_"))
+    if not spare_names:
+        raise Failure(f"{args.netlist}: no spare cells")
+
+    errors, checked = [], 0
+    for name in spare_names:
+        match = SPARE.match(name)
+        if not match:
+            errors.append(f"{name} does not follow the spare naming")
+            continue
+        if match.group(2):
+            if f"spare_g{match.group(1)}_{match.group(3)}_{match.group(4)}" not in instances:
+                errors.append(f"tie cell {name} has no spare")
+            continue
+        cell, connected = instances[name]
+        tie = f"spare_g{match.group(1)}_tie_{match.group(3)}_{match.group(4)}"
+        if tie not in instances or instances[tie][0] != TIE:
+            errors.append(f"{name} has no {TIE} named {tie}")
+            continue
+        tie_net = instances[tie][1].get("L_LO", "")
+        if cell not in pins:
+            errors.append(f"{name}: no LEF pins for {cell}")
+            continue
+        for pin, direction in pins[cell].items():
+            net = connected.get(pin, "")
+            if direction == "INPUT" and net != tie_net:
+                errors.append(f"{name}/{pin} is on {net or 'nothing'}, not on its tie net {tie_net or '(none)'}")
+            elif direction == "OUTPUT" and net:
+                errors.append(f"{name}/{pin} drives {net}")
+        expected = {(tie, "L_LO")} | {(name, pin) for pin, d in pins[cell].items() if d == "INPUT"}
+        others = set(members.get(tie_net, [])) - expected if tie_net else set()
+        if others:
+            errors.append(f"tie net {tie_net} also reaches {sorted(others)[:3]}")
+        checked += 1
+    print(f"spare cells {checked} checked against their tie cells, {len(errors)} faults")
+    for error in errors[:20]:
+        print(f"  {error}")
+    print(f"ties {'PASS' if not errors else 'FAIL'} every spare input on its own tie-low net, every spare output open")
+    return 0 if not errors else 1
+
+
 def main():
     pdk = os.environ.get("PDK_ROOT", "/opt/pdk")
     parser = argparse.ArgumentParser(description=__doc__)
@@ -881,6 +956,10 @@ def main():
     command.add_argument("--lef", nargs="+", required=True)
     command.add_argument("--csv", required=True)
 
+    command = commands.add_parser("ties", help="every spare input on its own tie-low net, every output open")
+    command.add_argument("--netlist", required=True)
+    command.add_argument("--lef", nargs="+", required=True)
+
     command = commands.add_parser("decoupling", help="decap capacitance that a clk_core cycle's charge needs")
     command.add_argument("--report", required=True, help="sign-off report of the start layout")
     command.add_argument("--netlist", required=True, help="final netlist of the start layout")
@@ -896,7 +975,7 @@ def main():
     args = parser.parse_args()
     try:
         return {"plan": plan, "reach": reach, "figures": figures, "decoupling": decoupling,
-                "spares": spare_table}[args.command](args)
+                "spares": spare_table, "ties": ties}[args.command](args)
     except Failure as failure:
         print(f"{args.command} FAIL {failure}")
         return 1
