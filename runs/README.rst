@@ -132,3 +132,21 @@ SRAMs inside the core. The record of each run gives the cause and the fix.
      - not read
      - 0
      - 1,363,193
+   * - ``decap-trial``
+     - release 1.1 with decap cells in every filler gap, DRC of the sign-off
+       command only
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - 0
+     - 1,363,193
+   * - ``eco2``
+     - ECO 2 on release 1.1's routed database, whole sign-off run of the
+       ECO configuration, SIGNOFF PASS
+     - +0.543
+     - 0.000
+     - +0.110 (fast)
+     - not read
+     - 0
+     - 1,382,796
