@@ -119,20 +119,22 @@ def read_netlist(path, top):
 
 
 def read_database(path):
-    """Ports ({name: net}) and instances ({name: (master, {pin: net})}) of the sign-off database."""
-    ports, instances = {}, {}
+    """Ports ({name: net}), instances ({name: (master, {pin: net})}) and the count of open pins of the
+    sign-off database."""
+    ports, instances, open_pins = {}, {}, 0
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         fields = line.split("\t")
         if fields[0] == "INSTANCE":
             if len(fields) < 6 or len(fields) % 2:
                 fail(f"{path}:{number}: cannot read the instance row")
             pins = {pin: plain(net) for pin, net in zip(fields[6::2], fields[7::2]) if net}
+            open_pins += sum(1 for net in fields[7::2] if not net)
             instances[plain(fields[1])] = (fields[2], pins)
         elif fields[0] == "PORT":
             ports[plain(fields[1])] = plain(fields[2])
     if not instances:
         fail(f"{path} holds no instances")
-    return ports, instances
+    return ports, instances, open_pins
 
 
 def some(names, count=3):
@@ -176,7 +178,7 @@ def main():
     counted = tuple(int(number) for number in compared[0].groups())
 
     ports, instances = read_netlist(args.netlist, args.top)
-    wanted_ports, wanted = read_database(database)
+    wanted_ports, wanted, open_pins = read_database(database)
 
     # the database knows a port's net by the net's name, the netlist by the port's
     renamed = {net: port for port, net in wanted_ports.items()}
@@ -192,8 +194,11 @@ def main():
 
     nets = {net for _, pins in instances.values() for net in pins.values()} | ports
     wanted_nets = {net for _, pins in wanted.values() for net in pins.values()} | set(wanted_ports)
-    check((len(wanted), len(wanted_nets), len(wanted_ports)) == counted,
-          f"the database holds the {counted[0]} instances, {counted[1]} nets and {counted[2]} ports that LVS compared")
+
+    # LVS counts each open pin, such as a spare cell's output, as a net of its own
+    check((len(wanted), len(wanted_nets) + open_pins, len(wanted_ports)) == counted,
+          f"the database holds the {counted[0]} instances, {counted[1]} nets and {counted[2]} ports that LVS compared"
+          + (f", {open_pins} of the nets an open pin" if open_pins else ""))
     missing, extra = set(wanted) - set(instances), set(instances) - set(wanted)
     check(not missing and not extra, f"{len(instances)} instances, {len(wanted)} in the database"
           + (f", missing {some(missing)}" if missing else "") + (f", extra {some(extra)}" if extra else ""))
