@@ -646,10 +646,11 @@ spares are named ``spare_gNN_CELL_K`` and their tie cells
 
 Every register must lie within 150 um (Manhattan, between cell centres) of
 a group's flop, so that a fix reaches a free register over a short wire. A
-fix's wire runs from pin to pin, which can add a few micrometres: in run
-``eco2`` the farthest pair of register and spare flop pins is 156 um
-apart. A
-checkerboard lattice of pitch a covers the plane within a Manhattan
+fix's wire runs from pin to pin, which can add a few micrometres: in the
+layout of run ``eco2`` the farthest pair of register and spare flop pins
+lies 156 um apart (design review, row P5).
+
+A checkerboard lattice of pitch a covers the plane within a Manhattan
 distance a of its nearest point, with one point per 2a\ :sup:`2`. A group's
 flop needs a filler gap of 16.8 um, which is rare near some SRAM pin edges,
 so each lattice point moves to the nearest gap that holds the flop, and 8 um

@@ -150,3 +150,12 @@ SRAMs inside the core. The record of each run gives the cause and the fix.
      - not read
      - 0
      - 1,382,796
+   * - ``release-1.2`` (commit ea76ba1)
+     - GDS of all three releases, make signoff and the release run of ECO 2,
+       SIGNOFF PASS
+     - +0.543
+     - 0.000
+     - +0.110 (fast)
+     - not read
+     - 0
+     - 1,382,796
