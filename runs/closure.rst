@@ -24,7 +24,7 @@ tree.
    PASS  ir           2 of 2 items passed, 501 s
            note: static, with ideal supplies: VDD at the 171 points of power.sources; VSS at the 168 points of power.sources
    PASS  drc          3 of 3 items passed, 1215 s
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         there is no .../lock, so nothing was compared
    N/A   record       14 figures were written to runs/signoff.csv, not compared
    figures: bench_users4_cycles=16124 synth_cells=38918 die_area_um2=2.3955e+06 core_area_um2=2.2242e+06
      cell_area_um2=7.6693e+05 wire_length_um=2.3566e+06 power_mw=30.097 period_ns=7.299 setup_slack_ns=0.54575
