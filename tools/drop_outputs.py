@@ -13,6 +13,8 @@ def main():
     parser.add_argument("--port", action="append", required=True)
     parser.add_argument("--bypass", action="append", default=[],
                         help="start of the names of latches to replace by a wire from D to Q")
+    parser.add_argument("--rename", action="append", default=[], metavar="OLD=NEW",
+                        help="instance that takes the name of a register of the reference")
     args = parser.parse_args()
 
     text = open(args.netlist).read()
@@ -46,6 +48,14 @@ def main():
         text, count = instance.subn(wire, text)
         if count == 0:
             sys.exit(f"no latch named {prefix}*")
+
+    # a spare flop that took a register's function is proven under that register's name
+    for pair in args.rename:
+        old, new = pair.split("=", 1)
+        instance = re.compile(r"^(\s*sg13g2_\w+\s+)" + re.escape(old) + r"(\s*\()", re.M)
+        text, count = instance.subn(lambda match: match.group(1) + "\\" + new + " " + match.group(2), text)
+        if count != 1:
+            sys.exit(f"no instance {old}")
 
     open(args.output, "w").write(text)
 

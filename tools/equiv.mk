@@ -10,3 +10,6 @@ prove_layout = $(equiv_env) $(EQUIV_SCRIPT) layout $(1) $(2) $(3)
 
 # two netlists of layouts, with the lockup latches of both chains bypassed
 prove_layouts = $(equiv_env) $(EQUIV_SCRIPT) layouts $(1) $(2) $(3)
+
+# a netlist of a layout whose spare flops took registers of the source, against the source's netlist
+prove_spares = $(equiv_env) $(EQUIV_SCRIPT) spares $(1) $(2) $(3) $(4)

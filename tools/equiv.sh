@@ -2,6 +2,7 @@
 # equiv.sh rtl WORK NETLIST STAGES FILELIST KERNEL_TAPS
 # equiv.sh layout WORK SYNTHESIZED PLACED
 # equiv.sh layouts WORK RELEASED PATCHED
+# equiv.sh spares WORK SYNTHESIZED PATCHED REGISTERS
 set -eu
 
 kind=$1
@@ -33,6 +34,20 @@ rtl)
 layout)
   python3 "$tools/drop_outputs.py" "$3" "$work/in/synthesized.v" --top $top --port scan_out
   python3 "$tools/drop_outputs.py" "$4" "$work/in/netlist.v" --top $top --port scan_out --bypass scan_lockup
+  ;;
+spares)
+  # each line of REGISTERS: a spare flop and the register of the source whose function it took
+  renames=""
+  while read -r spare register; do
+    [ -n "$spare" ] || continue
+    name=$(awk -v want="\\$register\$" '$1 ~ /^sg13g2_/ && index($2, want) == 1 { print substr($2, 2) }' "$3")
+    [ "$(printf '%s\n' "$name" | grep -c .)" = 1 ] || { echo "no single register $register in $3" >&2; exit 1; }
+    renames="$renames --rename $spare=$name"
+  done < "$5"
+  [ -n "$renames" ] || { echo "no registers in $5" >&2; exit 1; }
+  python3 "$tools/drop_outputs.py" "$3" "$work/in/synthesized.v" --top $top --port scan_out
+  python3 "$tools/drop_outputs.py" "$4" "$work/in/netlist.v" --top $top --port scan_out --bypass scan_lockup $renames
+  kind=layout
   ;;
 layouts)
   python3 "$tools/drop_outputs.py" "$3" "$work/in/synthesized.v" --top $top --port scan_out --bypass scan_lockup
