@@ -633,3 +633,80 @@ eco2-checks:
 
 eco2-clock-skew:
 	$(MAKE) --no-print-directory clock-skew $(ECO2_CHECKS) CHECK_SPEF=$(ECO2_SPEF)
+
+# ECO 3: a functional change made in the metal layers of release 1.2, from its spare cells
+# The second patch set in eco/eco3/ is applied after ECO 1's to a copy of the released sources.
+# The patched RTL is synthesized for the equivalence proof only; the layout's change is the
+# connection list in flow/eco3_connections.tcl, on release 1.2's final database.
+ECO3 := eco3
+ECO3_BUILD := $(ROOT)/build/$(ECO3)
+ECO3_SRC := $(ECO3_BUILD)/src
+ECO3_PATCHES := $(sort $(wildcard eco/eco3/*.patch))
+ECO3_RTL_LIST := $(ECO3_BUILD)/rtl.f
+ECO3_NETLIST := $(ECO3_BUILD)/synth/cayenne.v
+
+.PHONY: eco3-src eco3-synth
+
+eco3-src:
+	rm -rf $(ECO3_SRC)
+	mkdir -p $(ECO3_SRC)
+	cp -r rtl model tb tests design.json $(ECO3_SRC)/
+	for patch in $(ECO_PATCHES) $(ECO3_PATCHES); do patch -s -p1 -d $(ECO3_SRC) < $$patch || exit 1; done
+	python3 scripts/eco_design.py $(ECO3_SRC)/design.json --copy build/$(ECO3)/src
+	python3 $(ECO3_SRC)/model/test_model.py
+	python3 $(ECO3_SRC)/tests/gen_cases.py
+	python3 -c 'import json; print("\n".join("$(ROOT)/" + f for f in json.load(open("$(ECO3_SRC)/design.json"))["files"]))' \
+	  > $(ECO3_RTL_LIST)
+
+eco3-synth: eco3-src
+	mkdir -p $(dir $(ECO3_NETLIST))
+	$(call synthesize,$(TOP),$(ECO3_NETLIST),$(SDC),$(ECO3_RTL_LIST),$(TAPS)) > $(dir $(ECO3_NETLIST))synth.log 2>&1 \
+	  || (tail -20 $(dir $(ECO3_NETLIST))synth.log; false)
+	grep -E 'FLOW-04|PROOF' $(dir $(ECO3_NETLIST))synth.log
+
+ECO3_LAYOUT := $(ECO3_BUILD)/layout
+ECO3_RESULTS := $(ECO3_LAYOUT)/results/ihp-sg13g2/cayenne/$(ECO3)
+ECO3_REPORTS := $(ECO3_LAYOUT)/reports/ihp-sg13g2/cayenne/$(ECO3)
+ECO3_FINAL := $(ECO3_BUILD)/final
+ECO3_WORK := $(ECO3_BUILD)/route
+eco3_layout = $(call layout,$(ECO3_LAYOUT),$(ECO3),$(ECO3_NETLIST),$(SDC))
+
+# The patch may use Metal1 to Metal4 and their vias; Metal5 and above are held.
+ECO3_BOTTOM_LAYER := Metal1
+ECO3_TOP_LAYER := Metal4
+
+.PHONY: eco3-patch eco3-route eco3-final
+
+# the connection list applied to release 1.2's final database, the touched nets unrouted
+eco3-patch: eco3-synth
+	mkdir -p $(ECO3_RESULTS)
+	cp $(ECO2_RESULTS)/6_final.odb $(ECO3_RESULTS)/eco3_start.odb
+	cp $(ECO2_RESULTS)/6_1_fill.sdc $(ECO3_RESULTS)/eco3_start.sdc
+	rm -f $(ECO3_RESULTS)/6_* $(ECO3_RESULTS)/eco3_patched.* $(ECO3_RESULTS)/eco3_routed.*
+	$(eco3_layout) run RUN_SCRIPT=$(ROOT)/flow/eco3_patch.tcl RUN_LOG_NAME_STEM=eco3_patch
+
+# the touched nets routed in a scratch session with every other wire held, and spliced back
+eco3-route:
+	rm -rf $(ECO3_WORK)
+	mkdir -p $(ECO3_WORK)
+	LEF_FILES="$(LAYOUT_LEFS)" PATCHED_DEF=$(ECO3_RESULTS)/eco3_patched.def TOUCHED_NETS=$(ECO3_RESULTS)/eco3_touched.txt \
+	  ECO_BOTTOM_LAYER=$(ECO3_BOTTOM_LAYER) ECO_TOP_LAYER=$(ECO3_TOP_LAYER) ECO_WORK=$(ECO3_WORK) \
+	  ROUTED_DEF=$(ECO3_WORK)/routed.def CAYENNE_FLOW=$(ROOT)/flow \
+	  $(LAYOUT_EXE) -threads 4 -exit flow/eco3_route.tcl > $(ECO3_WORK)/route.log 2>&1 \
+	  || { tail -20 $(ECO3_WORK)/route.log; exit 1; }
+	grep -E 'FLW-0126|violations|antenna' $(ECO3_WORK)/route.log | tail -8
+
+# the patch proven equal to the patched RTL's netlist, routed, spliced, then the final database
+eco3-final: eco3-patch
+	$(call prove_spares,$(ECO3_BUILD)/equiv/patched,$(ECO3_NETLIST),$(ECO3_RESULTS)/eco3_patched.v,$(ECO3_RESULTS)/eco3_registers.txt)
+	$(MAKE) --no-print-directory eco3-route
+	python3 scripts/def_splice.py --base $(ECO3_RESULTS)/eco3_patched.def --routed $(ECO3_WORK)/routed.def \
+	  --nets $(ECO3_RESULTS)/eco3_touched.txt --out $(ECO3_RESULTS)/eco3_routed.def
+	ROUTED_DEF=$(ECO3_RESULTS)/eco3_routed.def ECO_REPORT=$(ECO3_REPORTS)/eco3_patch.txt \
+	  $(eco3_layout) run RUN_SCRIPT=$(ROOT)/flow/eco3_finish.tcl RUN_LOG_NAME_STEM=eco3_finish
+	$(eco3_layout) do-6_report do-gds
+	mkdir -p $(ECO3_FINAL)
+	cp $(ECO3_RESULTS)/6_final.def $(ECO3_FINAL)/cayenne.def
+	cp $(ECO3_RESULTS)/6_final.v $(ECO3_FINAL)/cayenne.v
+	cp $(ECO3_RESULTS)/6_final.gds $(ECO3_FINAL)/cayenne.gds
+	python3 scripts/eco_map.py --def $(ECO3_FINAL)/cayenne.def --lef $(LAYOUT_LEFS) --out $(ECO3_FINAL)/cayenne.png
