@@ -6,10 +6,12 @@ This document gives every port and register of ``cayenne`` and the outcome
 wherever two requests can meet on one address or resource. The function behind
 the registers is defined in the Cayenne-SIC specification.
 
-The document covers releases 1.0 and 1.1, which differ in two registers only.
+The document covers releases 1.0 to 1.3, which differ in two registers only.
 Release 1.1 adds ``RESULT`` at 0x002C, an address that release 1.0 answers
-with SLVERR on every access, and changes the value of ``ID``. Every other rule
-applies to both releases.
+with SLVERR on every access, and changes the value of ``ID``. Release 1.2 has
+the registers of release 1.1. Release 1.3 adds the waited bit, bit 5 of
+``RESULT``, and changes the value of ``ID`` again. Every other rule applies to
+all four releases.
 
 Ports
 =====
@@ -142,8 +144,9 @@ Registers
    * - 0x0000
      - ``ID``
      - RO
-     - 0xCA5E0110 + ``KERNEL_TAPS``, 0xCA5E0100 + ``KERNEL_TAPS`` in
-       release 1.0
+     - 0xCA5E0130 + ``KERNEL_TAPS`` in release 1.3, 0xCA5E0110 +
+       ``KERNEL_TAPS`` in releases 1.1 and 1.2, 0xCA5E0100 + ``KERNEL_TAPS``
+       in release 1.0
      - block identifier, release and taps per kernel
    * - 0x0004
      - ``CTRL``
@@ -289,18 +292,36 @@ ID and RESULT
 
    * - ``ID`` bits
      - field
+     - release 1.0
+     - releases 1.1 and 1.2
+     - release 1.3
    * - 31:16
+     - identifier
+     - 0xCA5E
+     - 0xCA5E
      - 0xCA5E
    * - 15:8
-     - major release, 1
+     - major release
+     - 1
+     - 1
+     - 1
    * - 7:4
-     - minor release, 0 in release 1.0 and 1 in release 1.1
+     - minor release
+     - 0
+     - 1
+     - 3
    * - 3:0
      - ``KERNEL_TAPS``
+     - 1
+     - 1
+     - 1
 
-With ``KERNEL_TAPS`` 1, ``ID`` reads 0xCA5E0111 in release 1.1. Firmware identifies the
-release by ``ID`` and not by probing 0x002C, because a read of 0x002C in the
-first cycles after a cfg reset answers SLVERR in both releases.
+With ``KERNEL_TAPS`` 1, ``ID`` reads 0xCA5E0101 in release 1.0, 0xCA5E0111 in
+releases 1.1 and 1.2 and 0xCA5E0131 in release 1.3. Releases 1.1 and 1.2 have
+the same function and the same ``ID``. Firmware identifies the release by
+``ID`` and not by probing 0x002C or bit 5 of ``RESULT``, because a read of
+0x002C in the first cycles after a cfg reset answers SLVERR in every release,
+and bit 5 reads 0 in release 1.3 whenever no occasion waited.
 
 ``RESULT`` holds the outcome of the last finished occasion, as defined in the
 specification (Cayenne-SIC specification, section Occasion, Result).
@@ -309,17 +330,31 @@ specification (Cayenne-SIC specification, section Occasion, Result).
    :header-rows: 1
 
    * - ``RESULT`` bits
-     - field
+     - field in releases 1.1 and 1.2
+     - field in release 1.3
    * - 3:0
      - reports the occasion placed in the report queue, 0 to 8
+     - as in release 1.1
    * - 4
      - set when the occasion made fewer reports than the ``MAX_USERS``
        sampled at its start
+     - as in release 1.1
+   * - 5
+     - 0
+     - waited bit, set when one of the occasion's reports found the report
+       queue full for at least one ``clk_core`` cycle
    * - 11:8
      - occasion number modulo 16, the low four bits of ``OCCASIONS`` after the
        increment at its start, as carried by its reports
-   * - 7:5, 31:12
+     - as in release 1.1
+   * - 7:6, 31:12
      - 0
+     - 0
+
+The waited bit is captured at the finish with the other fields and crosses
+into ``clk_cfg`` with them, so every rule below applies to it. With the bit
+set, the occasion's latency against the 20,000-cycle figure includes the time
+the host held ``rpt_ready`` low, and is the host's rather than the block's.
 
 ``RESULT`` follows the RO core rule, so a read answers SLVERR with data 0
 while the core reset level is seen. A read in the first ``clk_cfg`` cycle
@@ -374,4 +409,17 @@ Where requests meet
    * - symbol while the buffer holds an unreleased one
      - the new symbol is dropped, ``OVERFLOWS`` increments
    * - report queue full
-     - the occasion waits before its next report
+     - the occasion waits before its next report, and in release 1.3 sets the
+       waited bit of its ``RESULT``
+   * - report queue full at the occasion's last report
+     - the occasion finishes on the edge that places the report, and in
+       release 1.3 ``RESULT`` has the waited bit set and counts the report
+   * - last user reached (``MAX_USERS`` reports) while its report waits
+     - as for the last report: the finish waits for the place in the queue,
+       bit 4 is clear and bits 3:0 equal ``MAX_USERS``
+   * - AXI write of ``MAX_USERS`` while a report waits
+     - SLVERR, no change, as for every engine register while an occasion runs
+   * - ``rst_core_n`` while a report waits
+     - the occasion is abandoned, the waiting report and the queue are lost,
+       and ``RESULT`` reads 0 with the waited bit clear once the core reset
+       level is no longer seen

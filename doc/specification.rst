@@ -19,12 +19,14 @@ This document defines the function bit-exactly. The reference model in
 from that model. Ports, registers and access rules are in the interface
 document (Cayenne-SIC interface).
 
-The document covers releases 1.0, 1.1 and 1.2. Release 1.1 adds ``RESULT``,
-the result of the last finished occasion, and a new ``ID`` value. Every rule
-that names ``RESULT`` applies to releases 1.1 and 1.2 only, and every other
-rule to all three. Release 1.2 has the function of release 1.1 and adds decap
-cells and spare cells to the base layers (sections Spare cells and
-Decoupling).
+The document covers releases 1.0 to 1.3. Release 1.1 adds ``RESULT``, the
+result of the last finished occasion, and a new ``ID`` value. Every rule that
+names ``RESULT`` applies from release 1.1 on, and every other rule to all four.
+Release 1.2 has the function of release 1.1 and adds decap cells and spare
+cells to the base layers (sections Spare cells and Decoupling). Release 1.3
+adds the waited bit of ``RESULT`` and a third ``ID`` value, and is made in the
+metal layers of release 1.2 from its spare cells (section Metal-only change
+of release 1.3). Rules that name the waited bit apply to release 1.3 only.
 
 Number formats
 ==============
@@ -219,6 +221,21 @@ given in the interface document.
 Writes to ``THRESHOLD`` or ``MAX_USERS`` during an occasion change neither the
 occasion nor its result, because both are sampled at its start.
 
+In release 1.3 ``RESULT`` also holds a waited bit. It is set when one of the
+occasion's reports found the report queue full for at least one ``clk_core``
+cycle, so that the occasion waited for the host to take a report, and clear
+otherwise. The core keeps a waited flag that is cleared when an occasion
+starts and set in every cycle in which the report step waits, and the flag is
+written to ``RESULT`` with the other fields when the occasion finishes. Every
+report waits before it is placed, so a wait in the occasion's last report is
+included. An occasion that made no report, or whose reports all found room,
+has the bit clear. With the bit set, the occasion's latency against the
+20,000-cycle figure includes the time the host held ``rpt_ready`` low. The
+waited bit follows every rule of ``RESULT`` below: it is cleared by a core or
+cfg reset, including one that comes while the occasion waits, it is left
+unchanged by a load that a smp reset abandons, and it crosses into
+``clk_cfg`` with the other fields.
+
 A load abandoned by a smp reset has counted in ``OCCASIONS`` but does not
 finish an occasion. ``RESULT`` is left unchanged, and its occasion number lags
 ``OCCASIONS`` until the next occasion finishes. A smp reset alone never
@@ -253,7 +270,8 @@ Reports
      - ``g.im``
 
 Reports leave in the order they were made. The queue holds eight, the
-output register included. Breakpoints need not be sorted: the kernel index
+output register included. A report that finds the queue full waits until the
+host takes one, and in release 1.3 the wait is recorded in ``RESULT``. Breakpoints need not be sorted: the kernel index
 is the count defined above.
 
 Pass schedule and cycle budget
@@ -676,6 +694,52 @@ are dropped. On release 1.1 (run ``eco2``) this gives the figures below.
      - 876
    * - largest distance from a register to a planned flop
      - 141.9 um
+
+Metal-only change of release 1.3
+--------------------------------
+
+Release 1.3 is release 1.2 with 20 of its spares connected in Metal1 to
+Metal4 and Via1 to Via3. No cell is added, removed, moved or resized, and the
+base layers, Metal5, Via4, TopVia1 and TopMetal1 are those of release 1.2. The
+connections are listed in ``flow/eco3_connections.tcl``, one line a spare with
+every pin named. The groups were chosen nearest to the logic that each part
+joins, and the flops nearest to a clock leaf net of their domain that has no
+Metal5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - spares
+     - function
+   * - g41
+     - flop, ``a22oi``, ``nor2``
+     - waited flag, beside the peak search's report step (``clk_core``)
+   * - g26
+     - flop, ``mux2``
+     - bit 9 of the core's result, the waited bit (``clk_core``)
+   * - g22, g17
+     - flop each
+     - two-flop synchronizer of bit 9 into ``clk_cfg``
+   * - g16
+     - flop, two ``inv``, two ``nor2``, two ``nand2``, ``a22oi``, ``o21ai``
+     - third flop, cleared while the core reset level is seen, and the new
+       term of read data bit 5
+   * - g21
+     - ``inv``
+     - ID address decode
+   * - g03
+     - ``nor2``, ``nand2``, ``inv``
+     - EXECUTE state decode of the AXI slave
+
+Read data bit 5 takes the released next value of the bit, ORed with the new
+term only in the EXECUTE state of a read, because in other states the released
+logic loads reference data or zeros. Each used flop is clocked from a leaf net
+of its clock that is not gated, as the registers it stands for are in the RTL,
+is reset by its domain's synchronized reset and is inserted into a scan chain
+between two flops of its own clock, so the block keeps full scan. The used
+spares' tie cells stay in place, each on a net of its own output alone. The
+other 856 spares keep the rules of release 1.2.
 
 
 Power grid

@@ -30,6 +30,12 @@ foreach net [$block getNets] {
 utl::info FLW 131 "$marked unused spares, tie cells and tie nets marked do-not-touch, [dict size $::eco3_used] spares used"
 
 # no released cell moved or removed, fill included
+set out [open $::env(RESULTS_DIR)/eco3_used.txt w]
+foreach name [lsort [dict keys $::eco3_used]] {
+  puts $out $name
+}
+close $out
+
 check_moved $released
 set present [dict create]
 foreach inst [$block getInsts] {

@@ -13,6 +13,15 @@ synth = "build/eco3/synth/cayenne.v"
 def = "$build/final/cayenne.def"
 gds = "$build/final/cayenne.gds"
 
+# The spare flops that took RESULT bit 9 of the core and its first clk_cfg stage carry no unit's
+# name, so the capture entry of u_core.* to u_cfg.* names them.
+[[crossing]]
+scheme = "other"
+from = ["spare_g26_sdfrbpq_1_0"]
+to = ["spare_g22_sdfrbpq_1_0"]
+modes = ["capture"]
+reason = "the clk_cfg flops take their clk_scan pulse after the OCC pulses have ended, so what they capture from the OCC domains is steady"
+
 # Release 1.2's final layout is the start: only the metal of the patch may change.
 [frozen]
 start = "build/eco2/final/cayenne.def"
