@@ -94,8 +94,8 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 
 # Release 1.0 and its sign-off run come first, then ECO 1 on its final database and its run, then
-# ECO 2 on ECO 1's final database and its run. Each run's own parasitics give its clock check, and
-# the hand-off views are release 1.2's.
+# ECO 2 on ECO 1's and ECO 3 on ECO 2's, each with its run. Each run's own parasitics give its clock
+# check, and the hand-off views are release 1.3's.
 signoff: final
 	$(MAKE) --no-print-directory $(SIGNOFF_CHECKS)
 	signoff run signoff/cayenne.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ROOT)/build/signoff/full
@@ -108,7 +108,11 @@ signoff: final
 	$(MAKE) --no-print-directory eco2-checks
 	signoff run signoff/cayenne_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ROOT)/build/signoff/$(ECO2)
 	$(MAKE) --no-print-directory eco2-clock-skew ECO2_SPEF=$(ROOT)/build/signoff/$(ECO2)/parasitics/slow_1p08V_125C.spef
-	$(MAKE) --no-print-directory views SIGNOFF_RUN=$(ROOT)/build/signoff/$(ECO2)
+	$(MAKE) --no-print-directory eco3-final
+	$(MAKE) --no-print-directory eco3-checks
+	signoff run signoff/cayenne_eco3.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ROOT)/build/signoff/$(ECO3)
+	$(MAKE) --no-print-directory eco3-clock-skew ECO3_SPEF=$(ROOT)/build/signoff/$(ECO3)/parasitics/slow_1p08V_125C.spef
+	$(MAKE) --no-print-directory views SIGNOFF_RUN=$(ROOT)/build/signoff/$(ECO3)
 
 # ten worst setup and hold endpoints of each mode and corner, on a sign-off run's parasitics
 .PHONY: margins
@@ -129,7 +133,7 @@ FLOORPLAN_DEF ?= $(BUILD)/placed.def
 check-floorplan: $(FLOORPLAN_DEF)
 	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --config flow/config.mk --netlist $(NETLIST) \
 	  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
-	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(USED_CHECK)
 
 early: $(BUILD)/placed.def
 	signoff run signoff/cayenne.toml --early $(BUILD)/placed.def
@@ -204,6 +208,8 @@ ci:
 	$(MAKE) --no-print-directory eco-src
 	signoff run signoff/cayenne_eco1.toml --only lock,design,bench --out build/signoff/ci-$(ECO)
 	signoff run signoff/cayenne_eco2.toml --only lock,design --out build/signoff/ci-$(ECO2)
+	$(MAKE) --no-print-directory eco3-src
+	signoff run signoff/cayenne_eco3.toml --only lock,design,bench --out build/signoff/ci-$(ECO3)
 	$(MAKE) --no-print-directory ci-flow
 
 # every bench run in the four-state simulator
@@ -225,19 +231,23 @@ CHECK_DEF ?= $(BUILD)/final/cayenne.def
 CHECK_OUT ?= $(ROOT)/build/checks
 CHECK_SEED ?= 1
 SIM_CHECK = --seed $(CHECK_SEED) --netlist $(CHECK_NETLIST) --simulate '$(SIMULATE)' --models $(SIM_MODELS)
+# spare cells that an ECO has given a function, one a line; the checks hold them to the rules of
+# released cells
+CHECK_USED ?=
+USED_CHECK = $(if $(CHECK_USED),--used $(CHECK_USED))
 
 placed-netlist: $(BUILD)/placed.def
 	mkdir -p $(CHECK_OUT)
 	LAYOUT_DB=$(RESULTS)/3_place.odb LAYOUT_NETLIST=$(CHECK_OUT)/placed.v $(LAYOUT_EXE) -exit flow/write_netlist.tcl
 
 scan-shift:
-	python3 scripts/scan_shift.py $(SIM_CHECK) --def $(CHECK_DEF) --out $(CHECK_OUT)/scan
+	python3 scripts/scan_shift.py $(SIM_CHECK) --def $(CHECK_DEF) --out $(CHECK_OUT)/scan $(USED_CHECK)
 
 reset-sim:
-	python3 scripts/reset_sim.py $(SIM_CHECK) --out $(CHECK_OUT)/reset
+	python3 scripts/reset_sim.py $(SIM_CHECK) --out $(CHECK_OUT)/reset $(USED_CHECK)
 
 occ-check:
-	python3 scripts/occ_check.py $(SIM_CHECK) --out $(CHECK_OUT)/occ
+	python3 scripts/occ_check.py $(SIM_CHECK) --out $(CHECK_OUT)/occ $(USED_CHECK)
 
 CHECK_LAYOUT ?= $(CHECK_DEF)
 CHECK_SPEF ?=
@@ -252,7 +262,7 @@ LAYOUT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 clock-skew:
 	python3 scripts/clock_skew.py --layout $(CHECK_LAYOUT) --spef '$(CHECK_SPEF)' --timer '$(TIMER)' \
 	  --libs $(SLOW_LIBS) --lefs $(LAYOUT_LEFS) --rc $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
-	  --rules $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules --out $(CHECK_OUT)/clock
+	  --rules $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules --out $(CHECK_OUT)/clock $(USED_CHECK)
 
 own-checks: scan-shift reset-sim occ-check clock-skew check-floorplan
 
@@ -359,25 +369,28 @@ run_view = $(1) > $(VIEWS_WORK)/$(2).log 2>&1 || { tail -5 $(VIEWS_WORK)/$(2).lo
 
 .PHONY: views view-files views-gds views-lef views-netlist views-spef views-sdc views-spares check-views equiv-views
 
-# The views are release 1.2's, from ECO 2's final database; RELEASE=1.1 or RELEASE=1.0 takes an
+# The views are release 1.3's, from ECO 3's final database; RELEASE=1.2, 1.1 or 1.0 takes an
 # earlier release's, whose sign-off run SIGNOFF_RUN names.
-RELEASE ?= 1.2
+RELEASE ?= 1.3
 VIEW_RELEASE_1.0 =
 VIEW_RELEASE_1.1 = RESULTS=$(ECO_RESULTS) FINAL=$(ECO_FINAL) NETLIST=$(ECO_NETLIST) RTL_LIST=$(ECO_RTL_LIST)
 VIEW_RELEASE_1.2 = RESULTS=$(ECO2_RESULTS) FINAL=$(ECO2_FINAL) NETLIST=$(ECO_NETLIST) RTL_LIST=$(ECO_RTL_LIST)
+VIEW_RELEASE_1.3 = RESULTS=$(ECO3_RESULTS) FINAL=$(ECO3_FINAL) NETLIST=$(ECO3_NETLIST) RTL_LIST=$(ECO3_RTL_LIST) \
+  VIEW_REGISTERS=$(ECO3_RESULTS)/eco3_registers.txt VIEW_SPARES_USED=$(ECO3_FINAL)/spares_used.txt
 VIEW_RELEASE ?= $(VIEW_RELEASE_$(RELEASE))
 
 views:
 	$(MAKE) --no-print-directory view-files $(VIEW_RELEASE)
 
-view-files: views-gds views-lef views-netlist views-spef views-sdc views-liberty $(if $(filter 1.2,$(RELEASE)),views-spares)
+view-files: views-gds views-lef views-netlist views-spef views-sdc views-liberty $(if $(filter 1.2 1.3,$(RELEASE)),views-spares)
 	$(MAKE) --no-print-directory check-views
 
 views-gds: $(VIEWS)/gds/cayenne.gds
 
 # the place of every spare and tie cell, for a fix in the metal layers
 views-spares:
-	python3 scripts/spare_plan.py spares --def $(FINAL)/cayenne.def --lef $(LAYOUT_LEFS) --csv $(VIEWS)/spares/cayenne_spares.csv
+	python3 scripts/spare_plan.py spares --def $(FINAL)/cayenne.def --lef $(LAYOUT_LEFS) --csv $(VIEWS)/spares/cayenne_spares.csv \
+	  $(if $(VIEW_SPARES_USED),--used $(VIEW_SPARES_USED))
 views-lef: $(VIEWS)/lef/cayenne.lef
 views-netlist: $(VIEW_NETLISTS)
 views-spef: $(VIEW_SPEFS)
@@ -437,7 +450,7 @@ equiv-views:
 	$(call run_view,LEF_FILES="$(LAYOUT_LEFS)" SUPPLY_NETLIST=$(word 2,$(VIEW_NETLISTS)) TOP=$(TOP) \
 	  LOGIC_NETLIST=$(VIEWS_WORK)/equiv/logic.v $(LAYOUT_EXE) -threads 1 -exit flow/view_logic.tcl,equiv/logic,)
 	$(call prove_rtl,$(VIEWS_WORK)/equiv/rtl,$(NETLIST),$(dir $(NETLIST))stages,$(RTL_LIST),$(TAPS))
-	$(call prove_layout,$(VIEWS_WORK)/equiv/layout,$(NETLIST),$(VIEWS_WORK)/equiv/logic.v)
+	$(if $(VIEW_REGISTERS),$(call prove_spares,$(VIEWS_WORK)/equiv/layout,$(NETLIST),$(VIEWS_WORK)/equiv/logic.v,$(VIEW_REGISTERS)),$(call prove_layout,$(VIEWS_WORK)/equiv/layout,$(NETLIST),$(VIEWS_WORK)/equiv/logic.v))
 
 # timing models
 # Each mode and corner is written in a session of its own, because with both corners loaded the
@@ -709,4 +722,88 @@ eco3-final: eco3-patch
 	cp $(ECO3_RESULTS)/6_final.def $(ECO3_FINAL)/cayenne.def
 	cp $(ECO3_RESULTS)/6_final.v $(ECO3_FINAL)/cayenne.v
 	cp $(ECO3_RESULTS)/6_final.gds $(ECO3_FINAL)/cayenne.gds
+	cp $(ECO3_RESULTS)/eco3_used.txt $(ECO3_FINAL)/spares_used.txt
 	python3 scripts/eco_map.py --def $(ECO3_FINAL)/cayenne.def --lef $(LAYOUT_LEFS) --out $(ECO3_FINAL)/cayenne.png
+
+# own checks on ECO 3's final netlist and layout
+# The spares that the ECO used are listed in the final folder and held to the rules of released
+# cells. The reach check counts the used spare flops as registers and not as spares.
+ECO3_USED := $(ECO3_FINAL)/spares_used.txt
+ECO3_CHECKS := CHECK_NETLIST=$(ECO3_FINAL)/cayenne.v CHECK_DEF=$(ECO3_FINAL)/cayenne.def CHECK_OUT=$(ECO3_BUILD)/checks \
+  CHECK_USED=$(ECO3_USED)
+ECO3_SPEF ?=
+
+.PHONY: eco3-checks eco3-clock-skew eco3-reach eco3-reach-fails eco3-ties eco3-ties-fails
+
+# The five used spare flops no longer count, so a register of a group that lost its flop reaches
+# the next group's, about one lattice pitch (142 um) beyond the 150 um of release 1.2. The bound of
+# release 1.3 is the sum. The 150 um of release 1.2 no longer holds, which eco3-reach-fails shows.
+SPARE_REACH_1_3 := 292
+
+eco3-reach:
+	python3 scripts/spare_plan.py reach --def $(ECO3_FINAL)/cayenne.def --lef $(LAYOUT_LEFS) --reach $(SPARE_REACH_1_3) \
+	  --used $(ECO3_USED) --json $(ECO3_BUILD)/checks/reach.json
+
+eco3-reach-fails:
+	! python3 scripts/spare_plan.py reach --def $(ECO3_FINAL)/cayenne.def --lef $(LAYOUT_LEFS) --reach $(SPARE_REACH) \
+	  --used $(ECO3_USED) > $(ECO3_BUILD)/checks/reach_150.log
+	grep -h -e 'largest' -e 'reach FAIL' $(ECO3_BUILD)/checks/reach_150.log
+
+# the tie check must fail on a copy with a used spare's input put back on its tie net and an unused
+# spare's input moved to a functional net
+eco3-ties:
+	python3 scripts/spare_plan.py ties --netlist $(ECO3_FINAL)/cayenne.v --lef $(LAYOUT_LEFS) --used $(ECO3_USED)
+
+eco3-ties-fails:
+	sed -e '/ spare_g21_inv_1_0 (/{n;s/\.A(eco1_eco1_34271_Y)/.A(spare_g21_inv_1_0_tie)/}' \
+	  -e 's/(\.A(spare_g00_nand2_1_0_tie),/(.A(eco3_waited),/' \
+	  $(ECO3_FINAL)/cayenne.v > $(ECO3_BUILD)/checks/ties_doctored.v
+	! python3 scripts/spare_plan.py ties --netlist $(ECO3_BUILD)/checks/ties_doctored.v --lef $(LAYOUT_LEFS) \
+	  --used $(ECO3_USED) > $(ECO3_BUILD)/checks/ties_doctored.log
+	grep 'used spare spare_g21_inv_1_0/A is on spare_g21_inv_1_0_tie' $(ECO3_BUILD)/checks/ties_doctored.log
+	grep 'spare_g00_nand2_1_0/A is on eco3_waited' $(ECO3_BUILD)/checks/ties_doctored.log
+
+# the reach check comes last, so that a spare flop too far away leaves the others run
+eco3-checks:
+	mkdir -p $(ECO3_BUILD)/checks
+	$(MAKE) --no-print-directory scan-shift reset-sim occ-check $(ECO3_CHECKS)
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(ECO3_FINAL)/cayenne.def NETLIST=$(ECO3_NETLIST) \
+	  CHECK_USED=$(ECO3_USED)
+	$(MAKE) --no-print-directory eco3-ties eco3-ties-fails eco3-reach eco3-reach-fails eco3-masks eco3-masks-fails
+
+eco3-clock-skew:
+	$(MAKE) --no-print-directory clock-skew $(ECO3_CHECKS) CHECK_SPEF=$(ECO3_SPEF)
+
+# slack of the patch's paths in every mode, slow corner for setup and fast for hold, on a sign-off
+# run's parasitics
+ECO3_PATHS := $(ECO3_BUILD)/checks/paths
+ECO3_SIGNOFF_RUN ?= $(ROOT)/build/signoff/$(ECO3)
+eco3_path_run = MARGIN_LIBS="$(3)" MARGIN_DB=$(ECO3_RESULTS)/6_final.odb \
+  MARGIN_SPEF=$(ECO3_SIGNOFF_RUN)/parasitics/$(4).spef MARGIN_MODE=$(1) MARGIN_SDC=$(ROOT)/constraints/$(1).sdc \
+  MARGIN_OUT=$(ECO3_PATHS)/$(1)_$(2).tsv $(TIMER) flow/eco3_paths.tcl > $(ECO3_PATHS)/$(1)_$(2).log 2>&1 \
+  || { tail -5 $(ECO3_PATHS)/$(1)_$(2).log; exit 1; };
+
+.PHONY: eco3-paths
+eco3-paths:
+	mkdir -p $(ECO3_PATHS)
+	$(foreach mode,func shift capture,$(call eco3_path_run,$(mode),slow,$(SLOW_LIBS),slow_1p08V_125C) \
+	  $(call eco3_path_run,$(mode),fast,$(FAST_VIEW_LIBS),fast_1p32V_m40C))
+	for file in $(ECO3_PATHS)/*.tsv; do echo $$(basename $$file .tsv); sort -t '	' -k2,2g $$file | head -3; done
+
+# The mask list: release 1.2's and release 1.3's GDS compared layer by layer. Only Metal1 to Metal4
+# and their vias may differ, and the comparison must fail on release 1.1 against release 1.2,
+# whose base layers differ.
+ECO3_MASKS := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4
+
+.PHONY: eco3-masks eco3-masks-fails
+eco3-masks:
+	mkdir -p $(ECO3_BUILD)/checks
+	$(PYTHON_EXE) scripts/mask_diff.py $(ECO2_FINAL)/cayenne.gds $(ECO3_FINAL)/cayenne.gds --may-differ $(ECO3_MASKS) \
+	  --json $(ECO3_BUILD)/checks/masks.json > $(ECO3_BUILD)/checks/masks.log 2>&1 || { cat $(ECO3_BUILD)/checks/masks.log; exit 1; }
+	grep -E 'DIFFERS|mask list' $(ECO3_BUILD)/checks/masks.log
+
+eco3-masks-fails:
+	mkdir -p $(ECO3_BUILD)/checks
+	! $(PYTHON_EXE) scripts/mask_diff.py $(ECO_FINAL)/cayenne.gds $(ECO2_FINAL)/cayenne.gds --may-differ $(ECO3_MASKS) \
+	  > $(ECO3_BUILD)/checks/masks_release_1.1.log 2>&1
+	grep 'mask list FAIL' $(ECO3_BUILD)/checks/masks_release_1.1.log

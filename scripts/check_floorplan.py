@@ -6,6 +6,8 @@ import re
 import sys
 from pathlib import Path
 
+from netlist_sim import read_used
+
 PLAN = {
     "u_sbuf0": "N", "u_sbuf1": "FS",
     "u_work0": "N", "u_work1": "N", "u_work2": "FS", "u_work3": "FS",
@@ -105,6 +107,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--netlist", help="synthesized netlist, for the starting utilization")
+    parser.add_argument("--used", help="spare cells that an ECO has given a function, one a line")
     args = parser.parse_args()
 
     failures = []
@@ -113,6 +116,12 @@ def main():
         message = f"missing file {missing[0]}" if missing else "no synthesized netlist given"
         print(f"own-floorplan FAIL {message}")
         print(f"pending row: own-floorplan  {message}")
+        return 1
+    try:
+        used = read_used(args.used) if args.used else set()
+    except ValueError as error:
+        print(f"own-floorplan FAIL {error}")
+        print(f"pending row: own-floorplan  {error}")
         return 1
 
     def check(ok, message):
@@ -312,11 +321,17 @@ def main():
     check(not occ_on, f"{len(occ_on)} clock controller flops on chains")
     occ_scan = [n for n in scan_flops if OCC.search(n)]
     check(not occ_scan, f"{len(occ_scan)} clock controller flops swapped to scan flops")
-    spares = {n for n in scan_flops if n.startswith(SPARES)}
+    spares = {n for n in scan_flops if n.startswith(SPARES) and n not in used}
     if spares:
         stitched = sorted(spares & on_chain)
-        check(not stitched, f"{len(spares)} spare flops ({SPARES}*) left out of the chain rule, "
+        check(not stitched, f"{len(spares)} {'unused ' if used else ''}spare flops ({SPARES}*) left out of the chain rule, "
                             f"{len(stitched)} of them on a chain {stitched[:3]}")
+    if used:
+        unknown = sorted(used - set(design["components"]))
+        check(not unknown, f"{len(used) - len(unknown)} of {len(used)} used spare cells in the layout {unknown[:3]}")
+        taken = used & scan_flops
+        apart = sorted(taken - on_chain)
+        check(not apart, f"{len(taken)} used spare flops on a chain, {len(apart)} off every chain {apart[:3]}")
     stray = scan_flops - on_chain - spares
     check(not stray, f"{len(stray)} scan flops off every chain {sorted(stray)[:3]}")
 

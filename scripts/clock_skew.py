@@ -11,6 +11,7 @@ import time
 from pathlib import Path
 
 from check_floorplan import read_def
+from netlist_sim import read_used
 
 TAG = "own-clock-skew"
 MODES = ("func", "capture", "shift")
@@ -27,8 +28,8 @@ def fail(message):
     sys.exit(1)
 
 
-def spare_clock_pins(layout):
-    """Spare flops and clock gates of a DEF, and those whose CLK net is not a spare tie net."""
+def spare_clock_pins(layout, used=frozenset()):
+    """Unused spare flops and clock gates of a DEF, those whose CLK net is not a spare tie net, and the used."""
     design = read_def(layout)
     components = design["components"]
     clock_nets = {}
@@ -37,8 +38,10 @@ def spare_clock_pins(layout):
             if pin == "CLK" and comp.startswith(SPARES):
                 clock_nets[comp] = net
     flops, gates, loose = [], [], []
+    taken = sorted(name for name in used if name in components and re.match(r"sg13g2_s?df", components[name][0]))
+    missing = sorted(name for name in used if name not in components)
     for name, (master, *_) in sorted(components.items()):
-        if not name.startswith(SPARES):
+        if not name.startswith(SPARES) or name in used:
             continue
         if re.match(r"sg13g2_s?df", master):
             flops.append(name)
@@ -50,7 +53,7 @@ def spare_clock_pins(layout):
         tied = any(components.get(comp, ("",))[0].startswith("sg13g2_tielo") and pin == "L_LO" for comp, pin in pins)
         if not tied or not all(comp.startswith(SPARES) for comp, _ in pins):
             loose.append((name, clock_nets.get(name)))
-    return flops, gates, loose
+    return flops, gates, loose, taken, missing
 
 
 def main():
@@ -66,6 +69,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=float, default=1800)
     parser.add_argument("--worst", type=int, default=1, help="pins named at each end of a group")
+    parser.add_argument("--used", help="spare cells that an ECO has given a function, one a line")
     args = parser.parse_args()
 
     inputs = [args.layout, args.rc, args.rules, *args.libs, *args.lefs] + ([args.spef] if args.spef else [])
@@ -73,9 +77,16 @@ def main():
     for path in inputs:
         if not Path(path).is_file():
             fail(f"missing file {path}")
+    try:
+        used = read_used(args.used) if args.used else frozenset()
+    except ValueError as error:
+        fail(str(error))
+    if used and not args.layout.endswith(".def"):
+        fail("used spare cells are read from a DEF only, and the layout is a database")
     folder = Path(args.out)
     folder.mkdir(parents=True, exist_ok=True)
-    flops, gates, loose = spare_clock_pins(args.layout) if args.layout.endswith(".def") else (None, None, None)
+    flops, gates, loose, taken, missing = (spare_clock_pins(args.layout, used) if args.layout.endswith(".def")
+                                           else (None, None, None, [], []))
 
     # one timer session for each mode, side by side
     start = time.monotonic()
@@ -103,9 +114,10 @@ def main():
     print(f"{TAG} timed {len(MODES)} modes in {time.monotonic() - start:.0f} s")
 
     # groups of sinks by clock
-    misses = []
+    misses = [f"used spare {name} is not in {args.layout}" for name in missing]
     spare_sinks = {}
     spare_clocked = []
+    used_sinks = {}
     for mode in MODES:
         groups = {}
         macro_pins = set()
@@ -120,7 +132,9 @@ def main():
                 fail(f"unread line in {mode}.sinks: {line}")
             clocks, arrival, master, pin = match.groups()
             pin = pin.replace("\\", "")
-            if pin.startswith(SPARES):
+            if pin.split("/")[0] in used:
+                used_sinks.setdefault(mode, []).append((pin, clocks, arrival))
+            elif pin.startswith(SPARES):
                 spare_sinks.setdefault(mode, []).append(pin)
                 if clocks != "none":
                     spare_clocked.append(f"{mode} spare {pin} is a sink of {clocks}")
@@ -166,7 +180,15 @@ def main():
             if skew > SKEW_MAX:
                 misses.append(f"{mode} {clock} skew {skew:.2f} ns against {SKEW_MAX}")
 
-    # spares are no sinks and stay out of the skew
+    # used spare flops are sinks like any other
+    for mode in MODES if used else ():
+        timed = sorted(pin.split("/")[0] for pin, _, _ in used_sinks.get(mode, []))
+        if timed != taken:
+            misses.append(f"{mode} timed the clock pins of {len(timed)} used spare flops, the layout has {len(taken)}")
+        for pin, clocks, arrival in used_sinks.get(mode, []):
+            print(f"{TAG} {mode:8s} used spare {pin} {clocks} {float(arrival):.3f} ns")
+
+    # unused spares are no sinks and stay out of the skew
     if spare_sinks or flops or gates:
         misses += spare_clocked
         if flops is None:
@@ -177,7 +199,8 @@ def main():
                 if timed != len(flops):
                     misses.append(f"{mode} timed {timed} spare flop clock pins, the layout has {len(flops)} spare flops")
             misses += [f"spare {name} has CLK on {net or 'no net'}, which is not a spare tie net" for name, net in loose]
-        print(f"{TAG} spares: {len(flops or [])} spare flops and {len(gates or [])} spare clock gates ({SPARES}*) left out "
+        print(f"{TAG} spares: {len(flops or [])} {'unused ' if used else ''}spare flops and {len(gates or [])} "
+              f"{'unused ' if used else ''}spare clock gates ({SPARES}*) left out "
               f"of the skew, {len(loose or [])} with CLK off a spare tie net, {len(spare_clocked)} spare clock pins "
               f"reached by a clock in {len(MODES)} modes")
 

@@ -85,3 +85,105 @@ def tie_nets(instances, prefix):
 
 def escaped(name):
     return f"\\{name} "
+
+
+USED_NAME = re.compile(r"^spare_g\d{2,}_(?!tie_)[a-z0-9_]+_\d+$")
+
+
+def read_used(path):
+    """Spare cells that an ECO has given a function, one name a line."""
+    if not Path(path).is_file():
+        raise ValueError(f"missing file {path}")
+    names = [line.strip() for line in Path(path).read_text().splitlines() if line.strip()]
+    if not names:
+        raise ValueError(f"{path} names no spare cell")
+    wrong = [name for name in names if not USED_NAME.match(name)]
+    if wrong:
+        raise ValueError(f"{path}: {wrong[0]} is not the name of a spare cell")
+    twice = sorted({name for name in names if names.count(name) > 1})
+    if twice:
+        raise ValueError(f"{path} names {twice[0]} more than once")
+    return set(names)
+
+
+OUTPUTS = ("X", "Y", "Q", "Q_N", "GCLK", "L_LO", "L_HI")
+REPEATERS = {"sg13g2_buf_": 0, "sg13g2_dlygate": 0, "sg13g2_inv_": 1}
+
+
+def drivers(instances):
+    """Driving pin of each net, as {net: (instance, pin)}."""
+    found = {}
+    for name, (cell, pins) in instances.items():
+        for pin in OUTPUTS:
+            if pins.get(pin):
+                found[pins[pin]] = (name, pin)
+    return found
+
+
+def source(instances, driven, net):
+    """First driver of a net that is no buffer, delay cell or inverter, with the inversions passed."""
+    inverted = 0
+    for _ in range(64):
+        if net not in driven:
+            return (net, "port or constant", inverted)
+        name, pin = driven[net]
+        cell, pins = instances[name]
+        inversion = next((value for prefix, value in REPEATERS.items() if cell.startswith(prefix)), None)
+        if inversion is None or not pins.get("A"):
+            return (name, pin, inverted)
+        inverted ^= inversion
+        net = pins["A"]
+    return (net, "repeater loop", inverted)
+
+
+def clock_root(instances, driven, net):
+    """First driver of a clock net that is no repeater or clock gate, or the port."""
+    for _ in range(64):
+        if net not in driven:
+            return net
+        name, pin = driven[net]
+        cell, pins = instances[name]
+        if cell.startswith(tuple(REPEATERS)) and pins.get("A"):
+            net = pins["A"]
+        elif re.match(r"sg13g2_s?lgcp", cell) and pin == "GCLK":
+            net = pins.get("CLK")
+        else:
+            return name
+    return net
+
+
+def usual_sources(instances, driven, pin):
+    """The source that most released flops of each clock domain have on the pin, tie cells aside."""
+    counts, roots = {}, {}
+    for name, (cell, pins) in instances.items():
+        if name.startswith("spare_") or not re.match(r"sg13g2_s?df", cell) or not pins.get(pin) or not pins.get("CLK"):
+            continue
+        origin = source(instances, driven, pins[pin])
+        if origin[1] in ("L_LO", "L_HI"):
+            continue
+        if pins["CLK"] not in roots:
+            roots[pins["CLK"]] = clock_root(instances, driven, pins["CLK"])
+        domain = counts.setdefault(roots[pins["CLK"]], {})
+        domain[origin] = domain.get(origin, 0) + 1
+    return {root: max(domain, key=domain.get) for root, domain in counts.items()}
+
+
+def usual_problem(instances, driven, usual, flop, pin):
+    """Why a used spare flop's pin differs from the usual source of its clock domain, or None."""
+    pins = instances[flop][1]
+    net = pins.get(pin)
+    if not net:
+        return f"{pin} is on no net"
+    if "'" in net:
+        return f"{pin} is on the constant {net}"
+    origin = source(instances, driven, net)
+    if origin[1] in ("L_LO", "L_HI"):
+        return f"{pin} is on {net}, which tie cell {origin[0]} holds"
+    root = clock_root(instances, driven, pins.get("CLK", ""))
+    if root not in usual:
+        return f"its clock {pins.get('CLK') or 'no net'} comes from {root}, which clocks no released flop"
+    if origin != usual[root]:
+        name, out, inverted = usual[root]
+        return (f"{pin} comes from {origin[0]}/{origin[1]}{' inverted' if origin[2] else ''}, while the released "
+                f"flops clocked from {root} take it from {name}/{out}{' inverted' if inverted else ''}")
+    return None

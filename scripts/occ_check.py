@@ -6,7 +6,8 @@ import re
 import sys
 from pathlib import Path
 
-from netlist_sim import escaped, fail, options, read_instances, require, simulate, tie_nets
+from netlist_sim import (clock_root, drivers, escaped, fail, options, read_instances, read_used, require, simulate,
+                         tie_nets)
 
 TAG = "own-occ"
 OCCS = {"u_occ_core": 0, "u_occ_smp": 1}
@@ -23,7 +24,7 @@ def occ_sinks(instances):
 
     # the OCC output, then flop clock pins behind buffers and pairs of inverters
     sinks = []
-    reached = set()
+    reached = {}
     for occ, domain in OCCS.items():
         muxes = [name for name, (cell, pins) in instances.items()
                  if re.match(rf"{occ}[./]u_clk_mux$", name) and cell.startswith("sg13g2_mux2")]
@@ -43,7 +44,7 @@ def occ_sinks(instances):
                     found.append((escaped(name) + ".CLK", domain, name + "/CLK"))
         if not found:
             fail(TAG, f"no flop is clocked by {occ} through buffers and inverter pairs alone")
-        reached.update(name[:-len("/CLK")] for _, _, name in found)
+        reached.update((name[:-len("/CLK")], domain) for _, _, name in found)
 
         # the nearest and the deepest, and some between
         picks = sorted({round(index * (len(found) - 1) / (SINKS_PER_OCC - 1)) for index in range(SINKS_PER_OCC)})
@@ -51,21 +52,41 @@ def occ_sinks(instances):
     return sinks, reached
 
 
-def check_spares(instances, reached):
-    flops = sorted(name for name, (cell, _) in instances.items() if name.startswith(SPARES) and re.match(r"sg13g2_s?df", cell))
-    gates = sorted(name for name, (cell, _) in instances.items() if name.startswith(SPARES) and re.match(r"sg13g2_s?lgcp", cell))
-    if not flops and not gates:
+def check_spares(instances, reached, used=frozenset()):
+    flops = sorted(name for name, (cell, _) in instances.items()
+                   if name.startswith(SPARES) and name not in used and re.match(r"sg13g2_s?df", cell))
+    gates = sorted(name for name, (cell, _) in instances.items()
+                   if name.startswith(SPARES) and name not in used and re.match(r"sg13g2_s?lgcp", cell))
+    if not flops and not gates and not used:
         return
 
     # a clock pin held by a spare tie cell sees no pulse
     ties = tie_nets(instances, SPARES)
     loose = [name for name in flops + gates if instances[name][1].get("CLK") not in ties]
-    clocked = sorted(reached.intersection(flops))
-    print(f"{TAG} spares: {len(flops)} spare flops and {len(gates)} spare clock gates ({SPARES}*) left out, "
-          f"{len(loose)} with a clock pin not tied low, {len(clocked)} behind an OCC")
+    clocked = sorted(set(reached).intersection(flops))
     problems = [f"spare {name} has CLK on {instances[name][1].get('CLK') or 'no net'}, which no spare tie cell holds low"
                 for name in loose]
     problems += [f"spare flop {name} is clocked by an OCC" for name in clocked]
+    if not used:
+        print(f"{TAG} spares: {len(flops)} spare flops and {len(gates)} spare clock gates ({SPARES}*) left out, "
+              f"{len(loose)} with a clock pin not tied low, {len(clocked)} behind an OCC")
+    else:
+        # used spare flops and clock gates are clocked from the root of released flops
+        problems += [f"used spare {name} is not in the netlist" for name in sorted(used) if name not in instances]
+        driven = drivers(instances)
+        roots = {clock_root(instances, driven, pins["CLK"]) for name, (cell, pins) in instances.items()
+                 if not name.startswith(SPARES) and re.match(r"sg13g2_s?df", cell) and pins.get("CLK")}
+        taken = sorted(name for name in used if name in instances and re.match(r"sg13g2_s?(df|lgcp)", instances[name][0]))
+        for name in taken:
+            net = instances[name][1].get("CLK")
+            root = clock_root(instances, driven, net) if net else None
+            if net in ties or root not in roots:
+                problems.append(f"used spare {name} has CLK on {net or 'no net'}, which comes from {root}, "
+                                f"a root of no released flop's clock")
+        behind = sorted(set(reached).intersection(taken))
+        print(f"{TAG} spares: {len(flops)} unused spare flops and {len(gates)} unused spare clock gates ({SPARES}*) left out, "
+              f"{len(loose)} with a clock pin not tied low, {len(clocked)} behind an OCC; {len(taken)} used spare flops "
+              f"and clock gates clocked as released flops, {len(behind)} of them behind an OCC")
     for problem in problems:
         print(f"{TAG} miss {problem}")
     if problems:
@@ -77,12 +98,22 @@ def main():
     options(parser)
     parser.add_argument("--bench", default="tb/occ_tb.sv")
     parser.add_argument("--triggers", type=int, default=200)
+    parser.add_argument("--used", help="spare cells that an ECO has given a function, one a line")
     args = parser.parse_args()
     require(TAG, args.netlist, args.bench)
+    try:
+        used = read_used(args.used) if args.used else frozenset()
+    except ValueError as error:
+        fail(TAG, str(error))
 
     instances = read_instances(args.netlist)
     sinks, reached = occ_sinks(instances)
-    check_spares(instances, reached)
+    check_spares(instances, reached, used)
+
+    # used spare flops behind an OCC are watched as sinks too
+    picked = {name for _, _, name in sinks}
+    sinks += [(escaped(name) + ".CLK", reached[name], name + "/CLK") for name in sorted(used)
+              if name in reached and name + "/CLK" not in picked]
     folder = Path(args.out)
     folder.mkdir(parents=True, exist_ok=True)
     lines = [f"localparam int SINKS = {len(sinks)};",

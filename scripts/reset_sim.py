@@ -6,7 +6,8 @@ import re
 import sys
 from pathlib import Path
 
-from netlist_sim import escaped, fail, options, read_instances, require, simulate, tie_nets
+from netlist_sim import (drivers, escaped, fail, options, read_instances, read_used, require, simulate, tie_nets,
+                         usual_problem, usual_sources)
 
 TAG = "own-reset-x"
 SPARES = "spare_"
@@ -31,8 +32,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     options(parser)
     parser.add_argument("--bench", default="tb/reset_x_tb.sv")
+    parser.add_argument("--used", help="spare cells that an ECO has given a function, one a line")
     args = parser.parse_args()
     require(TAG, args.netlist, args.bench)
+    try:
+        used = read_used(args.used) if args.used else set()
+    except ValueError as error:
+        fail(TAG, str(error))
 
     # flops, and whether a reset reaches them
     instances = read_instances(args.netlist)
@@ -42,8 +48,12 @@ def main():
     if not flops:
         fail(TAG, f"no flops found in {args.netlist}")
 
-    # spare flops are probed with the others but counted apart
-    spares = {name for name in flops if name.startswith(SPARES)}
+    # spare flops are probed with the others but counted apart, unless used
+    spares = {name for name in flops if name.startswith(SPARES) and name not in used}
+    taken = sorted(name for name in flops if name in used)
+    missing = sorted(name for name in used if name not in instances)
+    if missing:
+        fail(TAG, f"used spare {missing[0]} is not in {args.netlist}")
     ties = tie_nets(instances, SPARES) if spares else set()
     unheld = sorted(name for name in spares if instances[name][1].get("RESET_B") not in ties)
     with_reset = {name for name in flops if instances[name][1].get("RESET_B") not in tied_high} - spares
@@ -54,6 +64,34 @@ def main():
     folder.mkdir(parents=True, exist_ok=True)
     lines = [f"localparam int PROBES = {len(flops)};", f"wire [{len(flops) - 1}:0] probe;"]
     lines += [f"assign probe[{index}] = dut.{escaped(name)}.Q;" for index, name in enumerate(flops)]
+
+    # used spare flops are sampled where the bench samples in reset, then at every core edge after
+    # the last release. These lines use the bench's clocks, resets, RESET_CYCLES and DRIVE, which it
+    # declares ahead of the include.
+    if taken:
+        lines += [f"localparam int USED = {len(taken)};", "wire [USED-1:0] used_probe;"]
+        lines += [f"assign used_probe[{index}] = dut.{escaped(name)}.Q;" for index, name in enumerate(taken)]
+        lines += [
+            "logic [USED-1:0] used_set = '0;",
+            "int used_samples = 0;",
+            "initial begin",
+            "  repeat (RESET_CYCLES) @(posedge clk_cfg);",
+            "  #(DRIVE);",
+            "  for (int k = 0; k < USED; k++) $display(\"used in reset %0d %b\", k, used_probe[k]);",
+            "end",
+            "always @(negedge clk_core) begin",
+            "  if (rst_core_n && rst_smp_n && rst_cfg_n) begin",
+            "    used_samples++;",
+            "    for (int k = 0; k < USED; k++) begin",
+            "      if (used_probe[k] !== 1'b0 && !used_set[k]) begin",
+            "        used_set[k] = 1'b1;",
+            "        $display(\"used after release %0d %b at %0.3f ns\", k, used_probe[k], $realtime);",
+            "      end",
+            "    end",
+            "  end",
+            "end",
+            "final $display(\"used after release sampled %0d times\", used_samples);",
+        ]
     (folder / "reset_probes.svh").write_text("\n".join(lines) + "\n")
 
     text = simulate(args, TAG, args.bench, "reset_x_tb", [f"+seed={args.seed}"])
@@ -91,6 +129,29 @@ def main():
     for name in sorted(set(spares_in_reset) | set(spares_after)):
         phases = [phase for phase, names in (("in reset", spares_in_reset), ("after release", spares_after)) if name in names]
         misses.append(f"spare flop {name} is unknown {' and '.join(phases)}")
+
+    # used spare flops are registers with a reset, clear in reset and after release
+    if taken:
+        driven = drivers(instances)
+        usual = usual_sources(instances, driven, "RESET_B")
+        problems = {name: usual_problem(instances, driven, usual, name, "RESET_B") for name in taken}
+        misses += [f"used spare flop {name}: {problem}" for name, problem in problems.items() if problem]
+        in_reset = {taken[int(k)]: value for k, value in re.findall(r"^used in reset (\d+) (\S+)$", text, re.M)}
+        set_after = {taken[int(k)]: (value, time) for k, value, time in
+                     re.findall(r"^used after release (\d+) (\S+) at (\S+) ns$", text, re.M)}
+        samples = re.search(r"^used after release sampled (\d+) times$", text, re.M)
+        if len(in_reset) != len(taken) or not samples or not int(samples.group(1)):
+            fail(TAG, f"bench printed {len(in_reset)} of {len(taken)} used spare flops in reset and "
+                      f"{samples.group(1) if samples else 'no'} samples after release")
+        for name in taken:
+            if in_reset[name] != "0":
+                misses.append(f"used spare flop {name} reads {in_reset[name]} in reset")
+            if name in set_after:
+                misses.append(f"used spare flop {name} reads {set_after[name][0]} at {set_after[name][1]} ns after release")
+        print(f"{TAG} used: {len(taken)} used spare flops ({', '.join(taken)}), "
+              f"{sum(not problem for problem in problems.values())} with the reset of their clock domain, "
+              f"{sum(value == '0' for value in in_reset.values())} clear in reset, {len(taken) - len(set_after)} clear "
+              f"in {samples.group(1)} core cycles after release")
 
     for miss in misses:
         print(f"{TAG} miss {miss}")

@@ -7,7 +7,8 @@ import sys
 from pathlib import Path
 
 from check_floorplan import read_def
-from netlist_sim import fail, options, read_instances, require, simulate, tie_nets
+from netlist_sim import (drivers, fail, options, read_instances, read_used, require, simulate, tie_nets,
+                         usual_problem, usual_sources)
 
 TAG = "own-scan-shift"
 CHAINS = 8
@@ -69,9 +70,14 @@ def main():
     options(parser)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--bench", default="tb/scan_shift_tb.sv")
+    parser.add_argument("--used", help="spare cells that an ECO has given a function, one a line")
     args = parser.parse_args()
 
     require(TAG, args.def_file, args.netlist, args.bench)
+    try:
+        used = read_used(args.used) if args.used else set()
+    except ValueError as error:
+        fail(TAG, str(error))
     design = read_def(args.def_file)
     chains = layout_chains(design, args.def_file)
     lengths = [len(chain) for chain in chains]
@@ -82,17 +88,39 @@ def main():
     spares = sorted(name for name, (cell, _) in instances.items() if name.startswith(SPARES) and cell.startswith("sg13g2_sdf"))
     placed = sorted(name for name, (master, *_) in design["components"].items()
                     if name.startswith(SPARES) and master.startswith("sg13g2_sdf"))
-    if spares or placed:
+    if spares or placed or used:
         ties = tie_nets(instances, SPARES)
         stitched = [(flop, chain, position) for chain, flops in enumerate(chains)
-                    for position, flop in enumerate(flops) if flop.startswith(SPARES)]
-        enabled = [(name, instances[name][1].get("SCE")) for name in spares if instances[name][1].get("SCE") not in ties]
+                    for position, flop in enumerate(flops) if flop.startswith(SPARES) and flop not in used]
+        enabled = [(name, instances[name][1].get("SCE")) for name in spares
+                   if name not in used and instances[name][1].get("SCE") not in ties]
         problems = [f"spare flop {flop} is on chain {chain} at position {position}" for flop, chain, position in stitched]
         problems += [f"spare flop {name} has SCE on {net or 'no net'}, which no spare tie cell holds low" for name, net in enabled]
         if spares != placed:
             problems.append(f"netlist has {len(spares)} spare flops and layout {len(placed)}")
-        print(f"{TAG} spares: {len(spares)} spare flops ({SPARES}*) left out, {len(stitched)} on a chain, "
-              f"{len(enabled)} with scan enable not tied low")
+        if used:
+            problems += [f"used spare {name} is not in the netlist" for name in sorted(used) if name not in instances]
+
+            # used spare flops are chain flops, shifted from the domain's scan enable
+            places = {flop: (chain, position) for chain, flops in enumerate(chains) for position, flop in enumerate(flops)}
+            driven = drivers(instances)
+            usual = usual_sources(instances, driven, "SCE")
+            taken = [name for name in spares if name in used]
+            for name in taken:
+                if name in places:
+                    chain, position = places[name]
+                    print(f"{TAG} used spare flop {name} on chain {chain} at position {position}")
+                else:
+                    problems.append(f"used spare flop {name} is on no chain")
+                problem = usual_problem(instances, driven, usual, name, "SCE")
+                if problem:
+                    problems.append(f"used spare flop {name}: {problem}")
+            print(f"{TAG} spares: {len(spares) - len(taken)} unused spare flops ({SPARES}*) left out, {len(stitched)} on a "
+                  f"chain, {len(enabled)} with scan enable not tied low, {len(taken)} used spare flops "
+                  f"({sum(name in places for name in taken)} on a chain)")
+        else:
+            print(f"{TAG} spares: {len(spares)} spare flops ({SPARES}*) left out, {len(stitched)} on a chain, "
+                  f"{len(enabled)} with scan enable not tied low")
         for problem in problems:
             print(f"{TAG} miss {problem}")
         if problems:

@@ -8,6 +8,8 @@ import re
 import sys
 from pathlib import Path
 
+from netlist_sim import read_used
+
 MIX = [
     ("sg13g2_inv_1", 2),
     ("sg13g2_nand2_1", 2),
@@ -151,16 +153,17 @@ def is_register(master):
     return bool(FLOP.match(master) or LATCH.match(master))
 
 
-def registers(design):
+def registers(design, used=frozenset()):
     found = [(*design.centre(c), c[0]) for c in design.components
-             if is_register(c[1]) and not c[0].startswith("spare_")]
+             if is_register(c[1]) and (not c[0].startswith("spare_") or c[0] in used)]
     if not found:
         raise Failure(f"{design.path}: no registers")
     return found
 
 
-def spare_flops(design):
-    return [(*design.centre(c), c[0]) for c in design.components if c[0].startswith("spare_") and FLOP.match(c[1])]
+def spare_flops(design, used=frozenset()):
+    return [(*design.centre(c), c[0]) for c in design.components
+            if c[0].startswith("spare_") and c[0] not in used and FLOP.match(c[1])]
 
 
 def spares(design):
@@ -663,9 +666,9 @@ def farthest(design, found, flops):
     return worst
 
 
-def reach_figures(design):
-    found = registers(design)
-    flops = spare_flops(design)
+def reach_figures(design, used=frozenset()):
+    found = registers(design, used)
+    flops = spare_flops(design, used)
     if not flops:
         raise Failure(f"{design.path}: no spare flops")
     distance, register, spare = farthest(design, found, flops)
@@ -673,12 +676,29 @@ def reach_figures(design):
             "register": register[2], "at_um": [design.um(register[0]), design.um(register[1])], "spare_flop": spare[2]}
 
 
+def used_list(path, names):
+    """Used spare cells of a list, each of them among the given names."""
+    try:
+        used = read_used(path)
+    except ValueError as error:
+        raise Failure(str(error))
+    missing = sorted(used - set(names))
+    if missing:
+        raise Failure(f"used spare {missing[0]} is not in the design ({len(missing)} missing)")
+    return used
+
+
 def reach(args):
     design = Design(args.def_file, read_lef(args.lef))
-    figures = reach_figures(design)
+    used = used_list(args.used, [c[0] for c in design.components]) if args.used else frozenset()
+    figures = reach_figures(design, used)
     figures["reach_um"] = args.reach
     passed = figures["largest_distance_um"] <= args.reach
     figures["verdict"] = "PASS" if passed else "FAIL"
+    if used:
+        taken = sorted(c[0] for c in design.components if c[0] in used and FLOP.match(c[1]))
+        figures["used_spare_flops"] = taken
+        print(f"used spare flops {len(taken)}, counted as registers and not as spares: {', '.join(taken)}")
     print(f"registers {figures['registers']}, spare flops {figures['spare_flops']}")
     print(f"largest distance to a spare flop {figures['largest_distance_um']:.2f} um: {figures['register']} "
           f"at ({figures['at_um'][0]:.2f}, {figures['at_um'][1]:.2f}), nearest {figures['spare_flop']}")
@@ -836,16 +856,22 @@ def spare_table(args):
         raise Failure(f"{args.def_file}: no spare cells")
     if errors:
         raise Failure("; ".join(errors[:5]))
-    lines = ["name,cell,group,tie,x_um,y_um,centre_x_um,centre_y_um,orientation"]
+    used = used_list(args.used, [c[0] for c in design.components]) if args.used else None
+    header = "name,cell,group,tie,x_um,y_um,centre_x_um,centre_y_um,orientation"
+    lines = [header + (",used" if used is not None else "")]
     for component in sorted((c for c in design.components if c[0].startswith("spare_")), key=lambda c: c[0]):
         name, master, x, y, orient = component
         match = SPARE.match(name)
         centre_x, centre_y = design.centre(component)
-        lines.append(f"{name},{master},spare_g{match.group(1)},{'yes' if match.group(2) else 'no'},"
-                     f"{design.um(x):.3f},{design.um(y):.3f},{design.um(centre_x):.3f},{design.um(centre_y):.3f},{orient}")
+        line = (f"{name},{master},spare_g{match.group(1)},{'yes' if match.group(2) else 'no'},"
+                f"{design.um(x):.3f},{design.um(y):.3f},{design.um(centre_x):.3f},{design.um(centre_y):.3f},{orient}")
+        if used is not None:
+            line += ",yes" if name in used else ",no"
+        lines.append(line)
     Path(args.csv).parent.mkdir(parents=True, exist_ok=True)
     Path(args.csv).write_text("\n".join(lines) + "\n")
-    print(f"{args.csv}: {len(groups)} groups, {sum(spare_cells.values())} spare cells, {sum(ties.values())} tie cells")
+    print(f"{args.csv}: {len(groups)} groups, {sum(spare_cells.values())} spare cells, {sum(ties.values())} tie cells"
+          + (f", {len(used)} used" if used is not None else ""))
     return 0
 
 
@@ -886,8 +912,11 @@ def ties(args):
     spare_names = sorted(n for n in instances if n.startswith("spare_"))
     if not spare_names:
         raise Failure(f"{args.netlist}: no spare cells")
+    used = used_list(args.used, spare_names) if args.used else frozenset()
+    tied = {connected.get(pin) for cell, connected in instances.values() if cell.startswith(("sg13g2_tielo", "sg13g2_tiehi"))
+            for pin in ("L_LO", "L_HI") if connected.get(pin)}
 
-    errors, checked = [], 0
+    errors, checked, taken = [], 0, 0
     for name in spare_names:
         match = SPARE.match(name)
         if not match:
@@ -906,6 +935,23 @@ def ties(args):
         if cell not in pins:
             errors.append(f"{name}: no LEF pins for {cell}")
             continue
+
+        # a used spare takes functional nets, and its tie cell stays alone on its own net
+        if name in used:
+            if not tie_net:
+                errors.append(f"tie cell {tie} of used spare {name} drives no net")
+            elif set(members.get(tie_net, [])) != {(tie, "L_LO")}:
+                others = sorted(set(members.get(tie_net, [])) - {(tie, "L_LO")})
+                errors.append(f"tie net {tie_net} of used spare {name} also reaches {others[:3]}")
+            for pin, direction in pins[cell].items():
+                net = connected.get(pin, "")
+                if direction == "INPUT" and (not net or "'" in net or net in tied):
+                    errors.append(f"used spare {name}/{pin} is on {net or 'nothing'}, not on a functional net")
+                elif direction == "OUTPUT" and not set(members.get(net, [])) - {(name, pin)}:
+                    errors.append(f"used spare {name}/{pin} drives {net or 'nothing'}, which reaches no other pin")
+            taken += 1
+            continue
+
         for pin, direction in pins[cell].items():
             net = connected.get(pin, "")
             if direction == "INPUT" and net != tie_net:
@@ -917,10 +963,18 @@ def ties(args):
         if others:
             errors.append(f"tie net {tie_net} also reaches {sorted(others)[:3]}")
         checked += 1
-    print(f"spare cells {checked} checked against their tie cells, {len(errors)} faults")
+    if used:
+        print(f"spare cells {checked} unused checked against their tie cells, {taken} used checked on functional nets, "
+              f"{len(errors)} faults")
+    else:
+        print(f"spare cells {checked} checked against their tie cells, {len(errors)} faults")
     for error in errors[:20]:
         print(f"  {error}")
-    print(f"ties {'PASS' if not errors else 'FAIL'} every spare input on its own tie-low net, every spare output open")
+    if used:
+        print(f"ties {'PASS' if not errors else 'FAIL'} every unused spare input on its own tie-low net and every unused "
+              f"output open, every used spare on functional nets with its tie cell alone on its net")
+    else:
+        print(f"ties {'PASS' if not errors else 'FAIL'} every spare input on its own tie-low net, every spare output open")
     return 0 if not errors else 1
 
 
@@ -942,6 +996,7 @@ def main():
     command.add_argument("--lef", nargs="+", required=True)
     command.add_argument("--reach", type=float, required=True)
     command.add_argument("--json")
+    command.add_argument("--used", help="spare cells that an ECO has given a function, one a line")
 
     command = commands.add_parser("figures", help="decap and spare figures of the ECO layout")
     command.add_argument("--def", dest="def_file", required=True)
@@ -955,10 +1010,12 @@ def main():
     command.add_argument("--def", dest="def_file", required=True)
     command.add_argument("--lef", nargs="+", required=True)
     command.add_argument("--csv", required=True)
+    command.add_argument("--used", help="spare cells that an ECO has given a function, marked in a last column")
 
     command = commands.add_parser("ties", help="every spare input on its own tie-low net, every output open")
     command.add_argument("--netlist", required=True)
     command.add_argument("--lef", nargs="+", required=True)
+    command.add_argument("--used", help="spare cells that an ECO has given a function, one a line")
 
     command = commands.add_parser("decoupling", help="decap capacitance that a clk_core cycle's charge needs")
     command.add_argument("--report", required=True, help="sign-off report of the start layout")
