@@ -660,14 +660,18 @@ ECO3_NETLIST := $(ECO3_BUILD)/synth/cayenne.v
 
 .PHONY: eco3-src eco3-synth
 
+# The copy is built beside its place and moved in at the end, so that a run reading it never
+# sees it half made.
 eco3-src:
+	rm -rf $(ECO3_SRC).new
+	mkdir -p $(ECO3_SRC).new
+	cp -r rtl model tb tests design.json $(ECO3_SRC).new/
+	for patch in $(ECO_PATCHES) $(ECO3_PATCHES); do patch -s -p1 -d $(ECO3_SRC).new < $$patch || exit 1; done
+	python3 scripts/eco_design.py $(ECO3_SRC).new/design.json --copy build/$(ECO3)/src
+	python3 $(ECO3_SRC).new/model/test_model.py
+	python3 $(ECO3_SRC).new/tests/gen_cases.py
 	rm -rf $(ECO3_SRC)
-	mkdir -p $(ECO3_SRC)
-	cp -r rtl model tb tests design.json $(ECO3_SRC)/
-	for patch in $(ECO_PATCHES) $(ECO3_PATCHES); do patch -s -p1 -d $(ECO3_SRC) < $$patch || exit 1; done
-	python3 scripts/eco_design.py $(ECO3_SRC)/design.json --copy build/$(ECO3)/src
-	python3 $(ECO3_SRC)/model/test_model.py
-	python3 $(ECO3_SRC)/tests/gen_cases.py
+	mv $(ECO3_SRC).new $(ECO3_SRC)
 	python3 -c 'import json; print("\n".join("$(ROOT)/" + f for f in json.load(open("$(ECO3_SRC)/design.json"))["files"]))' \
 	  > $(ECO3_RTL_LIST)
 
@@ -723,7 +727,8 @@ eco3-final: eco3-patch
 	cp $(ECO3_RESULTS)/6_final.v $(ECO3_FINAL)/cayenne.v
 	cp $(ECO3_RESULTS)/6_final.gds $(ECO3_FINAL)/cayenne.gds
 	cp $(ECO3_RESULTS)/eco3_used.txt $(ECO3_FINAL)/spares_used.txt
-	python3 scripts/eco_map.py --def $(ECO3_FINAL)/cayenne.def --lef $(LAYOUT_LEFS) --out $(ECO3_FINAL)/cayenne.png
+	python3 scripts/eco_map.py --def $(ECO3_FINAL)/cayenne.def --lef $(LAYOUT_LEFS) --used $(ECO3_FINAL)/spares_used.txt \
+	  --nets $(ECO3_RESULTS)/eco3_touched.txt --out $(ECO3_FINAL)/cayenne.png
 
 # own checks on ECO 3's final netlist and layout
 # The spares that the ECO used are listed in the final folder and held to the rules of released

@@ -28,6 +28,18 @@ nets beside the new tie nets, 15 of them clock leaves, which moved clock
 arrivals by at most 5 ps. The sign-off of release 1.2 compares the layout
 with the final layout of release 1.1.
 
+Release 1.3 is the routed layout of release 1.2 with 20 of its spare cells
+connected in Metal1 to Metal4 and Via1 to Via3, as a metal-only functional
+ECO (ECO 3). It adds the waited bit of ``RESULT`` and changes ``ID`` to
+0xCA5E0131 (Cayenne-SIC interface, section ID and RESULT). No cell was added,
+removed, moved or resized, and the base layers, Metal5, Via4, TopVia1 and
+TopMetal1 are those of release 1.2, so release 1.3 needs new masks for Metal1
+to Metal4 and Via1 to Via3 only (section Masks of release 1.3). Every other
+wire of release 1.2 was held, and the router routed the 52 nets of the
+connection list alone. The sign-off of release 1.3 compares the layout with
+the final layout of release 1.2. For test, four chains are longer (section
+Test).
+
 Figures name the run that made them. Sign-off run ``closure`` built the
 final layout from a fresh clone of commit 11213aa (``make signoff`` with
 ``--record``), judged it in all three modes at three corners with the supply
