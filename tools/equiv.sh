@@ -40,7 +40,7 @@ spares)
   renames=""
   while read -r spare register; do
     [ -n "$spare" ] || continue
-    name=$(awk -v want="\\$register\$" '$1 ~ /^sg13g2_/ && index($2, want) == 1 { print substr($2, 2) }' "$3")
+    name=$(register="$register" awk '$1 ~ /^sg13g2_/ && index($2, "\\" ENVIRON["register"] "$") == 1 { print substr($2, 2) }' "$3")
     [ "$(printf '%s\n' "$name" | grep -c .)" = 1 ] || { echo "no single register $register in $3" >&2; exit 1; }
     renames="$renames --rename $spare=$name"
   done < "$5"
