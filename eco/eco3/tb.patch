@@ -1,6 +1,6 @@
 diff -ru -x __pycache__ -x '*.hex' a/design.json b/design.json
---- a/design.json	2026-12-23 08:02:01.222742796 +0000
-+++ b/design.json	2026-12-23 08:28:20.548232717 +0000
+--- a/design.json	2026-12-23 09:11:50.377424454 +0000
++++ b/design.json	2026-12-23 09:11:50.400507620 +0000
 @@ -72,7 +72,7 @@
      "data": [
        "tests/cases"
@@ -11,8 +11,8 @@ diff -ru -x __pycache__ -x '*.hex' a/design.json b/design.json
        "+test=workload",
        "+test=users8",
 diff -ru -x __pycache__ -x '*.hex' a/tb/cayenne_tb.sv b/tb/cayenne_tb.sv
---- a/tb/cayenne_tb.sv	2026-12-23 08:02:01.231021863 +0000
-+++ b/tb/cayenne_tb.sv	2026-12-23 08:38:13.065625987 +0000
+--- a/tb/cayenne_tb.sv	2026-12-23 09:11:50.383794878 +0000
++++ b/tb/cayenne_tb.sv	2026-12-23 09:12:21.199246000 +0000
 @@ -824,15 +824,18 @@
  
    // RESULT
@@ -102,7 +102,7 @@ diff -ru -x __pycache__ -x '*.hex' a/tb/cayenne_tb.sv b/tb/cayenne_tb.sv
      while ($realtime < first_published + 240000.0) @(posedge clk_core);
      run_occasion(2, -1, 0);
      wait_us(100.0);
-@@ -1142,6 +1156,317 @@
+@@ -1142,6 +1156,340 @@
      ready_mode = READY_HIGH;
      expect_count_register(ADDR_OCCASIONS, 4, "OCCASIONS");
      expect_count_register(ADDR_OVERFLOWS, 0, "OVERFLOWS");
@@ -141,6 +141,24 @@ diff -ru -x __pycache__ -x '*.hex' a/tb/cayenne_tb.sv b/tb/cayenne_tb.sv
 +    ready_mode = READY_HIGH;
 +    wait_all_done(600.0);
 +    await_result(what);
++  endtask
++
++  // MAX_USERS written while an occasion waits on the full queue: the occasion keeps the value it sampled
++  task automatic max_users_in_wait(input int users, input int seen, input string what);
++    logic [31:0] data;
++    logic [1:0] written;
++    logic [1:0] response;
++    bit lost;
++    axi_write(ADDR_MAX_USERS, 32'(users), 4'hF, 0, written, lost);
++    if (written !== OKAY || lost)
++      error($sformatf("MAX_USERS %0d written while %s waits: answered %b", users, what, written));
++    read_register(ADDR_MAX_USERS, data, response);
++    if (response !== OKAY || data !== 32'(users))
++      error($sformatf("MAX_USERS read back while %s waits: %h (%b), expected %0d", what, data, response, users));
++    if (result_due.size() != 1 || reports_seen != seen)
++      error($sformatf("%s no longer waits after the MAX_USERS write", what));
++    $display("  MAX_USERS %0d written while %s waits: answered %b, read back %0d (%b)", users, what, written, data,
++             response);
 +  endtask
 +
 +  task automatic release_one_report();
@@ -263,14 +281,19 @@ diff -ru -x __pycache__ -x '*.hex' a/tb/cayenne_tb.sv b/tb/cayenne_tb.sv
 +    occasion++;
 +    queue_occasion(8, 1, occasion, 1);
 +    hold_on_full(8, occasion, seen, "the fourth report of eight");
++    max_users_in_wait(5, seen, "the fourth report of eight");
 +    drain_queue("the fourth report of eight waited");
++    $display("  RESULT %h of the occasion that waited: %0d reports, bit 4 %b, bit 5 %b", result_last,
++             result_last[3:0], result_last[4], result_last[5]);
 +
-+    // again five left, and the last report of four waits
++    // Again five left, and the last report of four waits. The first of them runs on the MAX_USERS written
++    // during the wait.
 +    ready_mode = READY_LOW;
 +    seen = reports_seen;
 +    occasion++;
-+    queue_occasion(5, 2, occasion, 0);
++    run_occasion(queue_entry(5, 2), occasion % 16, 0, 0);
 +    await_result("bit 5 clear after an occasion that waited", 300.0);
++    $display("  RESULT %h of the next occasion: %0d reports", result_last, result_last[3:0]);
 +    occasion++;
 +    queue_occasion(4, 3, occasion, 1);
 +    hold_on_full(4, occasion, seen, "the last report of four");
@@ -420,7 +443,7 @@ diff -ru -x __pycache__ -x '*.hex' a/tb/cayenne_tb.sv b/tb/cayenne_tb.sv
    endtask
  
    // framing errors, overflow and the front disabled inside a symbol
-@@ -1884,7 +2209,7 @@
+@@ -1884,7 +2232,7 @@
      ready_mode = READY_LOW;
      run_occasion(0, -1, 0);
      wait_us(10.0);
@@ -429,7 +452,7 @@ diff -ru -x __pycache__ -x '*.hex' a/tb/cayenne_tb.sv b/tb/cayenne_tb.sv
      occasions = 1;
      while (occasions < 2) begin
        wait_us(5.0);
-@@ -2019,7 +2344,7 @@
+@@ -2019,7 +2367,7 @@
      random_state = random_state ^ (longint'(seed) * 64'hD6E8_FEB8_6659_FD93);
      void'(random_word());
      // the patched copy's cases, read from the project root
