@@ -15,7 +15,11 @@ in that review. Rows P1 to P15 come from working cases through the plan of
 ECO 2 and its first build against the requirements, the specification and
 the integration notes, with the own checks, the kit's density deck and
 short scripts on copies of the build's files; no whole sign-off run was
-part of it. Bench runs are named by their plusargs (see the testbench
+part of it. Rows M1 to M12 come from working cases through ECO 3, the
+metal-only change of release 1.3, against the requirements, the
+specification, the interface document, the integration notes and the
+connection list, with the first whole sign-off run of the ECO, its build
+files, short scripts and equivalence runs on copies of its netlists. Bench runs are named by their plusargs (see the testbench
 section of the README), layout runs by their record in ``runs/``.
 
 .. list-table::
@@ -485,3 +489,103 @@ section of the README), layout runs by their record in ``runs/``.
        resistors, a lower average drop) and not traced further. The figure
        is 0.074% against the limit of 2%.
      - run ``eco2`` (``ir``)
+   * - M1
+     - The first whole sign-off run of ECO 3 failed ``crossings`` in
+       ``capture``: the spare flops of ``RESULT`` bit 9 (g26, ``clk_core``)
+       and of its first ``clk_cfg`` stage (g22) carry no unit's name, so the
+       capture entry of ``u_core.*`` to ``u_cfg.*`` did not cover them. Its
+       ``record`` check failed too, since no figures were recorded.
+     - moderate
+     - The ECO 3 configuration lists that crossing with the capture entry's
+       reason, and run ``eco3`` recorded the figures.
+     - runs ``eco3`` and ``release-1.3``
+   * - M2
+     - A rerun of ``make eco3-final`` after that sign-off run wrote the
+       final GDS again with a new date, so the file in ``build/eco3/final``
+       was no longer the stream that DRC and LVS had judged, and the views'
+       LVS netlist check refused it.
+     - minor
+     - ``make signoff`` builds, judges and hands off in one pass, and the
+       release record gives the GDS content digest, which leaves the date
+       out.
+     - run ``release-1.3``
+   * - M3
+     - The interface document said that a write of ``MAX_USERS`` while a
+       report waits answers SLVERR. ``MAX_USERS`` is writable at any time
+       and sampled at the occasion's start, so the write completes OKAY and
+       takes effect at the next occasion.
+     - moderate
+     - The row says so.
+     - bench ``test=backpressure``
+   * - M4
+     - With the five spare flops taken, the farthest register lies 270.7 um
+       from a remaining spare flop, so the 150 um reach of release 1.2 no
+       longer holds around the groups used.
+     - moderate
+     - The specification and the integration notes state the figure, and
+       release 1.3 holds its registers to 292 um, the 150 um of release 1.2
+       plus one lattice pitch. A later fix there takes a neighbouring
+       group's flop.
+     - ``make eco3-reach``, and ``make eco3-reach-fails`` (150 um fails)
+   * - M5
+     - The integration notes gave four longer chains (three are), no chain
+       lengths of release 1.3, no word that release 1.2's patterns no longer
+       load, and asked the chip to leave every ``spare_*`` cell out of
+       timing, test and repair, which would drop the 20 used spares.
+     - moderate
+     - The notes give the lengths and the pattern change, limit the rule to
+       unused spares, and the spare table marks the used ones.
+     - ``make eco3-checks`` (scan shift), ``make views``
+   * - M6
+     - Sign-off's ``rtl`` check leaves ``u_cfg.axi_rdata[5]`` and 439 other
+       points to random runs, which seldom fill the report queue, so it
+       says little about bit 5.
+     - minor
+     - No change to the check. The proof of the patched netlist against
+       the patched RTL's netlist and sign-off's ``equiv`` check decide every
+       register, bit 5 included.
+     - ``make eco3-final`` (equivalence), run ``eco3`` (``equiv``)
+   * - M7
+     - The proof's renaming of spare flops found each register with an awk
+       escape that one awk reads and another does not, so on a machine
+       with the other awk the proof stops.
+     - minor
+     - The register name reaches awk through the environment.
+     - ``make eco3-final``
+   * - M8
+     - Three nets that gained a load (``u_cfg.state[2]``, ``net10528``,
+       ``net11595``) now drive eight pins, the kit's fanout limit, with no
+       margin left for a later fix on them.
+     - minor
+     - No change; listed for the next fix.
+     - run ``eco3`` (``electrical``)
+   * - M9
+     - The five clock leaves that gained a spare flop were routed again,
+       and their 19 released sinks see the clock later than in release 1.2.
+     - minor
+     - The integration notes give the shift, and the clock check of each
+       release on its own sign-off parasitics bounds skew.
+     - ``make eco3-clock-skew``
+   * - M10
+     - The floorplan check finds a chain that ends on a synchronizer's first
+       stage by register name, so it cannot see that spare flop g22 is one.
+       g22 lies inside chain 0.
+     - minor
+     - No change to the check; sign-off's ``crossings`` check fails a chain
+       that ends on a first stage whatever its name.
+     - run ``eco3`` (``crossings``)
+   * - M11
+     - Three hand mutants of the new logic survive the bench: the waited
+       flop without its reset, and reset values of 1 for bit 9 in the
+       synchronizer and in the third flop. An occasion's start clears the
+       flag, and the core reset level, which resets as seen, holds the
+       third flop's input at 0, so none shows at the ports.
+     - minor
+     - No change; the reset check shows the five flops at 0 in and after
+       reset.
+     - ``make eco3-checks`` (reset check)
+   * - M12
+     - The specification said that every report waits before it is placed.
+     - minor
+     - It says that a report's wait always ends before it is placed.
+     - 

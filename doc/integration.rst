@@ -37,8 +37,12 @@ TopMetal1 are those of release 1.2, so release 1.3 needs new masks for Metal1
 to Metal4 and Via1 to Via3 only (section Masks of release 1.3). Every other
 wire of release 1.2 was held, and the router routed the 52 nets of the
 connection list alone. The sign-off of release 1.3 compares the layout with
-the final layout of release 1.2. For test, four chains are longer (section
-Test).
+the final layout of release 1.2. For test, three chains are longer (section
+Test), so patterns of release 1.2 do not load release 1.3. The five clock
+leaf nets that gained a spare flop were routed again, and their 19 released
+sinks see the clock 7 to 23 ps later than in release 1.2, and 22 sinks of
+neighbouring leaves up to 3 ps later (own clock check at the slow corner, on
+the sign-off parasitics of runs ``eco2`` and ``eco3``).
 
 Figures name the run that made them. Sign-off run ``closure`` built the
 final layout from a fresh clone of commit 11213aa (``make signoff`` with
@@ -397,15 +401,18 @@ pattern through each chain of the final netlist in the simulator (run
    * - chain
      - in, out
      - flops, release 1.0
-     - flops, release 1.1
+     - flops, releases 1.1 and 1.2
+     - flops, release 1.3
      - clock domains in shift order
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - 712
      - 739
+     - 742
      - ``clk_cfg``
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
+     - 713
      - 713
      - 713
      - ``clk_cfg`` (582), lockup latch, ``clk_smp`` (131)
@@ -413,15 +420,24 @@ pattern through each chain of the final netlist in the simulator (run
      - ``scan_in[2]``, ``scan_out[2]``
      - 713
      - 713
+     - 713
      - ``clk_smp``
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - 713
      - 722
+     - 722
      - ``clk_smp`` (84), lockup latch, ``clk_core`` (629 in release 1.0, 638
-       in release 1.1)
-   * - 4 to 7
-     - ``scan_in[4]`` to ``scan_in[7]``, ``scan_out[4]`` to ``scan_out[7]``
+       from release 1.1)
+   * - 4, 5
+     - ``scan_in[4]``, ``scan_in[5]``, ``scan_out[4]``, ``scan_out[5]``
+     - 713 each
+     - 713 each
+     - 714 each
+     - ``clk_core``
+   * - 6, 7
+     - ``scan_in[6]``, ``scan_in[7]``, ``scan_out[6]``, ``scan_out[7]``
+     - 713 each
      - 713 each
      - 713 each
      - ``clk_core``
@@ -429,8 +445,17 @@ pattern through each chain of the final netlist in the simulator (run
 Release 1.2 has the chains of release 1.1. Its 73 spare flops are on no
 chain and their scan enable is tied low.
 
+Release 1.3 inserts each of its five used spare flops between two flops of
+its own clock, so no lockup latch is added. Chain 0 gains the three
+``clk_cfg`` flops of the ``RESULT`` bit 9 crossing and has 742 flops, and
+chains 4 and 5 gain one ``clk_core`` flop each and have 714. The other chains
+are those of release 1.1, and the 68 unused spare flops stay off the chains.
+The scan check shifted all eight chains of release 1.3 with these lengths
+(run ``eco3``).
+
 A load therefore takes 713 ``clk_scan`` cycles in release 1.0 (28.5 us at
-25 MHz) and 739 in releases 1.1 and 1.2 (29.6 us). The functional inputs are held
+25 MHz), 739 in releases 1.1 and 1.2 (29.6 us) and 742 in release 1.3
+(29.7 us). The functional inputs are held
 steady while the chains shift, and the functional outputs are not strobed.
 
 Capture
@@ -573,37 +598,48 @@ within 150 um (Manhattan, cell centres) of a group's flop.
 
    * - cell
      - per group
-     - in the block
+     - in release 1.2
+     - left in release 1.3
    * - ``sg13g2_inv_1``
      - 2
      - 146
+     - 142
    * - ``sg13g2_nand2_1``
      - 2
      - 146
+     - 143
    * - ``sg13g2_nor2_1``
      - 2
      - 146
+     - 142
    * - ``sg13g2_a22oi_1``
      - 1
      - 73
+     - 71
    * - ``sg13g2_o21ai_1``
      - 1
      - 73
+     - 72
    * - ``sg13g2_mux2_1``
      - 1
      - 73
+     - 72
    * - ``sg13g2_buf_2``
      - 1
+     - 73
      - 73
    * - ``sg13g2_sdfrbpq_1`` (scan flop with reset)
      - 1
      - 73
+     - 68
    * - ``sg13g2_slgcp_1`` (clock gate)
      - 1
+     - 73
      - 73
    * - ``sg13g2_tielo``, one for each spare
      - 12
      - 876
+     - 876, 856 of them tying a spare
 
 A spare is named ``spare_gNN_CELL_K`` and its tie cell
 ``spare_gNN_tie_CELL_K``, where NN is the group and K counts the cells of
@@ -626,10 +662,61 @@ connects the spare in the metal layers. The sign-off of such a fix is a new
 ECO of the block.
 
 The chip's tools see the spares as ordinary cells. Timing finds 73 flops
-and 73 clock gates with no clock and reports them as unclocked, and test
-finds 73 scan flops on no chain and spare logic whose faults cannot be
-observed. The chip's timing, test coverage and netlist repair should leave
-``spare_*`` out.
+(68 in release 1.3) and 73 clock gates with no clock and reports them as
+unclocked, and test finds the same flops on no chain and spare logic whose
+faults cannot be observed. The chip's timing, test coverage and netlist
+repair should leave the unused ``spare_*`` cells out.
+
+Release 1.3 used 20 spares from groups g03, g16, g17, g21, g22, g26 and g41
+(Cayenne-SIC specification, section Metal-only change of release 1.3). They
+are ordinary cells of the block now: the five flops are clocked, reset and on
+scan chains, and none carries a do-not-touch mark. In the spare table of
+release 1.3 a last column marks them used. Their tie cells stay in place, each
+driving a net of its own that nothing else is on. Once the five flops are
+taken, the farthest register lies 270.7 um from a remaining spare flop
+(``make eco3-reach``), so the 150 um reach of release 1.2 no longer holds
+around groups g16, g17, g22, g26 and g41. A later fix there takes a flop from
+a neighbouring group.
+
+Masks of release 1.3
+--------------------
+
+The mask list compares the GDS of release 1.2 and release 1.3 layer by layer
+(``make eco3-masks``, an XOR of the flattened layouts). Only the layers below
+differ, every base layer, Metal5, Via4, TopVia1 and TopMetal1 are unchanged,
+and texts are equal. The same comparison of release 1.1 with release 1.2
+fails, as it should, on Activ, GatPoly, Cont, pSD, NWell, Via4 and Metal5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - GDS layer
+     - changed area (um2)
+   * - Metal1
+     - 8/0
+     - 2.45
+   * - Via1
+     - 19/0
+     - 3.78
+   * - Metal2
+     - 10/0
+     - 271.40
+   * - Via2
+     - 29/0
+     - 12.27
+   * - Metal3
+     - 30/0
+     - 533.01
+   * - Via3
+     - 49/0
+     - 2.96
+   * - Metal4
+     - 50/0
+     - 335.36
+
+The changed area is the XOR of the two layouts on each layer, so a moved
+wire counts at both its old and its new place.
 
 Left to the chip
 ================
@@ -728,9 +815,11 @@ is allowed.
    * - netlist with supplies
      - ``verilog/cayenne.pg.v``
      - The chip's LVS. It has all cells and their supply connections.
-   * - spare cells (release 1.2)
+   * - spare cells (from release 1.2)
      - ``spares/cayenne_spares.csv``
      - The place of every spare and tie cell, for a fix in the metal layers.
+       In release 1.3 a last column marks the 20 spares that the release
+       uses, which are ordinary cells of the block.
    * - parasitics
      - ``spef/cayenne_slow.spef``, ``spef/cayenne_fast.spef``
      - Flat timing of the chip with ``cayenne.v``, at the slow and fast

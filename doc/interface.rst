@@ -418,7 +418,8 @@ Where requests meet
      - as for the last report: the finish waits for the place in the queue,
        bit 4 is clear and bits 3:0 equal ``MAX_USERS``
    * - AXI write of ``MAX_USERS`` while a report waits
-     - SLVERR, no change, as for every engine register while an occasion runs
+     - OKAY, as at any time: the waiting occasion finishes with the value it
+       sampled at its start, and the next occasion takes the new one
    * - ``rst_core_n`` while a report waits
      - the occasion is abandoned, the waiting report and the queue are lost,
        and ``RESULT`` reads 0 with the waited bit clear once the core reset

@@ -226,9 +226,9 @@ occasion's reports found the report queue full for at least one ``clk_core``
 cycle, so that the occasion waited for the host to take a report, and clear
 otherwise. The core keeps a waited flag that is cleared when an occasion
 starts and set in every cycle in which the report step waits, and the flag is
-written to ``RESULT`` with the other fields when the occasion finishes. Every
-report waits before it is placed, so a wait in the occasion's last report is
-included. An occasion that made no report, or whose reports all found room,
+written to ``RESULT`` with the other fields when the occasion finishes. A
+report's wait always ends before the report is placed, so a wait in the
+occasion's last report is included. An occasion that made no report, or whose reports all found room,
 has the bit clear. With the bit set, the occasion's latency against the
 20,000-cycle figure includes the time the host held ``rpt_ready`` low. The
 waited bit follows every rule of ``RESULT`` below: it is cleared by a core or
@@ -739,7 +739,13 @@ of its clock that is not gated, as the registers it stands for are in the RTL,
 is reset by its domain's synchronized reset and is inserted into a scan chain
 between two flops of its own clock, so the block keeps full scan. The used
 spares' tie cells stay in place, each on a net of its own output alone. The
-other 856 spares keep the rules of release 1.2.
+other 856 spares keep the rules of release 1.2, except reach: with the five
+flops taken, the farthest register lies 270.7 um from a remaining spare flop
+(run ``eco3``), against 141.9 um planned. A register of a group that lost its
+flop reaches the next group's, about one lattice pitch further, so release
+1.3 holds its registers to 292 um (150 um plus the 142 um pitch), and a later
+fix near groups g16, g17, g22, g26 or g41 needs longer wires or another
+group's flop.
 
 
 Power grid
