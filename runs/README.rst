@@ -159,3 +159,12 @@ SRAMs inside the core. The record of each run gives the cause and the fix.
      - not read
      - 0
      - 1,382,796
+   * - ``eco3``
+     - ECO 3 on release 1.2's routed database, metal only, whole sign-off run
+       of the ECO configuration, SIGNOFF PASS
+     - +0.543
+     - 0.000
+     - +0.110 (fast)
+     - 0 in the scratch route
+     - 0
+     - 1,382,796

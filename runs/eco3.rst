@@ -297,6 +297,32 @@ no cell added, removed, moved or resized, and at most 72 nets rerouted, the
 52 nets of the connection list and the 20 tie nets that the used spares
 leave.
 
+Run ``eco3`` (``-j 8 --record``, after ``make eco3-final`` and ``make
+eco3-checks``) wrote the figures to ``runs/signoff.csv``::
+
+    PASS  crossings    18 of 18 items passed, 88 s
+    PASS  slack        57 of 57 items passed, 132 s
+    PASS  equiv        6 of 6 items passed, 159 s
+    PASS  frozen       11 of 11 items passed, 177 s
+            note: clock_tree: frozen.except allows 5 changes
+    PASS  lvs          11 of 11 items passed, 475 s
+    PASS  rtl          7 of 7 items passed, 720 s
+    PASS  mutants      2 of 2 items passed, 822 s
+    PASS  drc          3 of 3 items passed, 1306 s
+    PASS  goals        7 of 7 items passed, 0 s
+    figures: ... setup_slack_ns=0.54297 hold_slack_ns=0.11029 ... nets_rerouted=72
+    SIGNOFF PASS cayenne_eco3: 30 passed; not applicable: rebuilt, levels, faults, record
+    own-clock-skew func     clk_core+clk_cfg     4833   1.674   2.061   0.386
+    own-clock-skew shift    clk_scan             5758   1.530   1.926   0.396
+    own-clock-skew PASS insertion delay at most 3.0 ns and skew at most 0.6 ns in func, capture, shift
+
+The five used flops see their clock 1.92 to 2.01 ns after the pins, within
+the spread of the registers they join. Coverage was 99.1% of lines and
+98.4% of branches, and the mutants 30 of 30 and 18 of 20, with the two
+survivors of release 1.1. The views of release 1.3 built from this run and
+passed their checks (LVS netlist, LEF, SDC, Liberty within 9.1 ps,
+equivalence).
+
 The first whole run failed ``crossings`` in ``capture`` on the two spare
 flops of bit 9 (design review, row M1), and its ``record`` check. Earlier
 attempts that did not reach sign-off:

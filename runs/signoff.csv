@@ -41,3 +41,17 @@ cayenne_eco2,setup_slack_ns,0.542975
 cayenne_eco2,synth_cells,38451
 cayenne_eco2,timed_endpoints,46952
 cayenne_eco2,wire_length_um,2.50437e+06
+cayenne_eco3,bench_users4_cycles,16124
+cayenne_eco3,cell_area_um2,794355
+cayenne_eco3,core_area_um2,2.22419e+06
+cayenne_eco3,die_area_um2,2.39551e+06
+cayenne_eco3,excepted_endpoints,10389
+cayenne_eco3,exceptions,20
+cayenne_eco3,hold_slack_ns,0.110289
+cayenne_eco3,max_delays_ns,7.299
+cayenne_eco3,period_ns,7.299
+cayenne_eco3,power_mw,30.3311
+cayenne_eco3,setup_slack_ns,0.542975
+cayenne_eco3,synth_cells,39095
+cayenne_eco3,timed_endpoints,47002
+cayenne_eco3,wire_length_um,2.50742e+06
