@@ -713,7 +713,8 @@ eco3-route:
 	  || { tail -20 $(ECO3_WORK)/route.log; exit 1; }
 	grep -E 'FLW-0126|violations|antenna' $(ECO3_WORK)/route.log | tail -8
 
-# the patch proven equal to the patched RTL's netlist, routed, spliced, then the final database
+# the patch proven equal to the patched RTL's netlist, routed, spliced, proven again from the routed
+# database, then the final database
 eco3-final: eco3-patch
 	$(call prove_spares,$(ECO3_BUILD)/equiv/patched,$(ECO3_NETLIST),$(ECO3_RESULTS)/eco3_patched.v,$(ECO3_RESULTS)/eco3_registers.txt)
 	$(MAKE) --no-print-directory eco3-route
@@ -721,6 +722,7 @@ eco3-final: eco3-patch
 	  --nets $(ECO3_RESULTS)/eco3_touched.txt --out $(ECO3_RESULTS)/eco3_routed.def
 	ROUTED_DEF=$(ECO3_RESULTS)/eco3_routed.def ECO_REPORT=$(ECO3_REPORTS)/eco3_patch.txt \
 	  $(eco3_layout) run RUN_SCRIPT=$(ROOT)/flow/eco3_finish.tcl RUN_LOG_NAME_STEM=eco3_finish
+	$(call prove_spares,$(ECO3_BUILD)/equiv/routed,$(ECO3_NETLIST),$(ECO3_RESULTS)/eco3_routed.v,$(ECO3_RESULTS)/eco3_registers.txt)
 	$(eco3_layout) do-6_report do-gds
 	mkdir -p $(ECO3_FINAL)
 	cp $(ECO3_RESULTS)/6_final.def $(ECO3_FINAL)/cayenne.def

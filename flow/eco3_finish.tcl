@@ -51,5 +51,6 @@ dict for { name item } $released {
   }
 }
 report_eco $cells $::env(ECO_REPORT)
+write_verilog $::env(RESULTS_DIR)/eco3_routed.v
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/eco3_start.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -206,6 +206,11 @@ final report and the GDS::
     [INFO ANT-0002] Found 0 net violations.
     splice: wiring of 52 nets taken into .../eco3_routed.def
     [INFO FLW-0131] 2608 unused spares, tie cells and tie nets marked do-not-touch, 20 spares used
+    Verdict: EQUIVALENT (exit 0): ... mode strict, register by register ... scan_en=0 ...
+
+The last line is the proof of the routed netlist, written from the spliced
+database, against the patched RTL's netlist, before the final report and
+the GDS are written.
 
 Every net routed below Metal5 at the first attempt, no antenna rule broke
 and no layer left the held list.
