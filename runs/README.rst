@@ -168,3 +168,12 @@ SRAMs inside the core. The record of each run gives the cause and the fix.
      - 0 in the scratch route
      - 0
      - 1,382,796
+   * - ``release-1.3`` (commit 2cfa196)
+     - GDS of all four releases, make signoff and the release run of ECO 3,
+       SIGNOFF PASS
+     - +0.543
+     - 0.000
+     - +0.110 (fast)
+     - 0 in the scratch route
+     - 0
+     - 1,382,796
