@@ -13,3 +13,6 @@ prove_layouts = $(equiv_env) $(EQUIV_SCRIPT) layouts $(1) $(2) $(3)
 
 # a netlist of a layout whose spare flops took registers of the source, against the source's netlist
 prove_spares = $(equiv_env) $(EQUIV_SCRIPT) spares $(1) $(2) $(3) $(4)
+
+# source against a netlist with inferred clock gates, each gate taken as its bank's enable
+prove_gated = $(equiv_env) $(EQUIV_SCRIPT) gated $(1) $(2) $(3) $(4)

@@ -1,5 +1,6 @@
 #!/bin/sh
 # equiv.sh rtl WORK NETLIST STAGES FILELIST KERNEL_TAPS
+# equiv.sh gated WORK NETLIST FILELIST KERNEL_TAPS
 # equiv.sh layout WORK SYNTHESIZED PLACED
 # equiv.sh layouts WORK RELEASED PATCHED
 # equiv.sh spares WORK SYNTHESIZED PATCHED REGISTERS
@@ -29,6 +30,15 @@ rtl)
     --findings "$work/ref.findings" -o "$work/in/ref.v" $(cat "$work/in/sources.f") > "$work/ref.log" 2>&1 \
     || { tail -20 "$work/ref.log"; exit 1; }
   cp -r "$stages" "$work/in/stages"
+  python3 "$tools/drop_outputs.py" "$netlist" "$work/in/netlist.v" --top $top --port scan_out
+  ;;
+gated)
+  netlist=$3 file_list=$4 taps=$5
+  grep -v '^[[:space:]]*\(#\|$\)' "$file_list" > "$work/in/sources.f"
+  gatesyn ref --top $top -G KERNEL_TAPS=$taps --ignore-assertions --remove-port scan_out \
+    --lib "$work/in/stdcell.lib" --lib "$work/in/sram_1p.lib" --lib "$work/in/sram_2p.lib" \
+    --findings "$work/ref.findings" -o "$work/in/ref.v" $(cat "$work/in/sources.f") > "$work/ref.log" 2>&1 \
+    || { tail -20 "$work/ref.log"; exit 1; }
   python3 "$tools/drop_outputs.py" "$netlist" "$work/in/netlist.v" --top $top --port scan_out
   ;;
 layout)

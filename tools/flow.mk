@@ -20,8 +20,9 @@ VIEWER_EXE ?= openroad
 # sign-off resistance and 4% more capacitance.
 EXTRACT_EXE ?= openroad
 
+# a fifth argument names another layout configuration, a sixth other tree builder arguments
 layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(ROOT)/flow/config.mk OPENROAD_EXE=$(LAYOUT_EXE) CTS_ARGS='$(CTS_ARGS)' \
+  DESIGN_CONFIG=$(or $(5),$(ROOT)/flow/config.mk) OPENROAD_EXE=$(LAYOUT_EXE) CTS_ARGS='$(or $(6),$(CTS_ARGS))' \
   POST_DETAIL_ROUTE_TCL=$(ROOT)/tools/route_repair.tcl \
   WORK_HOME=$(1) FLOW_VARIANT=$(2) CAYENNE_NETLIST=$(3) CAYENNE_SDC=$(4) \
   -o $(1)/results/ihp-sg13g2/cayenne/$(2)/1_2_yosys.v \

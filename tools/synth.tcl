@@ -34,7 +34,9 @@ foreach line [split [read $list] \n] {
   if { $line ne "" && ![string match #* $line] } { lappend sources $line }
 }
 close $list
-read_rtl -top $top -parameter KERNEL_TAPS=$taps -ignore_assertions {*}$sources
+# a netlist from the clock gate pass has its parameters applied already
+set parameters [expr { $taps eq "-" ? {} : [list -parameter KERNEL_TAPS=$taps] }]
+read_rtl -top $top {*}$parameters -ignore_assertions {*}$sources
 read_sdc $sdc
 
 # stages guide the equivalence check and leave the netlist as it is
