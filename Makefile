@@ -94,8 +94,9 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 
 # Release 1.0 and its sign-off run come first, then ECO 1 on its final database and its run, then
-# ECO 2 on ECO 1's and ECO 3 on ECO 2's, each with its run. Each run's own parasitics give its clock
-# check, and the hand-off views are release 1.3's.
+# ECO 2 on ECO 1's and ECO 3 on ECO 2's, each with its run, and last release 2.0, a new layout in
+# release 1.3's outline and pins, with its run. Each run's own parasitics give its clock check, and
+# the hand-off views are release 2.0's.
 signoff: final
 	$(MAKE) --no-print-directory $(SIGNOFF_CHECKS)
 	signoff run signoff/cayenne.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ROOT)/build/signoff/full
@@ -112,7 +113,12 @@ signoff: final
 	$(MAKE) --no-print-directory eco3-checks
 	signoff run signoff/cayenne_eco3.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ROOT)/build/signoff/$(ECO3)
 	$(MAKE) --no-print-directory eco3-clock-skew ECO3_SPEF=$(ROOT)/build/signoff/$(ECO3)/parasitics/slow_1p08V_125C.spef
-	$(MAKE) --no-print-directory views SIGNOFF_RUN=$(ROOT)/build/signoff/$(ECO3)
+	$(MAKE) --no-print-directory v2-final
+	$(MAKE) --no-print-directory v2-checks
+	signoff run signoff/cayenne_v2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ROOT)/build/signoff/$(V2)
+	$(MAKE) --no-print-directory v2-clock-skew V2_SPEF=$(ROOT)/build/signoff/$(V2)/parasitics/slow_1p08V_125C.spef
+	$(MAKE) --no-print-directory v2-decoupling
+	$(MAKE) --no-print-directory views SIGNOFF_RUN=$(ROOT)/build/signoff/$(V2)
 
 # ten worst setup and hold endpoints of each mode and corner, on a sign-off run's parasitics
 .PHONY: margins
@@ -369,20 +375,21 @@ run_view = $(1) > $(VIEWS_WORK)/$(2).log 2>&1 || { tail -5 $(VIEWS_WORK)/$(2).lo
 
 .PHONY: views view-files views-gds views-lef views-netlist views-spef views-sdc views-spares check-views equiv-views
 
-# The views are release 1.3's, from ECO 3's final database; RELEASE=1.2, 1.1 or 1.0 takes an
+# The views are release 2.0's, from its final database; RELEASE=1.3, 1.2, 1.1 or 1.0 takes an
 # earlier release's, whose sign-off run SIGNOFF_RUN names.
-RELEASE ?= 1.3
+RELEASE ?= 2.0
 VIEW_RELEASE_1.0 =
 VIEW_RELEASE_1.1 = RESULTS=$(ECO_RESULTS) FINAL=$(ECO_FINAL) NETLIST=$(ECO_NETLIST) RTL_LIST=$(ECO_RTL_LIST)
 VIEW_RELEASE_1.2 = RESULTS=$(ECO2_RESULTS) FINAL=$(ECO2_FINAL) NETLIST=$(ECO_NETLIST) RTL_LIST=$(ECO_RTL_LIST)
 VIEW_RELEASE_1.3 = RESULTS=$(ECO3_RESULTS) FINAL=$(ECO3_FINAL) NETLIST=$(ECO3_NETLIST) RTL_LIST=$(ECO3_RTL_LIST) \
   VIEW_REGISTERS=$(ECO3_RESULTS)/eco3_registers.txt VIEW_SPARES_USED=$(ECO3_FINAL)/spares_used.txt
+VIEW_RELEASE_2.0 = RESULTS=$(V2_RESULTS) FINAL=$(V2_FINAL) NETLIST=$(V2_NETLIST) RTL_LIST=$(V2_RTL_LIST) VIEW_GATED=1
 VIEW_RELEASE ?= $(VIEW_RELEASE_$(RELEASE))
 
 views:
 	$(MAKE) --no-print-directory view-files $(VIEW_RELEASE)
 
-view-files: views-gds views-lef views-netlist views-spef views-sdc views-liberty $(if $(filter 1.2 1.3,$(RELEASE)),views-spares)
+view-files: views-gds views-lef views-netlist views-spef views-sdc views-liberty $(if $(filter 1.2 1.3 2.0,$(RELEASE)),views-spares)
 	$(MAKE) --no-print-directory check-views
 
 views-gds: $(VIEWS)/gds/cayenne.gds
@@ -449,7 +456,7 @@ equiv-views:
 	mkdir -p $(VIEWS_WORK)/equiv
 	$(call run_view,LEF_FILES="$(LAYOUT_LEFS)" SUPPLY_NETLIST=$(word 2,$(VIEW_NETLISTS)) TOP=$(TOP) \
 	  LOGIC_NETLIST=$(VIEWS_WORK)/equiv/logic.v $(LAYOUT_EXE) -threads 1 -exit flow/view_logic.tcl,equiv/logic,)
-	$(call prove_rtl,$(VIEWS_WORK)/equiv/rtl,$(NETLIST),$(dir $(NETLIST))stages,$(RTL_LIST),$(TAPS))
+	$(if $(VIEW_GATED),$(call prove_gated,$(VIEWS_WORK)/equiv/rtl,$(NETLIST),$(RTL_LIST),$(TAPS)),$(call prove_rtl,$(VIEWS_WORK)/equiv/rtl,$(NETLIST),$(dir $(NETLIST))stages,$(RTL_LIST),$(TAPS)))
 	$(if $(VIEW_REGISTERS),$(call prove_spares,$(VIEWS_WORK)/equiv/layout,$(NETLIST),$(VIEWS_WORK)/equiv/logic.v,$(VIEW_REGISTERS)),$(call prove_layout,$(VIEWS_WORK)/equiv/layout,$(NETLIST),$(VIEWS_WORK)/equiv/logic.v))
 
 # timing models
@@ -814,3 +821,147 @@ eco3-masks-fails:
 	! $(PYTHON_EXE) scripts/mask_diff.py $(ECO_FINAL)/cayenne.gds $(ECO2_FINAL)/cayenne.gds --may-differ $(ECO3_MASKS) \
 	  > $(ECO3_BUILD)/checks/masks_release_1.1.log 2>&1
 	grep 'mask list FAIL' $(ECO3_BUILD)/checks/masks_release_1.1.log
+
+# Release 2.0: release 1.3's function in a new layout for less power. Its RTL is release 1.3's
+# patched copy with the power patch set of eco/v2 on top.
+V2 := v2
+V2_BUILD := $(ROOT)/build/$(V2)
+V2_SRC := $(V2_BUILD)/src
+V2_PATCHES := $(sort $(wildcard eco/v2/*.patch))
+V2_RTL_LIST := $(V2_BUILD)/rtl.f
+
+.PHONY: v2-src
+
+v2-src:
+	rm -rf $(V2_SRC).new
+	mkdir -p $(V2_SRC).new
+	cp -r rtl model tb tests design.json $(V2_SRC).new/
+	for patch in $(ECO_PATCHES) $(ECO3_PATCHES) $(V2_PATCHES); do patch -s -p1 -d $(V2_SRC).new < $$patch || exit 1; done
+	python3 scripts/eco_design.py $(V2_SRC).new/design.json --copy build/$(V2)/src
+	python3 $(V2_SRC).new/model/test_model.py
+	python3 $(V2_SRC).new/tests/gen_cases.py
+	rm -rf $(V2_SRC)
+	mv $(V2_SRC).new $(V2_SRC)
+	python3 -c 'import json; print("\n".join("$(ROOT)/" + f for f in json.load(open("$(V2_SRC)/design.json"))["files"]))' \
+	  > $(V2_RTL_LIST)
+
+# clock gates for the enable register banks, ahead of synthesis
+# Synthesis infers no gate for a register whose asynchronous reset passes the test-mode bypass of
+# its reset synchronizer, which is 1,280 of the 1,981 enable bits, so an open tool's clock gate
+# pass stands in for that step. Words narrower than GATE_BANK_BITS keep their multiplexers.
+GATE_BANK_BITS ?= 4
+V2_GATED := $(V2_BUILD)/gates/cayenne.v
+V2_NETLIST := $(V2_BUILD)/synth/cayenne.v
+
+.PHONY: v2-gates v2-synth v2-equiv
+
+$(V2_GATED): $(V2_RTL_LIST) flow/clock_gates.tcl
+	mkdir -p $(dir $@)
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram \
+	  GATE_BANK_BITS=$(GATE_BANK_BITS) RTL_LIST=$(V2_RTL_LIST) KERNEL_TAPS=$(TAPS) GATE_REPORT_DIR=$(dir $@) \
+	  GATED_RTL=$@ yosys -q -l $(dir $@)gates.log -c flow/clock_gates.tcl
+	grep -A1 'CLOCK_GATE pass' $(dir $@)gates.log | tail -1
+	echo $@ > $(dir $@)gated.f
+
+$(V2_RTL_LIST):
+	$(MAKE) --no-print-directory v2-src
+
+v2-gates: $(V2_GATED)
+
+$(V2_NETLIST): $(V2_GATED) $(SDC) $(SYNTH_SCRIPT)
+	mkdir -p $(dir $@)
+	$(call synthesize,$(TOP),$@,$(SDC),$(dir $(V2_GATED))gated.f,-) > $(dir $@)synth.log 2>&1 || (tail -20 $(dir $@)synth.log; false)
+	grep -E 'FLOW-04|PROOF' $(dir $@)synth.log
+
+v2-synth: $(V2_NETLIST)
+
+# the synthesized netlist against release 2.0's RTL, each clock gate taken as the enable of its bank
+v2-equiv: $(V2_NETLIST)
+	$(call prove_gated,$(V2_BUILD)/equiv/rtl,$(V2_NETLIST),$(V2_RTL_LIST),$(TAPS))
+
+# layout
+V2_LAYOUT := $(V2_BUILD)/layout
+V2_RESULTS := $(V2_LAYOUT)/results/ihp-sg13g2/cayenne/$(V2)
+V2_REPORTS := $(V2_LAYOUT)/reports/ihp-sg13g2/cayenne/$(V2)
+V2_FINAL := $(V2_BUILD)/final
+V2_CTS_ARGS ?=
+v2_layout = $(call layout,$(V2_LAYOUT),$(V2),$(V2_NETLIST),$(SDC),$(ROOT)/flow/v2.mk,$(V2_CTS_ARGS))
+
+.PHONY: v2-place v2-cts v2-route v2-final
+
+$(V2_RESULTS)/1_2_yosys.v: $(V2_NETLIST)
+	mkdir -p $(dir $@)
+	cp $(V2_NETLIST) $@
+	cp $(SDC) $(V2_RESULTS)/1_2_yosys.sdc
+
+v2-place: $(V2_RESULTS)/1_2_yosys.v
+	$(v2_layout) place
+	LAYOUT_DB=$(V2_RESULTS)/3_place.odb LAYOUT_DEF=$(V2_BUILD)/placed.def $(LAYOUT_EXE) -exit flow/write_def.tcl
+
+v2-cts: v2-place
+	$(v2_layout) cts
+
+v2-route: v2-cts
+	$(v2_layout) route
+
+# The routed netlist is proven equal to the synthesized one, and that to the RTL, before the final
+# database is written.
+v2-final: v2-route
+	$(MAKE) --no-print-directory v2-equiv
+	LAYOUT_DB=$(V2_RESULTS)/5_route.odb LAYOUT_NETLIST=$(V2_BUILD)/routed.v $(LAYOUT_EXE) -exit flow/write_netlist.tcl
+	$(call prove_layout,$(V2_BUILD)/equiv/routed,$(V2_NETLIST),$(V2_BUILD)/routed.v)
+	$(v2_layout) finish
+	mkdir -p $(V2_FINAL)
+	cp $(V2_RESULTS)/6_final.def $(V2_FINAL)/cayenne.def
+	cp $(V2_RESULTS)/6_final.v $(V2_FINAL)/cayenne.v
+	cp $(V2_RESULTS)/6_final.gds $(V2_FINAL)/cayenne.gds
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(V2_FINAL)/cayenne.def LAYOUT_IMAGE=$(V2_FINAL)/cayenne.png \
+	  $(VIEWER_EXE) -exit flow/picture.tcl
+
+# release 1.3's pins, which release 2.0 keeps
+.PHONY: v2-pins
+v2-pins:
+	python3 scripts/pin_freeze.py $(ECO3_FINAL)/cayenne.def --out flow/v2_pins.tcl --command "make v2-pins"
+
+# own checks on release 2.0's final netlist and layout
+V2_CHECKS := CHECK_NETLIST=$(V2_FINAL)/cayenne.v CHECK_DEF=$(V2_FINAL)/cayenne.def CHECK_OUT=$(V2_BUILD)/checks
+V2_SPEF ?=
+
+.PHONY: v2-checks v2-clock-skew v2-reach v2-ties v2-figures v2-pin-compare v2-pin-compare-fails v2-decoupling
+
+v2-reach:
+	python3 scripts/spare_plan.py reach --def $(V2_FINAL)/cayenne.def --lef $(LAYOUT_LEFS) --reach $(SPARE_REACH) \
+	  --json $(V2_BUILD)/checks/reach.json
+
+v2-ties:
+	python3 scripts/spare_plan.py ties --netlist $(V2_FINAL)/cayenne.v --lef $(LAYOUT_LEFS)
+
+v2-figures:
+	python3 scripts/spare_plan.py figures --def $(V2_FINAL)/cayenne.def --lef $(LAYOUT_LEFS) --decap-prefix V2_DECAP_ \
+	  --start $(ECO3_FINAL)/cayenne.def --json $(V2_BUILD)/checks/figures.json
+
+# the outline and pins of release 1.3, which release 2.0 replaces in the chip; the comparison must
+# fail on release 1.3 against a copy with one pin moved by one grid step
+v2-pin-compare:
+	python3 scripts/pin_compare.py $(ECO3_FINAL)/cayenne.def $(V2_FINAL)/cayenne.def
+
+v2-pin-compare-fails:
+	sed 's/+ PLACED ( 595680 360 ) N ;/+ PLACED ( 595685 360 ) N ;/' $(ECO3_FINAL)/cayenne.def > $(V2_BUILD)/checks/pins_doctored.def
+	! python3 scripts/pin_compare.py $(ECO3_FINAL)/cayenne.def $(V2_BUILD)/checks/pins_doctored.def \
+	  > $(V2_BUILD)/checks/pins_doctored.log
+	grep -e 'axi_araddr\[10\] is' -e 'pins FAIL' $(V2_BUILD)/checks/pins_doctored.log
+
+# the decoupling need at release 2.0's power, from its sign-off run
+v2-decoupling:
+	python3 scripts/spare_plan.py decoupling --report build/signoff/$(V2)/report.json --netlist $(V2_FINAL)/cayenne.v \
+	  --lib $(SLOW_LIBS) --def $(V2_FINAL)/cayenne.def --lef $(LAYOUT_LEFS) --droop $(DECAP_DROOP) \
+	  --json $(V2_BUILD)/checks/decoupling.json
+
+v2-checks:
+	mkdir -p $(V2_BUILD)/checks
+	$(MAKE) --no-print-directory scan-shift reset-sim occ-check $(V2_CHECKS)
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(V2_FINAL)/cayenne.def NETLIST=$(V2_NETLIST)
+	$(MAKE) --no-print-directory v2-reach v2-ties v2-figures v2-pin-compare v2-pin-compare-fails
+
+v2-clock-skew:
+	$(MAKE) --no-print-directory clock-skew $(V2_CHECKS) CHECK_SPEF=$(V2_SPEF)
