@@ -217,6 +217,7 @@ ci:
 	$(MAKE) --no-print-directory eco3-src
 	signoff run signoff/cayenne_eco3.toml --only lock,design,bench --out build/signoff/ci-$(ECO3)
 	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory ci-v2
 
 # every bench run in the four-state simulator
 bench-sim:
@@ -965,3 +966,31 @@ v2-checks:
 
 v2-clock-skew:
 	$(MAKE) --no-print-directory clock-skew $(V2_CHECKS) CHECK_SPEF=$(V2_SPEF)
+
+# continuous integration of release 2.0's flow through placement, its proof and early sign-off
+.PHONY: ci-v2
+ci-v2:
+	$(MAKE) --no-print-directory v2-src
+	signoff run signoff/cayenne_v2.toml --only lock,design --out build/signoff/ci-$(V2)
+	$(MAKE) --no-print-directory v2-synth
+	rm -rf $(V2_LAYOUT)/*/ihp-sg13g2/cayenne/$(V2)
+	$(MAKE) --no-print-directory v2-place
+	$(MAKE) --no-print-directory flow-checks FLOW_CHECK_DB=$(V2_RESULTS)/3_place.odb BUILD=$(V2_BUILD)
+	$(MAKE) --no-print-directory v2-equiv
+	signoff run signoff/cayenne_v2.toml -j 4 --early $(V2_BUILD)/placed.def --out build/signoff/early-$(V2)
+
+# power by class, unit, enable bank and SRAM from a release's sign-off run and its workload duty
+POWER_ANALYSIS ?= $(ROOT)/build/power-analysis
+power_table = mkdir -p $(POWER_ANALYSIS)/$(1) && \
+  python3 scripts/enable_duty.py --rtl-list $(2) --netlist $(3)/cayenne.v --lib $(SLOW_LIBS) \
+    --bench $(4)/tb/cayenne_tb.sv --models $(SIM_MODELS) --simulate '$(SIMULATE)' \
+    --plusargs '+test=workload +period_ns=7.299' --out $(POWER_ANALYSIS)/$(1)/duty.tsv && \
+  python3 scripts/power_table.py --run $(5) --netlist $(3)/cayenne.v --lib $(SLOW_LIBS) \
+    --duty $(POWER_ANALYSIS)/$(1)/duty.tsv --out $(POWER_ANALYSIS)/$(1)/tables
+
+.PHONY: power-1.3 power-2.0
+power-1.3:
+	$(call power_table,1.3,$(ECO3_BUILD)/rtl.f,$(ECO3_FINAL),$(ECO3_SRC),$(ECO3_SIGNOFF_RUN))
+
+power-2.0:
+	$(call power_table,2.0,$(V2_RTL_LIST),$(V2_FINAL),$(V2_SRC),$(ROOT)/build/signoff/$(V2))
