@@ -117,6 +117,7 @@ signoff: final
 	$(MAKE) --no-print-directory v2-checks
 	signoff run signoff/cayenne_v2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ROOT)/build/signoff/$(V2)
 	$(MAKE) --no-print-directory v2-clock-skew V2_SPEF=$(ROOT)/build/signoff/$(V2)/parasitics/slow_1p08V_125C.spef
+	$(MAKE) --no-print-directory v2-gate-checks v2-gate-checks-fails
 	$(MAKE) --no-print-directory v2-decoupling
 	$(MAKE) --no-print-directory views SIGNOFF_RUN=$(ROOT)/build/signoff/$(V2)
 
@@ -161,6 +162,18 @@ proof:
 	cd formal && sby -f -d $(abspath $(PROOF_DIR))/load_abort load_abort.sby > $(abspath $(PROOF_DIR))/load_abort.log 2>&1 \
 	  || (grep -E 'summary|DONE|ERROR' $(abspath $(PROOF_DIR))/load_abort.log; false)
 	grep -E 'summary: successful|DONE' $(PROOF_DIR)/load_abort.log
+
+# release 1.3's waited bit, proven on its patched sources and on release 2.0's, which keep it
+report_wait_proof = cd formal && PATCHED_RTL=$(1) sby -f -d $(abspath $(PROOF_DIR))/report_wait_$(2) report_wait.sby \
+  > $(abspath $(PROOF_DIR))/report_wait_$(2).log 2>&1 \
+  || (grep -E 'summary|DONE|ERROR' $(abspath $(PROOF_DIR))/report_wait_$(2).log || tail -3 $(abspath $(PROOF_DIR))/report_wait_$(2).log; false)
+
+.PHONY: proof-report-wait
+proof-report-wait:
+	mkdir -p $(PROOF_DIR)
+	$(call report_wait_proof,$(ECO3_SRC)/rtl,$(ECO3))
+	$(call report_wait_proof,$(V2_SRC)/rtl,$(V2))
+	grep -E 'summary: successful|DONE' $(foreach release,$(ECO3) $(V2),$(PROOF_DIR)/report_wait_$(release).log)
 
 # checks after placement
 FLOW_CHECK_DB ?= $(RESULTS)/3_place.odb
@@ -971,6 +984,7 @@ v2-clock-skew:
 .PHONY: ci-v2
 ci-v2:
 	$(MAKE) --no-print-directory v2-src
+	$(MAKE) --no-print-directory proof-report-wait
 	signoff run signoff/cayenne_v2.toml --only lock,design --out build/signoff/ci-$(V2)
 	$(MAKE) --no-print-directory v2-synth
 	rm -rf $(V2_LAYOUT)/*/ihp-sg13g2/cayenne/$(V2)
@@ -994,3 +1008,26 @@ power-1.3:
 
 power-2.0:
 	$(call power_table,2.0,$(V2_RTL_LIST),$(V2_FINAL),$(V2_SRC),$(ROOT)/build/signoff/$(V2))
+
+# clock gating checks of every functional gate, setup at the slow corner and hold at the fast one, in
+# func and capture on a sign-off run's parasitics; a gate without a timed enable fails
+V2_GATE_CHECKS := $(V2_BUILD)/checks/gates
+V2_SIGNOFF_RUN ?= $(ROOT)/build/signoff/$(V2)
+v2_gate_run = MARGIN_LIBS="$(3)" MARGIN_DB=$(V2_RESULTS)/6_final.odb GATE_CHECK_DELAY=$(5) \
+  MARGIN_SPEF=$(V2_SIGNOFF_RUN)/parasitics/$(4).spef MARGIN_MODE=$(1) MARGIN_SDC=$(ROOT)/constraints/$(1).sdc \
+  MARGIN_OUT=$(V2_GATE_CHECKS)/$(1)_$(2).tsv $(TIMER) flow/gate_checks.tcl > $(V2_GATE_CHECKS)/$(1)_$(2).log 2>&1 \
+  || { tail -5 $(V2_GATE_CHECKS)/$(1)_$(2).log; exit 1; };
+
+.PHONY: v2-gate-checks
+v2-gate-checks:
+	mkdir -p $(V2_GATE_CHECKS)
+	$(foreach mode,func capture,$(call v2_gate_run,$(mode),slow,$(SLOW_LIBS),slow_1p08V_125C,max) \
+	  $(call v2_gate_run,$(mode),fast,$(FAST_VIEW_LIBS),fast_1p32V_m40C,min))
+	python3 scripts/gate_checks.py $(foreach mode,func capture,$(foreach corner,slow fast,$(V2_GATE_CHECKS)/$(mode)_$(corner).tsv))
+
+# the verdict must fail on a table with one negative slack and one untimed gate
+.PHONY: v2-gate-checks-fails
+v2-gate-checks-fails:
+	sed -e '1s/\t[0-9.]*\t/\t-0.0010\t/' -e '2s/\t.*$$/\t-\t-\t-/' $(V2_GATE_CHECKS)/func_fast.tsv > $(V2_GATE_CHECKS)/doctored.tsv
+	! python3 scripts/gate_checks.py $(V2_GATE_CHECKS)/doctored.tsv > $(V2_GATE_CHECKS)/doctored.log
+	grep 'gates FAIL doctored: 130 gates, worst -0.001 ns .*untimed: .*1 negative' $(V2_GATE_CHECKS)/doctored.log

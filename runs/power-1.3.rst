@@ -34,18 +34,12 @@ runs it in the locked testbench with ``+test=workload``. The bench printed
 clock's edges at which its enable was active. Of 1,951 enable bits, 1,948
 match a flop of the same name in the final netlist.
 
-Commands, from the repository root with ``SRAM`` the kit's SRAM folder and
-``LIBS`` the three slow Liberty files::
-
-   python3 scripts/enable_duty.py --rtl-list build/eco3/rtl.f --netlist build/eco3/final/cayenne.v \
-     --lib $LIBS --bench build/eco3/src/tb/cayenne_tb.sv --models +define+FUNCTIONAL ... \
-     --simulate '<the four-state simulator> -f {files} --top {top} {plusargs}' \
-     --plusargs '+test=workload +period_ns=7.299' --out build/power-analysis/duty.tsv
-   python3 scripts/power_table.py --run build/signoff/eco3 --netlist build/eco3/final/cayenne.v \
-     --lib $LIBS --duty build/power-analysis/duty.tsv --out build/power-analysis/tables
-
-The simulator command is the four-state bench command of ``tools/``, with
-the script's own file list in place of the bench's.
+``make power-1.3`` runs both scripts on release 1.3's build and its
+sign-off run (``build/signoff/eco3``) and writes the tables to
+``build/power-analysis/1.3``. The simulator is the four-state netlist
+simulator of ``tools/``, with the script's own file list in place of the
+bench's. Release 1.3 has no bank clock gates and no antenna cells, so those
+rows are zero.
 
 By class
 ========
@@ -56,15 +50,18 @@ By class
    * - class
      - mW
      - share
-   * - clock tree ahead of the unit gates
+   * - clock tree ahead of the clock gates
      - 5.041
      - 16.6%
-   * - clock tree after the unit gates
+   * - clock tree after the clock gates
      - 1.030
      - 3.4%
    * - unit clock gates (66)
      - 0.124
      - 0.4%
+   * - bank clock gates
+     - 0.000
+     - 0.0%
    * - OCC pulse gates (2)
      - 0.007
      - 0.0%
@@ -83,7 +80,7 @@ By class
    * - hold delay cells
      - 0.529
      - 1.7%
-   * - decap, fill and tie cells
+   * - decap, fill, tie and antenna cells
      - 0.009
      - 0.0%
    * - unused spare cells

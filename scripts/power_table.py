@@ -12,12 +12,14 @@ from pathlib import Path
 
 UNITS = ["u_core.u_bfly", "u_core.u_rebuild", "u_core.u_peak", "u_core.u_seq", "u_core.u_rptq",
          "u_cfg", "u_front", "u_sbuf"]
-CLASSES = ["clock tree ahead of the unit gates", "clock tree after the unit gates", "unit clock gates",
-           "OCC pulse gates", "flop clock pins", "flop data", "SRAMs", "logic", "hold delay cells",
-           "decap, fill and tie cells", "unused spare cells"]
+CLASSES = ["clock tree ahead of the clock gates", "clock tree after the clock gates", "unit clock gates",
+           "bank clock gates", "OCC pulse gates", "flop clock pins", "flop data", "SRAMs", "logic", "hold delay cells",
+           "decap, fill, tie and antenna cells", "unused spare cells"]
 TREE_CELL = re.compile(r"sg13g2_(buf|inv|mux2)_\d+$")
 MUX_INPUTS = {"A0", "A1"}
-PHYSICAL_CELL = re.compile(r"sg13g2_(decap|fill|tiehi|tielo)")
+PHYSICAL_CELL = re.compile(r"sg13g2_(decap|fill|tiehi|tielo|antennanp)")
+# gates that the clock gate pass ahead of synthesis puts on enable banks
+BANK_GATE = re.compile(r"clock_gate_\d+$")
 HOLD_CELL = re.compile(r"sg13g2_dlygate")
 SPARE = re.compile(r"spare_g\d+_")
 TOLERANCE = 0.001
@@ -377,21 +379,23 @@ def main():
         if netlist_cell is None:
             if not PHYSICAL_CELL.match(cell):
                 fail(f"{name} ({cell}) is in the power table but not in the netlist")
-            group = "decap, fill and tie cells"
+            group = "decap, fill, tie and antenna cells"
         elif netlist_cell != cell:
             fail(f"{name} is {netlist_cell} in the netlist and {cell} in the power table")
         elif cell.startswith("RM_IHPSG13"):
             group = "SRAMs"
         elif PHYSICAL_CELL.match(cell):
-            group = "decap, fill and tie cells"
+            group = "decap, fill, tie and antenna cells"
         elif unused_spare(name, cell, pins, cells):
             group = "unused spare cells"
+        elif BANK_GATE.match(name):
+            group = "bank clock gates"
         elif name in gates or cell.startswith("sg13g2_slgcp"):
             group = "unit clock gates"
         elif name in occ or cell.startswith("sg13g2_lgcp"):
             group = "OCC pulse gates"
         elif name in tree:
-            group = "clock tree ahead of the unit gates" if tree[name] is None else "clock tree after the unit gates"
+            group = "clock tree ahead of the clock gates" if tree[name] is None else "clock tree after the clock gates"
         elif cells[cell]["sequential"]:
             group = "flops"
         elif HOLD_CELL.match(cell):
@@ -526,7 +530,7 @@ def main():
             handle.writelines("\t".join(str(cell) for cell in row) + "\n" for row in rows)
     (out / "tables.rst").write_text("\n".join(fragments))
 
-    print(f"clock tree: {len(tree)} cells, {len(gates)} unit gates, {len(occ)} OCC gates, "
+    print(f"clock tree: {len(tree)} cells, {len(gates)} clock gates, {len(occ)} OCC gates, "
           f"{len(clocked)} clocked flops and SRAMs, {len(stray)} other cells on a clock net")
     if over:
         print(f"{len(over)} flops have less internal power than their clock pin energy, held at their "
