@@ -1031,3 +1031,19 @@ v2-gate-checks-fails:
 	sed -e '1s/\t[0-9.]*\t/\t-0.0010\t/' -e '2s/\t.*$$/\t-\t-\t-/' $(V2_GATE_CHECKS)/func_fast.tsv > $(V2_GATE_CHECKS)/doctored.tsv
 	! python3 scripts/gate_checks.py $(V2_GATE_CHECKS)/doctored.tsv > $(V2_GATE_CHECKS)/doctored.log
 	grep 'gates FAIL doctored: 130 gates, worst -0.001 ns .*untimed: .*1 negative' $(V2_GATE_CHECKS)/doctored.log
+
+# power of release 2.0 in shift and capture at the slow corner with random scan data, for the
+# integration notes; capture's figure is that of its pulses at their full rate
+MODE_CASES_shift := scan_en 1
+MODE_CASES_capture :=
+v2_mode_power = MARGIN_LIBS="$(SLOW_LIBS)" MARGIN_DB=$(V2_RESULTS)/6_final.odb \
+  MARGIN_SPEF=$(V2_SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef MARGIN_MODE=$(1) \
+  MARGIN_SDC=$(ROOT)/constraints/$(1).sdc MODE_CASES="$(MODE_CASES_$(1))" MODE_ACTIVITY=0.5 \
+  MARGIN_OUT=$(V2_BUILD)/checks/power/$(1).txt $(TIMER) flow/mode_power.tcl > $(V2_BUILD)/checks/power/$(1).log 2>&1 \
+  || { tail -5 $(V2_BUILD)/checks/power/$(1).log; exit 1; };
+
+.PHONY: v2-mode-power
+v2-mode-power:
+	mkdir -p $(V2_BUILD)/checks/power
+	$(foreach mode,shift capture,$(call v2_mode_power,$(mode)))
+	grep -H -E "^(Total|Clock|Sequential|Combinational|Macro)" $(V2_BUILD)/checks/power/shift.txt $(V2_BUILD)/checks/power/capture.txt

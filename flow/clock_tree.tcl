@@ -95,6 +95,13 @@ timing_summary $::env(REPORTS_DIR)/4_timing_before_repair.rpt
 # setup and hold at both corners
 repair_timing_helper
 detailed_placement
+
+# power recovery, for trials only: it gave spare setup slack to smaller cells
+if { [info exists ::env(RECOVER_MARGIN)] } {
+  estimate_parasitics -placement
+  repair_timing -recover_power 100 -setup_margin $::env(RECOVER_MARGIN)
+  detailed_placement
+}
 check_placement
 estimate_parasitics -placement
 timing_summary $::env(REPORTS_DIR)/4_timing.rpt
