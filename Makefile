@@ -113,12 +113,14 @@ signoff: final
 	$(MAKE) --no-print-directory eco3-checks
 	signoff run signoff/cayenne_eco3.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ROOT)/build/signoff/$(ECO3)
 	$(MAKE) --no-print-directory eco3-clock-skew ECO3_SPEF=$(ROOT)/build/signoff/$(ECO3)/parasitics/slow_1p08V_125C.spef
+	$(MAKE) --no-print-directory power-1.3
 	$(MAKE) --no-print-directory v2-final
 	$(MAKE) --no-print-directory v2-checks
 	signoff run signoff/cayenne_v2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ROOT)/build/signoff/$(V2)
 	$(MAKE) --no-print-directory v2-clock-skew V2_SPEF=$(ROOT)/build/signoff/$(V2)/parasitics/slow_1p08V_125C.spef
 	$(MAKE) --no-print-directory v2-gate-checks v2-gate-checks-fails
 	$(MAKE) --no-print-directory v2-decoupling
+	$(MAKE) --no-print-directory power-2.0 v2-mode-power proof-report-wait
 	$(MAKE) --no-print-directory views SIGNOFF_RUN=$(ROOT)/build/signoff/$(V2)
 
 # ten worst setup and hold endpoints of each mode and corner, on a sign-off run's parasitics

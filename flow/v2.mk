@@ -18,3 +18,6 @@ export IO_CONSTRAINTS = $(CAYENNE_FLOW)v2_pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(CAYENNE_FLOW)v2_spares.tcl
 export PRE_DETAIL_ROUTE_TCL = $(CAYENNE_FLOW)v2_decap.tcl
 export SPARE_REACH ?= 150
+
+# the tree, then port cells that its repair moved away back to their pins
+export POST_CTS_TCL = $(CAYENNE_FLOW)v2_cts.tcl
