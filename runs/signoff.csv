@@ -56,16 +56,16 @@ cayenne_eco3,synth_cells,39095
 cayenne_eco3,timed_endpoints,47002
 cayenne_eco3,wire_length_um,2.50742e+06
 cayenne_v2,bench_users4_cycles,16124
-cayenne_v2,cell_area_um2,769233
+cayenne_v2,cell_area_um2,768776
 cayenne_v2,core_area_um2,2.22419e+06
 cayenne_v2,die_area_um2,2.39551e+06
 cayenne_v2,excepted_endpoints,10204
 cayenne_v2,exceptions,20
-cayenne_v2,hold_slack_ns,0.076459
+cayenne_v2,hold_slack_ns,0.074511
 cayenne_v2,max_delays_ns,7.299
 cayenne_v2,period_ns,7.299
-cayenne_v2,power_mw,23.1043
-cayenne_v2,setup_slack_ns,0.461001
+cayenne_v2,power_mw,23.1063
+cayenne_v2,setup_slack_ns,0.436499
 cayenne_v2,synth_cells,37104
 cayenne_v2,timed_endpoints,47222
-cayenne_v2,wire_length_um,2.35541e+06
+cayenne_v2,wire_length_um,2.35528e+06
