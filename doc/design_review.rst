@@ -19,8 +19,10 @@ part of it. Rows M1 to M12 come from working cases through ECO 3, the
 metal-only change of release 1.3, against the requirements, the
 specification, the interface document, the integration notes and the
 connection list, with the first whole sign-off run of the ECO, its build
-files, short scripts and equivalence runs on copies of its netlists. Bench runs are named by their plusargs (see the testbench
-section of the README), layout runs by their record in ``runs/``.
+files, short scripts and equivalence runs on copies of its netlists. Rows
+L1 to L7 come from release 2.0 and stand in their own section below. Bench
+runs are named by their plusargs (see the testbench section of the README),
+layout runs by their record in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -588,4 +590,135 @@ section of the README), layout runs by their record in ``runs/``.
      - The specification said that every report waits before it is placed.
      - minor
      - It says that a report's wait always ends before it is placed.
-     - 
+     - ``make proof-report-wait``, a k-induction proof on the patched RTL of
+       releases 1.3 and 2.0 that a report's wait ends before its push and
+       that every wait, the last one included, reaches the waited bit of
+       ``RESULT``. A mutant of the patched RTL that breaks either property
+       fails it.
+
+Release 2.0
+===========
+
+Rows L1 to L7 come from a single review of release 2.0. Cases were worked
+through the requirements, the specification, the interface document, the
+integration notes and the power plan, with release 2.0's RTL, its gated
+netlist and a layout built by its flow, and with short simulations and
+timer runs. The review did not use the database of run ``v2``, and its
+figures were taken again from run ``v2`` where they enter the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - Supply droop in the test modes. By the specification's one-cycle
+       model, over release 2.0's 2,372 pF of decap cells and 305.7 pF of
+       own decoupling, a shift edge with every gate open (21.5 mW at 40 ns,
+       796 pC) droops about 297 mV (27.5%) and a capture pulse (112 mW at
+       7.299 ns, 757 pC) about 283 mV (26.2%), against a limit of 10%. The
+       need for decap had been derived from the workload in ``func`` alone,
+       where the bank gates cut the power.
+     - serious
+     - The droop in the test modes is not cured in the block, because every
+       free site already holds a decap cell. The specification (Floorplan,
+       Decoupling) and the integration notes (Supply, Power by mode) give
+       both figures as estimates, say that the model leaves out the grid's
+       supply within the cycle and that no dynamic drop analysis was run,
+       and hand the limit to the chip's test program with a stated
+       condition. The scan data must toggle at most 0.14 per shift cycle
+       and 0.16 per capture pulse (289 pC per cycle, estimates). The README
+       lists the case among the weaknesses.
+     - ``make v2-mode-power`` and ``make v2-decoupling`` on run ``v2``;
+       Cayenne-SIC integration, sections Power by mode and Taking release
+       2.0 in place of release 1.3
+   * - L2
+     - The static drop limit of 2% per rail was not shared between block
+       and chip. The requirements share it out between the levels, since
+       their drops add, but the specification gave the block's drop from
+       its feed points the whole 2%, and the integration notes asked the
+       chip to set aside 2% per rail for the block.
+     - minor
+     - A stated split in the specification (Floorplan, Power grid) and the
+       integration notes (Supply, Drop and current). The block takes 0.5%
+       per rail (5.4 mV) from its feed points on, and the chip's grid
+       1.5% (16.2 mV) up to them. The block uses 0.072% on ``VDD`` and
+       0.067% on ``VSS``. The sign-off limit stays at 2%, so the share rests
+       on the measured drop.
+     - run ``v2`` (``ir``); Cayenne-SIC specification, section Floorplan,
+       Power grid
+   * - L3
+     - The post-route repair of release 2.0 made no change. The decap cells
+       fill every free site before detailed routing, so the 510 hold
+       buffers of its first round could not be placed and the round was
+       undone. The specification and the run record described a repair to
+       0.6 ns of setup and 0.1 ns of hold slack, and the run record held an
+       empty section on power recovery. Hold ends at +0.075 ns.
+     - minor
+     - The specification (Power, Repair settings and Measured result), the
+       run record and the README say that the repair made no change, give
+       the route log and the hold slack reached, and report the two power
+       recovery trials. No change to the flow.
+     - run ``v2`` (``slack``) and its route log; run record ``v2``,
+       section Power recovery in repair
+   * - L4
+     - The bank width of 4 bits was asserted, and the plan's own figures
+       contradict it. A gate (30.8 um2) is smaller than the two
+       multiplexers of a 2-bit word (36.3 um2), and at a duty below 1% a
+       2-bit word would save about 5 uW net and a 3-bit word about 10 uW.
+     - minor
+     - The specification (Power, Bank clock gates) says that the width was
+       set, not derived, and costs the 44 narrower banks behind no gate by
+       the plan's arithmetic. The 31 of them that would pay save about
+       0.1 mW together (estimate). No change to the gating, so narrower
+       banks stay ungated.
+     - ``make power-2.0`` (bank table of run ``v2``); Cayenne-SIC
+       specification, section Bank clock gates
+   * - L5
+     - The integration notes said that the flops driving SRAM pins become
+       known at the first clock edges. With release 2.0's patch the 480
+       address, data and mask bits load only on an access, so they stay
+       unknown until their SRAM's first access, and a four-state
+       simulation of the chip shows x on those pins.
+     - minor
+     - The integration notes (Resets) say so and that it is harmless,
+       because the SRAM ignores these pins without its enables, and the
+       list for the chip team has the item.
+     - Cayenne-SIC integration, sections Resets and Taking release 2.0 in
+       place of release 1.3. No check of the block lists these flops.
+   * - L6
+     - Figures that did not match the design. The run record gave 4 to 46
+       registers per bank gate, but ``clock_gate_0`` and ``clock_gate_3``
+       drive 64 clock pins, and the 41 of ``clock_gate_37`` include a
+       lockup latch. The OCC check of release 2.0 was reported as two
+       capture pulses at every sink, but it watches the OCC outputs and
+       four ungated flops per OCC, so the capture of a gated flop rests on
+       the clock gating check and the equivalence proofs, not on a
+       simulation.
+     - minor
+     - The run record gives 4 to 64 clock pins per gate. The run record,
+       the specification (Clocks, modes and resets, Scan chains) and the
+       integration notes (Test) say what the OCC check watches and what the
+       capture of a gated flop rests on. The OCC check itself was not
+       extended.
+     - ``make v2-checks`` (OCC check) and ``make v2-gate-checks`` on run
+       ``v2``; Cayenne-SIC integration, section Test
+   * - L7
+     - The integration notes told the chip to time with release 2.0's
+       timing models but said that the results of their checks were not
+       recorded, and the list for the chip team lacked the items of L1, L2
+       and L5.
+     - minor
+     - The views of the first run ``v2`` failed the model check on
+       ``scan_in[6]`` by 28 ps, and the layout was rebuilt with the port
+       cells at their pins. The integration notes (Hand-off views) give the
+       result on run ``v2``, a worst difference of 7.8 ps against the 20 ps
+       allowed, and the list for the chip team has the droop condition,
+       the IR split and the unknown SRAM pins.
+     - ``make views SIGNOFF_RUN=build/signoff/v2`` after run ``v2``;
+       Cayenne-SIC integration, section Taking release 2.0 in place of
+       release 1.3

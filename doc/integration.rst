@@ -44,6 +44,23 @@ sinks see the clock 7 to 23 ps later than in release 1.2, and 22 sinks of
 neighbouring leaves up to 3 ps later (own clock check at the slow corner, on
 the sign-off parasitics of runs ``eco2`` and ``eco3``).
 
+Release 2.0 is a new layout of release 1.3's function, built again from
+synthesis with clock gates on the enable registers and with the SRAM inputs
+held between accesses, which brings the power on the workload from 30.3 to
+23.1 mW (Cayenne-SIC specification, section Power). Firmware sees release 1.3
+exactly. The registers, their behaviour and ``ID`` 0xCA5E0131 are those of
+release 1.3 (Cayenne-SIC interface, section ID and RESULT), and the locked
+testbench passes unchanged. The outline, the pins, their order and their
+layers are those of release 1.3 as well. The sign-off of release 2.0
+compared ports, pins, pin order and outline with the final DEF of release
+1.3 and found no change, and the pin comparison (``make v2-pin-compare``)
+passed against the same DEF and fails on a copy with ``axi_araddr[10]``
+moved by one grid step. The cells, their placement, the clock tree, the
+scan chains, the spare and decap cells and the wiring inside the outline
+are all new, so release 2.0 needs a full mask set and the chip's work on
+the block must be done again (section Taking release 2.0 in place of
+release 1.3).
+
 Figures name the run that made them. Sign-off run ``closure`` built the
 final layout from a fresh clone of commit 11213aa (``make signoff`` with
 ``--record``), judged it in all three modes at three corners with the supply
@@ -51,6 +68,14 @@ fed at the chip's feed points, and ended SIGNOFF PASS. Release 1.0 has
 48,670 placed instances and release 1.1 has 49,351, and the sign-off run
 of release 1.1 is ``eco1``. Unless a figure names release 1.1, it is release
 1.0's from run ``closure``.
+
+Figures of release 2.0 name it. They come from its sign-off run ``v2``, which
+judged the layout of ``make v2-final`` and ended SIGNOFF PASS with 30 checks
+passed, and from own checks by make target on the layout and parasitics of
+run ``v2``. Release 2.0 has 48,188 placed cells besides its decap and fill
+cells, at 61.0% utilization. Run ``v2`` is the second sign-off run of that
+name. The first (record commit e37cb0a) judged a layout whose views then
+failed their timing model check, and its figures are not used here.
 
 Placement
 =========
@@ -165,6 +190,94 @@ in um from the origin. ``make
 feed-points`` lists them for the sign-off configuration. Another strap plan
 needs its feed points found and the drop measured again.
 
+Power by mode
+-------------
+
+Release 2.0's power in ``func`` is measured on the workload. The test modes
+have no workload, so their figures are estimates by ``make v2-mode-power``
+at the slow corner on the layout and parasitics of run ``v2``, with a
+switching activity of 0.5 per clock cycle on every net in place of random
+scan data. The currents are the power over 1.08 V on each net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - power (mW)
+     - current (mA)
+     - basis
+   * - ``func``
+     - 23.1
+     - 21.4
+     - measured, workload, run ``v2``
+   * - ``shift``
+     - 21.5
+     - 19.9
+     - estimate, ``clk_scan`` at 40 ns, ``scan_en`` high, every clock gate
+       open (flops 7.68, logic 6.17, clock 2.52, SRAMs 5.08 mW)
+   * - ``capture``, during the pulses
+     - 112
+     - 104
+     - estimate, ``clk_core`` pulses at their full rate (flops 39.6, logic
+       33.7, clock 11.3, SRAMs 27.5 mW)
+
+The capture figure is an upper bound for the burst of two pulses. A pattern
+has two pulses and a load of 718 shift cycles, so averaged over a pattern
+capture adds little to the shift power.
+
+The supply droop of each mode is estimated with the one-cycle model of the
+specification (Cayenne-SIC specification, section Floorplan, Decoupling).
+The charge of one cycle is the power times the period over 1.08 V, and the
+droop is that charge over the 2,678 pF that the model counts, 2,372 pF of
+decap cells by their upper estimate and 305.7 pF of the block's own
+decoupling.
+Every figure below is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - power (mW)
+     - period (ns)
+     - charge per cycle (pC)
+     - droop (mV)
+     - droop (% of 1.08 V)
+   * - ``func``, workload
+     - 23.05 (dynamic)
+     - 7.299
+     - 155.8
+     - 58
+     - 5.4
+   * - ``shift``, one edge
+     - 21.5
+     - 40
+     - 796
+     - 297
+     - 27.5
+   * - ``capture``, one pulse
+     - 112
+     - 7.299
+     - 757
+     - 283
+     - 26.2
+
+By this model both test modes exceed the 10% limit. The model leaves out the
+charge that the grid delivers within the cycle, which makes it pessimistic,
+most of all for the 40 ns shift cycle, and no dynamic drop analysis was run,
+so the droop that the block will see is not known. Every free site of the
+block already holds a decap cell, so the block cannot add capacitance, and
+the limit is handed to the chip's test program.
+
+At 10% (108 mV) the 2,678 pF allow 289 pC per cycle, an average of 7.8 mW
+over a 40 ns shift cycle and 42.8 mW during the capture pulses. The figures
+above assume a toggle activity of 0.5. Scaled in proportion, the limit is
+reached at an activity of 0.18 in ``shift`` and 0.19 in ``capture``. The
+clock power (2.52 mW in ``shift``, 11.3 mW in ``capture``) does not fall
+with the scan data, so pattern generation must keep the toggle activity of
+the scan data at most 0.14 per shift cycle and 0.16 per capture pulse
+(estimates), for example with low-toggle fill, until a dynamic drop
+analysis of the block sets other limits.
+
 Drop and current
 ----------------
 
@@ -178,7 +291,7 @@ the static drop from the feed points to the cell and SRAM supply pins:
    * - net
      - drop (%)
      - drop (mV)
-     - limit
+     - sign-off limit
    * - ``VDD``
      - 0.0585
      - 0.632
@@ -188,12 +301,36 @@ the static drop from the feed points to the cell and SRAM supply pins:
      - 0.588
      - 2% (21.6 mV)
 
-The limit is the specification's and holds per rail. Drops at the two levels
-add, because a cell sees the chip's drop from its supply to the feed points
-plus the block's drop from the feed points on. The chip's IR budget must
-therefore set aside 2% per rail for the block, of which the block uses about
-0.06%. The rest of the budget is what the chip's grid, TopMetal2 and
-TopVia2 included, may drop up to the feed points.
+The limit of 2% per rail holds for the whole path from the chip's supply to
+a cell, so it is shared out between the two levels. Their drops add,
+because a cell sees the chip's drop from its supply to the feed points plus
+the block's drop from the feed points on. The block takes 0.5% per rail
+(5.4 mV) from the feed points on, and the chip's grid, TopMetal2 and
+TopVia2 included, may drop the other 1.5% (16.2 mV) up to the feed points.
+The block's sign-off still checks its own drop against the whole 2%, as in
+the table, and release 1.0 uses about 0.06% of it.
+
+Release 2.0 draws 23.1 mW on the workload at the slow corner (run ``v2``),
+21.4 mA on each net, with a new placement and so a new distribution of the
+current. Run ``v2`` measured the static drop from the same feed points with
+its own activity, so the block uses about 0.07% of its share of 0.5% per
+rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - drop (%)
+     - drop (mV)
+     - sign-off limit
+   * - ``VDD``
+     - 0.0719
+     - 0.777
+     - 2% (21.6 mV)
+   * - ``VSS``
+     - 0.0668
+     - 0.721
+     - 2% (21.6 mV)
 
 Decoupling
 ----------
@@ -205,6 +342,13 @@ the kit's device sizes. The specification derives the need (section
 Floorplan, Decoupling). Releases 1.0 and 1.1 have no decap cells. The
 chip places nothing in the block's rows, so this is all the decoupling
 inside the outline apart from the SRAMs' own.
+
+Release 2.0 places its decap cells in the layout flow, 46,179
+``sg13g2_decap_8`` and 6,489 ``sg13g2_decap_4``, about 2.4 nF by the same
+estimate. The specification derives its need again at release 2.0's power
+(``make v2-decoupling`` on run ``v2``), which gives a one-cycle droop of
+58 mV (5.4%) with these cells on the workload. In ``shift`` and ``capture``
+the same model gives more than 10% (section Power by mode).
 
 Clocks
 ======
@@ -302,6 +446,15 @@ delay and 0.6 ns of skew per domain.
      - 1.527 to 1.920
      - 0.393
 
+Release 2.0 has a new tree, whose insertion delay and skew at the slow
+corner are given in the specification (Cayenne-SIC specification, section
+Floorplan, Clocking), from ``make v2-clock-skew`` on the slow parasitics of
+run ``v2``. Its insertion delay is 2.045 ns at most (release 1.3:
+2.061 ns), and the skew of ``clk_core`` with ``clk_cfg`` is 0.354 ns. The
+mean arrivals in the first table are release 1.0's. Release 2.0's arrivals
+at each corner come with its timing models, and the chip's tree must be
+balanced with them.
+
 The constraints keep 3% of each period as setup uncertainty (0.219 ns on
 ``clk_core``) and 0.05 ns for hold. The chip's jitter and the skew of its tree
 at the block's pins must fit inside them. Each input, the clocks included,
@@ -321,6 +474,14 @@ slack of the paths from ``clk_cfg`` to ``clk_core`` and from ``clk_core`` to
 run ``closure``. The setup margins are larger at all corners (0.754 ns from
 ``clk_cfg`` to ``clk_core`` at the slow corner).
 
+Release 2.0 has smaller margins. ``clk_cfg`` may reach its pin at most
+0.082 ns before ``clk_core`` or 0.211 ns after it, the worst hold slack of
+the paths from ``clk_cfg`` to ``clk_core`` (``u_cfg.ref_req`` to
+``u_core.u_rebuild.ref_seen_q``) and from ``clk_core`` to ``clk_cfg``, read
+by the timer in ``func`` at the fast corner on the final database and
+parasitics of run ``v2``. The setup margin from ``clk_cfg`` to ``clk_core``
+is 0.744 ns at the slow corner. The typical corner was not read.
+
 Resets
 ======
 
@@ -335,8 +496,12 @@ has been reset.
 At power-up all three resets are held low, with all clocks running, for at
 least 16 ``clk_cfg`` cycles, as in the four-state reset check (``make
 reset-sim``, which releases them in a random order). The flops that drive SRAM
-pins have no reset and become known at the first clock edges. Later, a reset
-of one domain may be as short as one cycle of its clock.
+pins have no reset. In releases 1.0 to 1.3 they become known at the first
+clock edges. In release 2.0 the 480 address, data and mask bits load only
+on an access, so each stays unknown until the first access of its SRAM.
+This is harmless, because the SRAM reads these pins only with its enables,
+but a four-state simulation of the chip shows x on them until then. Later,
+a reset of one domain may be as short as one cycle of its clock.
 
 .. list-table::
    :header-rows: 1
@@ -458,6 +623,54 @@ A load therefore takes 713 ``clk_scan`` cycles in release 1.0 (28.5 us at
 (29.7 us). The functional inputs are held
 steady while the chains shift, and the functional outputs are not strobed.
 
+Release 2.0 has new chains, stitched by location after global placement
+with the flops behind its bank clock gates among them. Their membership and
+order differ from release 1.3's in every chain, so patterns of release 1.3
+do not load release 2.0, and patterns must be generated again from release
+2.0's netlist, with its 64 bank clock gates modelled. A load takes 718
+``clk_scan`` cycles (28.7 us at 25 MHz). The scan check of release 2.0
+(``make v2-checks``) shifted a walking one, a walking zero and a random
+pattern through each chain of the final netlist. The domains below were
+counted from the check's chain order and the clock of each flop in the
+clock check of run ``v2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - in, out
+     - flops, release 2.0
+     - clock domains in shift order
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - 718
+     - ``clk_cfg``
+   * - 1
+     - ``scan_in[1]``, ``scan_out[1]``
+     - 718
+     - ``clk_cfg`` (606), lockup latch, ``clk_smp`` (112)
+   * - 2
+     - ``scan_in[2]``, ``scan_out[2]``
+     - 718
+     - ``clk_smp``
+   * - 3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - 718
+     - ``clk_smp`` (98), lockup latch, ``clk_core`` (620)
+   * - 4 to 7
+     - ``scan_in[7:4]``, ``scan_out[7:4]``
+     - 718 each
+     - ``clk_core``
+
+Every clock gate of release 2.0, the 66 unit gates and the 64 bank gates,
+has ``scan_en`` on its ``SCE`` pin. In ``shift`` every gate is open, so
+every flop shifts. In ``capture`` a gated flop captures on a pulse only if
+its gate's enable is high, as in the RTL. This rests on the clock gating
+check and on the equivalence proofs, which take each gate as its registers'
+enable. No simulation of capture covers a flop behind a gate. The 60 spare
+flops of release 2.0 are on no chain. Patterns for release 2.0 must keep
+the scan toggle activity within the limits of section Power by mode.
+
 Capture
 -------
 
@@ -467,7 +680,10 @@ Each OCC cuts exactly two pulses from its own clock. The test controller
 drives the sequence below. The OCC check (``make occ-check``) counted two
 pulses at each watched sink over 200 phases of the ``scan_en`` fall, none
 in shift, with the first pulse six fast cycles after the fall (run
-``closure``).
+``closure``). The OCC check of release 2.0 (``make v2-checks`` on the
+layout of run ``v2``) passed in the same way. It watches the output of each
+OCC and four flops per OCC that sit behind no clock gate, so no flop behind
+a bank or unit gate is watched.
 
 .. list-table::
    :header-rows: 1
@@ -586,12 +802,52 @@ The chip must meet the budgets. The slack belongs to the block and may shrink
 when the layout is built again. ``rpt_ready`` has the least, on its paths to
 the report queue's output registers at the east edge.
 
+Release 2.0 was built again, and its slacks below were read by the timer on
+the final database and parasitics of run ``v2`` with the committed
+constraints, in ``func`` and ``capture`` for the functional ports and in
+``shift`` for the scan ports, setup at the slow corner and hold at the fast
+corner. The typical corner was not read. The clock gating check that the
+timer infers where ``scan_en`` selects the clock at each OCC mux, which
+sign-off does not make, is left out, as in run ``margins``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - setup slack (ns)
+     - hold slack (ns)
+   * - ``smp_valid``, ``smp_sop``, ``smp_i``, ``smp_q``
+     - +3.239
+     - +0.577
+   * - AXI inputs
+     - +5.256
+     - +0.082
+   * - AXI outputs
+     - +5.693
+     - +0.113
+   * - ``rpt_ready``
+     - +0.824
+     - +0.189
+   * - ``rpt_valid``, ``rpt_data``
+     - +3.289
+     - +0.103
+   * - ``scan_in``
+     - +21.293
+     - +0.142
+   * - ``scan_en``
+     - +15.861
+     - +0.202
+   * - ``scan_out``
+     - +20.913
+     - +0.134
+
 Spare cells
 ===========
 
 Release 1.2 holds 73 groups of spare cells in its base layers for a fix
-after tape-out that changes only the metal layers. Every register lies
-within 150 um (Manhattan, cell centres) of a group's flop.
+after tape-out that changes only the metal layers, and release 2.0 holds 60
+groups of the same mix in new places. Every register lies within 150 um
+(Manhattan, cell centres) of a group's flop.
 
 .. list-table::
    :header-rows: 1
@@ -600,46 +856,57 @@ within 150 um (Manhattan, cell centres) of a group's flop.
      - per group
      - in release 1.2
      - left in release 1.3
+     - in release 2.0
    * - ``sg13g2_inv_1``
      - 2
      - 146
      - 142
+     - 120
    * - ``sg13g2_nand2_1``
      - 2
      - 146
      - 143
+     - 120
    * - ``sg13g2_nor2_1``
      - 2
      - 146
      - 142
+     - 120
    * - ``sg13g2_a22oi_1``
      - 1
      - 73
      - 71
+     - 60
    * - ``sg13g2_o21ai_1``
      - 1
      - 73
      - 72
+     - 60
    * - ``sg13g2_mux2_1``
      - 1
      - 73
      - 72
+     - 60
    * - ``sg13g2_buf_2``
      - 1
      - 73
      - 73
+     - 60
    * - ``sg13g2_sdfrbpq_1`` (scan flop with reset)
      - 1
      - 73
      - 68
+     - 60
    * - ``sg13g2_slgcp_1`` (clock gate)
      - 1
      - 73
      - 73
+     - 60
    * - ``sg13g2_tielo``, one for each spare
      - 12
      - 876
      - 876, 856 of them tying a spare
+     - 720
 
 A spare is named ``spare_gNN_CELL_K`` and its tie cell
 ``spare_gNN_tie_CELL_K``, where NN is the group and K counts the cells of
@@ -677,6 +944,18 @@ taken, the farthest register lies 270.7 um from a remaining spare flop
 (``make eco3-reach``), so the 150 um reach of release 1.2 no longer holds
 around groups g16, g17, g22, g26 and g41. A later fix there takes a flop from
 a neighbouring group.
+
+Release 2.0 has 720 spare cells and 720 tie cells, placed by its own layout
+flow on a lattice planned from its global placement (Cayenne-SIC
+specification, section Spare cells). None is used. The names, ties,
+outputs, reset state and do-not-touch mark follow the rules of release 1.2
+above, but the group numbers and places are new, so a fix planned on the
+spares of release 1.3 does not carry over. The farthest register lies
+138.42 um from a spare flop (``u_core.u_rebuild.u_ramp.a_re_q[1]`` to group
+g17, ``make v2-reach``). The spare table of release 2.0 in the hand-off views
+lists the 720 spares and their 720 tie cells and has no column of used
+spares. The chip's timing finds 60 unclocked spare flops and 60 spare clock
+gates in release 2.0.
 
 Masks of release 1.3
 --------------------
@@ -718,6 +997,9 @@ fails, as it should, on Activ, GatPoly, Cont, pSD, NWell, Via4 and Metal5.
 The changed area is the XOR of the two layouts on each layer, so a moved
 wire counts at both its old and its new place.
 
+Release 2.0 is a new layout with new base layers, so it needs a full mask
+set. The mask comparison was not run for it.
+
 Left to the chip
 ================
 
@@ -727,7 +1009,7 @@ The block does not provide the following:
   the chip's work. The decap cells of release 1.2 raise the Activ share of
   the outline from 31.2% to 34.7% (run ``eco2``), still under
   the kit's 55% global limit and short of its 35% minimum, which the chip's
-  fill makes up.
+  fill makes up. The Activ share of release 2.0 was not measured.
 * Decoupling beyond the block's rows, and any decoupling in releases 1.0 and
   1.1, which have no decap cells.
 * Spare cells in releases 1.0 and 1.1, which have none.
@@ -782,6 +1064,18 @@ The following was not checked:
   the scan shift check only.
 * The hand-off views cover the slow and fast corners. The typical corner was
   timed at sign-off but has no view.
+* In release 2.0 the equivalence proofs take each clock gate as the enable
+  of its bank, with ``scan_en`` at 0. The synthesized netlist was proven
+  against release 2.0's RTL and the routed netlist against the synthesized
+  one, register by register, inside ``make v2-final``. The RTL check of
+  sign-off run ``v2`` is not a full proof, since 435 of its 19,224 compare
+  points rest on 20,000 random cycles.
+* The fault coverage of release 2.0 was not measured.
+* The power of release 2.0 in ``shift`` and ``capture`` is an estimate with
+  a uniform activity, and their droop comes from the one-cycle model alone.
+  No dynamic drop analysis was run.
+* In release 2.0 the capture of flops behind clock gates was not simulated.
+  The OCC check watches ungated flops only.
 
 Hand-off views
 ==============
@@ -791,6 +1085,19 @@ and then checks them against the layout. In run ``closure`` the slack of every
 port path through the timing models was within 9.1 ps of the flat timing of the
 layout (setup of ``scan_out[2]`` in ``capture`` at the slow corner), where 20 ps
 is allowed.
+
+The views are release 2.0's by default, written from the final database of
+``make v2-final`` and checked against the LVS of run ``v2``, and
+``RELEASE=1.3`` (or 1.2, 1.1, 1.0) gives an earlier release's. The 9.1 ps
+above is release 1.0's. Release 2.0's views, built by ``make views
+SIGNOFF_RUN=build/signoff/v2`` after run ``v2``, passed every check. The
+abstract matches the netlist and the DEF, the three SDCs stand alone, the
+netlist with supplies is the one that LVS passed in run ``v2`` and was
+proven equal to the RTL through the synthesized netlist, and the worst port
+path through the timing models is within 7.8 ps of the flat timing (setup
+of ``scan_out[6]`` in ``capture`` at the slow corner). The views of the
+first run ``v2`` missed the flat timing of ``scan_in[6]`` by 28 ps, and the
+layout was rebuilt with the port cells at their pins before run ``v2``.
 
 .. list-table::
    :header-rows: 1
@@ -819,7 +1126,8 @@ is allowed.
      - ``spares/cayenne_spares.csv``
      - The place of every spare and tie cell, for a fix in the metal layers.
        In release 1.3 a last column marks the 20 spares that the release
-       uses, which are ordinary cells of the block.
+       uses, which are ordinary cells of the block. Release 2.0 uses none
+       and has no such column.
    * - parasitics
      - ``spef/cayenne_slow.spef``, ``spef/cayenne_fast.spef``
      - Flat timing of the chip with ``cayenne.v``, at the slow and fast
@@ -838,3 +1146,46 @@ is allowed.
        one mode, its clock insertion included, and no driver at the inputs,
        so the chip's drivers are timed with it. The chip times each of its modes
        with the block's model of the same mode.
+
+Taking release 2.0 in place of release 1.3
+==========================================
+
+Release 2.0 fits the place, pins and firmware of release 1.3, but every view
+of the block changes. The chip team must do the following again.
+
+* Merge the GDS of release 2.0. Every mask layer of the block changes.
+* Read the abstract again. Outline, pins and pin layers are release 1.3's,
+  but its antenna data and obstructions are written from the new layout.
+* Replace both netlists and the SPEF files. The cells and nets inside the
+  block come from a new synthesis and layout.
+* Time the chip with release 2.0's timing models or flat netlist in all
+  three modes. The port slacks (section Port budgets) and the margin for
+  ``clk_cfg`` against ``clk_core`` (0.082 ns before, 0.211 ns after,
+  section Clocks) are smaller than before. The views' checks passed in run
+  ``v2`` (section Hand-off views).
+* Balance the chip's clock tree with release 2.0's insertion delays, which
+  the timing models carry (2.045 ns at most at the slow corner, against
+  2.061 ns in release 1.3).
+* Run the chip's DRC and LVS with the new GDS and the netlist with supplies.
+* Run the chip's IR drop with release 2.0's power (23.1 mW on the workload,
+  new placement), and check the supply current in ``shift`` and ``capture``
+  against the estimates of section Power by mode. The chip's grid may drop
+  1.5% per rail up to the feed points, and the block keeps 0.5% (section
+  Supply, Drop and current).
+* Generate the test patterns again on release 2.0's netlist, with chains of
+  718 flops and the 64 bank clock gates modelled. Release 1.3's patterns do
+  not load.
+* Keep the toggle activity of the scan data at most 0.14 per shift cycle
+  and 0.16 per capture pulse (estimates), since at the activity of 0.5 the
+  one-cycle droop of both modes exceeds 10% (section Power by mode).
+* Expect x on the SRAM address, data and mask pins in a four-state
+  simulation until each SRAM's first access (section Resets). The SRAMs
+  ignore these pins without their enables.
+* Replace the spare list for metal fixes with release 2.0's spare table (60
+  groups, new places and names), and leave its 720 ``spare_*`` cells out of
+  timing, test coverage and netlist repair as before.
+* Fill the metal over the block again, and check density with the new
+  layout.
+
+Firmware needs no change, because the registers and ``ID`` are release
+1.3's.

@@ -19,14 +19,21 @@ This document defines the function bit-exactly. The reference model in
 from that model. Ports, registers and access rules are in the interface
 document (Cayenne-SIC interface).
 
-The document covers releases 1.0 to 1.3. Release 1.1 adds ``RESULT``, the
-result of the last finished occasion, and a new ``ID`` value. Every rule that
-names ``RESULT`` applies from release 1.1 on, and every other rule to all four.
-Release 1.2 has the function of release 1.1 and adds decap cells and spare
-cells to the base layers (sections Spare cells and Decoupling). Release 1.3
-adds the waited bit of ``RESULT`` and a third ``ID`` value, and is made in the
-metal layers of release 1.2 from its spare cells (section Metal-only change
-of release 1.3). Rules that name the waited bit apply to release 1.3 only.
+The document covers releases 1.0 to 1.3 and release 2.0. Release 1.1 adds
+``RESULT``, the result of the last finished occasion, and a new ``ID`` value.
+Every rule that names ``RESULT`` applies from release 1.1 on, and every other
+rule to all five. Release 1.2 has the function of release 1.1 and adds decap
+cells and spare cells to the base layers (sections Spare cells and
+Decoupling). Release 1.3 adds the waited bit of ``RESULT`` and a third ``ID``
+value, and is made in the metal layers of release 1.2 from its spare cells
+(section Metal-only change of release 1.3). Rules that name the waited bit
+apply to releases 1.3 and 2.0.
+
+Release 2.0 has the function, registers and ``ID`` of release 1.3 exactly. It
+is a new layout, synthesized again with clock gates on the enable registers
+and an RTL change at the SRAM inputs, in the outline and pins of release 1.3,
+to bring the power on the workload under 27.0 mW (section Power). A rule that
+names release 2.0 applies to it alone.
 
 Number formats
 ==============
@@ -221,7 +228,7 @@ given in the interface document.
 Writes to ``THRESHOLD`` or ``MAX_USERS`` during an occasion change neither the
 occasion nor its result, because both are sampled at its start.
 
-In release 1.3 ``RESULT`` also holds a waited bit. It is set when one of the
+From release 1.3 ``RESULT`` also holds a waited bit. It is set when one of the
 occasion's reports found the report queue full for at least one ``clk_core``
 cycle, so that the occasion waited for the host to take a report, and clear
 otherwise. The core keeps a waited flag that is cleared when an occasion
@@ -271,7 +278,7 @@ Reports
 
 Reports leave in the order they were made. The queue holds eight, the
 output register included. A report that finds the queue full waits until the
-host takes one, and in release 1.3 the wait is recorded in ``RESULT``. Breakpoints need not be sorted: the kernel index
+host takes one, and from release 1.3 the wait is recorded in ``RESULT``. Breakpoints need not be sorted: the kernel index
 is the count defined above.
 
 Pass schedule and cycle budget
@@ -384,6 +391,28 @@ flops at least ten fast cycles after ``scan_en`` falls.
 
 The OCC flops are not on the scan chains. They are sinks of their domain and
 take their clock from a delayed branch inside the domain's skew window.
+
+Scan chains
+-----------
+
+Every functional flop except the twelve OCC flops is on one of eight chains,
+which shift on ``clk_scan`` while ``scan_en`` is high. Where a chain passes
+from one clock domain to the next, a lockup latch holds the last bit of the
+first domain for half a ``clk_scan`` cycle. The chains of releases 1.0 to
+1.3 are listed in the integration notes (Cayenne-SIC integration, section
+Test).
+
+Release 2.0 stitches its chains again after global placement, by location
+(``flow/v2_place.tcl``), with the flops behind the bank clock gates among
+them. It has eight chains of 718 flops, 5,744 in all, and two lockup
+latches, one from ``clk_cfg`` to ``clk_smp`` in chain 1 and one from
+``clk_smp`` to ``clk_core`` in chain 3. The ``SCE`` input of every bank gate
+is ``scan_en``, so in ``shift`` every gate is open and every flop shifts. In
+``capture`` a gated flop captures only on a pulse at which its bank's enable
+is high, as in the RTL. That rests on the clock gating check (section Power,
+Clock gating check) and on the equivalence proofs, which take each gate as
+its registers' enable. No simulation of capture covers a flop behind a gate,
+since the OCC check watches four ungated flops per OCC.
 
 Resets
 ------
@@ -504,6 +533,15 @@ grid uses Metal1 rails, Metal5 straps and TopMetal1 straps, which are the
 block's supply pins, and each SRAM gets Metal5 straps across its Metal4
 supply pins. TopMetal2 belongs to the chip.
 
+Release 2.0 keeps the die, the core, the SRAM placement and the power grid
+of release 1.0 given below, and takes the pin places of release 1.3's final
+layout (``flow/v2_pins.tcl``). Nothing called for a change, because its
+power is lower than release 1.3's, its static drop stays near 0.07% against
+the 2% limit (section Power grid), its outline and pins must equal release
+1.3's, and its placement at 61.0% utilization routed with no overflow. Sign-off
+run ``v2`` found no change in ports, pins, pin order or outline against
+release 1.3's final DEF.
+
 Sizes
 -----
 
@@ -612,6 +650,71 @@ window. ``clk_scan`` reaches every flop through the OCC muxes and the cfg
 mux. The budget is 3.0 ns of insertion delay at the slow corner and 0.6 ns
 of skew per domain; the measured figures are in the run records.
 
+Release 2.0 keeps these settings. Its 64 bank clock gates (section Power)
+are not cloned. The placer puts each beside its registers, the tree reaches
+its ``CLK`` pin from a leaf net like any sink, and the tree below each gate
+is built like any other leaf, with two to four levels of buffers and
+inverters to the gate's 4 to 64 clock pins (counted in the final netlist).
+``clock_gate_0`` and ``clock_gate_3`` drive 64, and the 41 pins of
+``clock_gate_37`` include the lockup latch ``scan_lockup_3_1``.
+The unit gates are cloned as before. The tree holds 2,043 cells, gates
+included.
+
+The own clock check (``make v2-clock-skew``) on the slow parasitics of
+sign-off run ``v2`` passed, at the slow corner with 5% derate over every
+flop, latch and SRAM clock pin. Release 1.3 had 2.061 ns of insertion delay
+at most and 0.386, 0.235 and 0.396 ns of skew for ``clk_core`` with
+``clk_cfg``, ``clk_smp`` and ``clk_scan`` in ``shift``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clock
+     - sinks
+     - insertion (ns)
+     - skew (ns)
+   * - ``func``, ``capture``
+     - ``clk_core``
+     - 3,508
+     - 1.692 to 2.045
+     - 0.354
+   * - ``func``
+     - ``clk_cfg``
+     - 1,325
+     - 1.851 to 1.931
+     - 0.079
+   * - ``func``
+     - ``clk_core`` with ``clk_cfg``
+     - 4,833
+     - 1.692 to 2.045
+     - 0.354
+   * - ``func``, ``capture``
+     - ``clk_smp``
+     - 937
+     - 1.188 to 1.419
+     - 0.231
+   * - ``capture``
+     - ``clk_scan`` at the ``clk_cfg`` flops
+     - 1,325
+     - 1.770 to 1.850
+     - 0.079
+   * - ``shift``
+     - ``clk_scan``
+     - 5,758
+     - 1.554 to 1.907
+     - 0.354
+
+A gate's own delay from ``CLK`` to ``GCLK`` is part of the insertion delay
+of its registers, and the tree reaches the gate's ``CLK`` pin earlier than
+the registers by that delay and the levels below the gate. At the slow
+corner a bank gate adds 0.143 to 0.258 ns (0.176 ns on average) and a unit
+gate 0.148 to 0.241 ns (0.187 ns), which is 7% to 15%
+of the mean insertion delay of the gate's registers (9.3% for bank gates
+and 10.3% for unit gates on average). These delays were read by the timer
+on release 2.0's final database with the slow parasitics of run ``v2`` in
+``func``.
+
 Spare cells
 -----------
 
@@ -694,6 +797,30 @@ are dropped. On release 1.1 (run ``eco2``) this gives the figures below.
      - 876
    * - largest distance from a register to a planned flop
      - 141.9 um
+
+Release 2.0 places its spares in the layout flow. After global placement
+``flow/v2_spares.tcl`` plans the lattice from the placed registers
+(``scripts/spare_plan.py plan --placed``) and inserts the groups, with
+release 1.2's mix of twelve cells, each spare on its own ``sg13g2_tielo``
+and every spare and tie cell marked do-not-touch. The spare flops stay
+fixed for the rest of placement and are released afterwards. On release
+2.0's placement 60 groups reach every register within 150 um, 13 fewer than
+release 1.2 needed. Release 2.0 uses none of its spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - groups
+     - 60
+   * - spare cells
+     - 720
+   * - tie cells
+     - 720, one for each spare (``make v2-ties``)
+   * - farthest register from a spare flop
+     - 138.42 um, ``u_core.u_rebuild.u_ramp.a_re_q[1]`` to group g17
+       (``make v2-reach``)
 
 Metal-only change of release 1.3
 --------------------------------
@@ -824,10 +951,47 @@ cuts of 0.9 um at 1.06 um spacing with 0.5 um enclosure. These give
 coarse one, with VDD and VSS straps alternating every 90 um.
 
 The static drop from the feed points to every cell and SRAM supply pin
-must stay within 2% of the supply on each rail (21.6 mV at 1.08 V), at the
-slow corner on the workload activity. ``make feed-points`` writes the feed
-points from the final DEF for the sign-off configuration, and the measured
-drop is in the run records.
+is signed off against 2% of the supply on each rail (21.6 mV at 1.08 V), at
+the slow corner on the workload activity. ``make feed-points`` writes the
+feed points from the final DEF for the sign-off configuration, and the
+measured drop is in the run records.
+
+The requirements' limit of 2% per rail holds for the whole path from the
+chip's supply to a cell, and it is shared out between the levels, because
+their drops add. The block's share is 0.5% per rail (5.4 mV) from the feed
+points on, and the chip's grid, TopMetal2 and TopVia2 included, takes the
+other 1.5% (16.2 mV) up to the feed points. The sign-off configuration still
+checks the block against the whole 2%, so the share rests on the measured
+drop, at most 0.074% in releases 1.0 to 1.3 and 0.072% in release 2.0. The
+chip's own drop over the block, estimated above at about 1.3 mV (0.12%),
+fits its share.
+
+Release 2.0 has the same grid and feed points. On the workload at the slow
+corner it draws 23.1 mW (run ``v2``), 21.4 mA on each net at 1.08 V and
+0.13 mA per feed point on average. Run ``v2`` measured the static drop from
+the 171 ``VDD`` and 168 ``VSS`` feed points with its own activity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - drop (%)
+     - drop (mV)
+     - release 1.2 (%, run ``eco2``)
+     - block's share
+     - sign-off limit
+   * - ``VDD``
+     - 0.0719
+     - 0.777
+     - 0.074
+     - 0.5% (5.4 mV)
+     - 2% (21.6 mV)
+   * - ``VSS``
+     - 0.0668
+     - 0.721
+     - 0.053
+     - 0.5% (5.4 mV)
+     - 2% (21.6 mV)
 
 Decoupling
 ----------
@@ -959,3 +1123,661 @@ slow corner, 9.2 uW for the block, which the sign-off power includes.
 
 A later ECO that places cells in the base layers takes decap cells out for
 the room it needs, and the ECO flow's placement counts them as free sites.
+
+Release 2.0 derives the need again at its own power, from sign-off run
+``v2`` by ``make v2-decoupling``, with the model above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - basis
+   * - dynamic power
+     - 23.05 mW
+     - power less leakage
+   * - charge per ``clk_core`` cycle
+     - 155.8 pC
+     - power x 7.299 ns / 1.08 V
+   * - switched capacitance per cycle
+     - 144.2 pF
+     - charge / supply
+   * - net capacitance
+     - 755.6 pF
+     - 383.3 pF of wire and 372.3 pF on 114,766 input pins
+   * - own decoupling
+     - 305.7 pF
+     - half of the net capacitance that does not switch
+   * - droop without decap cells
+     - 510 mV
+     - charge / own decoupling
+   * - capacitance for a 10% droop
+     - 1,442 pF
+     - charge / 108 mV
+   * - decap capacitance needed
+     - 1,136 pF
+     - less the own decoupling
+
+Because release 2.0 is a new layout, the layout flow places its decap cells
+before detailed routing (``flow/v2_decap.tcl``), in every free site, widest
+first, so the router sees them. It placed 46,179 ``sg13g2_decap_8`` and
+6,489 ``sg13g2_decap_4``, 52,668 cells and 2,372 pF by the estimate above,
+against 49,578 cells and 2,229 pF in releases 1.2 and 1.3. With them the
+one-cycle droop is 155.8 pC / (305.7 + 2,372 pF) = 58 mV, 5.4% of the
+supply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - decap capacitance (pF, estimate)
+   * - around the SRAMs
+     - 91.5
+   * - butterfly multipliers
+     - 381.5
+   * - rebuild multipliers
+     - 414.1
+   * - sample front
+     - 547.9
+   * - other logic
+     - 937.1
+   * - total
+     - 2,372
+
+The need above comes from the workload in ``func``, where the clock gates
+cut the power. In ``shift`` every gate is open, and in ``capture`` the
+pulses come at the full ``clk_core`` rate with the toggle activity of the
+test data. With the mode power estimates of release 2.0 (``make
+v2-mode-power``, toggle activity 0.5, Cayenne-SIC integration, section
+Power by mode) the same model gives the figures below, all of them
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - charge per cycle
+     - droop over 2,678 pF
+     - decap for a 10% droop
+   * - ``shift`` edge, 21.5 mW at 40 ns
+     - 796 pC
+     - 297 mV, 27.5%
+     - 7,067 pF
+   * - ``capture`` pulse, 112 mW at 7.299 ns
+     - 757 pC
+     - 283 mV, 26.2%
+     - 6,703 pF
+
+Both exceed the 10% limit by this model. The model leaves out the grid's
+supply within the cycle, so it is pessimistic, most of all for the 40 ns
+shift cycle, but no dynamic drop analysis was run to bound the real droop.
+Every free site already holds a decap cell, so the block cannot meet the
+limit in these modes, and it is a condition on the test patterns instead.
+At 10% the 2,678 pF allow 289 pC per cycle. Scaled from the estimates'
+activity of 0.5, that is a toggle activity of 0.18 in ``shift`` and 0.19 in
+``capture``, or 0.14 and 0.16 for the scan data if the clock power (2.52
+and 11.3 mW) is taken as fixed. The integration notes pass the second pair
+to the chip's test program.
+
+Power
+=====
+
+Release 2.0 must draw at most 27.0 mW on the workload at the slow corner in
+``func``. Release 1.3 draws 30.33 mW there (sign-off run ``eco3``), and
+release 2.0 draws 23.106 mW (sign-off run ``v2``). Release 2.0 gates the
+clocks of the enable registers that no unit gate covers, holds the SRAM
+inputs between accesses, and builds its layout again from synthesis with
+release 1.0's settings. The savings below are estimates from release 1.3's
+figures alone, and the result is measured on release 2.0's sign-off run.
+
+Budget of release 1.3
+---------------------
+
+The run record Power of release 1.3 by class and unit splits the power of
+run ``eco3`` as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - mW
+   * - clock tree ahead of the clock gates
+     - 5.041
+   * - clock tree after the clock gates
+     - 1.030
+   * - unit clock gates (66) and OCC pulse gates (2)
+     - 0.131
+   * - flop clock pins
+     - 5.065
+   * - flop data
+     - 8.353
+   * - SRAMs
+     - 5.214
+   * - logic
+     - 4.957
+   * - hold delay cells
+     - 0.529
+   * - decap, fill, tie, antenna and unused spare cells
+     - 0.010
+   * - total
+     - 30.331
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - mW
+     - flop mW
+     - flop mW behind no unit gate
+   * - ``u_core.u_bfly``
+     - 10.129
+     - 5.522
+     - 2.302
+   * - ``u_core.u_rebuild``
+     - 3.404
+     - 2.959
+     - 2.187
+   * - ``u_front``
+     - 1.747
+     - 1.718
+     - 0.390
+   * - ``u_cfg``
+     - 1.221
+     - 1.211
+     - 1.207
+   * - ``u_sbuf``
+     - 1.190
+     - 0.973
+     - 0.973
+   * - ``u_core.u_peak``, ``u_core.u_seq``, ``u_core.u_rptq``
+     - 0.915
+     - 0.884
+     - 0.519
+   * - clock tree
+     - 6.079
+     -
+     -
+   * - other
+     - 5.646
+     - 0.150
+     - 0.150
+   * - total
+     - 30.331
+     - 13.418
+     - 7.730
+
+The clock network takes 11.27 mW. Of the 1,951 enable bits, those in banks
+of 4 bits or more with a duty below 1% draw 1.68 mW, and the SRAM read data
+registers, loaded on 9% to 30% of the cycles, 1.24 mW, nearly all on
+ungated clocks. Every SRAM is enabled only on an access. The two sample
+buffer SRAMs are accessed on fewer than 1% of the cycles and still draw
+0.108 mW each.
+
+Measures
+--------
+
+Release 2.0 takes four measures. Each saving below is an estimate from
+release 1.3's tables, with the arithmetic in the following subsections.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - change
+     - estimated saving (mW)
+   * - bank clock gates
+     - a gate on each enable of a register word of 4 bits or more that no
+       unit gate covers
+     - 1.39 at the flop clock pins, less 0.12 for the gates
+   * - SRAM input registers
+     - address, data and mask registers load only for an access
+     - 0.94 at the flop clock pins and 0.77 at the SRAMs
+   * - clock tree for gated clocks
+     - sinks behind the bank gates leave the tree ahead of the gates
+     - 2.97
+   * - repair settings
+     - release 1.0's
+     - none estimated (the repair after routing made no change, see
+       Repair settings)
+   * - total
+     -
+     - 5.95, so 24.38 mW for release 2.0
+
+The estimate counts no saving in flop data, logic or hold delay cells.
+
+Bank clock gates
+~~~~~~~~~~~~~~~~
+
+An open tool's clock gate pass ahead of synthesis (``flow/clock_gates.tcl``)
+puts one ``sg13g2_slgcp_1``, the kit's scan-enabled latch gate and the cell
+of the unit gates, on the enable of every register word of
+``GATE_BANK_BITS`` (4) bits or more that is not already behind a unit gate.
+Words that share an enable share a gate, so 73 words take 64 gates,
+``clock_gate_0`` to ``clock_gate_63``. The ``clk_cfg`` registers are
+included. A word behind a unit gate gets no second gate, because two gates
+in series left the equivalence proof undecided, and the unit gates are
+kept.
+
+The bank width of 4 bits was set, not derived, and words narrower than
+4 bits keep their enable multiplexers. By the figures of this section a
+narrower bank would pay as well. A gate (8.16 x 3.78 um, 30.8 um2) is
+smaller than the two ``sg13g2_mux2_1`` (4.8 x 3.78 um each) of a 2-bit
+word (36.3 um2). At a duty below 1% a 2-bit ``clk_core`` word saves
+2 x 2.31 uW at its clock pins and 2 x 2.67 uW of tree share (section Clock
+tree for gated clocks), less 1.9 uW for the gate and 2.67 uW for the gate's
+own tree sink, about 5 uW net, and a 3-bit word about 10 uW. Release 2.0's
+RTL has 46 enable banks narrower than 4 bits, 44 of them (68 bits) behind
+no gate. Costed in the same way with their duties and the clock pin power of
+each bank in run ``v2`` (``make power-2.0``), the 31 of them that would pay
+save about 0.1 mW together (estimate), 0.5% of release 2.0's power. They
+were not gated, and each would add a gate, a tree leaf and a clock gating
+check.
+
+In release 1.3's bank table an ungated ``clk_core`` bank of 32 bits draws
+0.074 mW at its clock pins, 2.31 uW a bit at 137 MHz, and a ``clk_cfg``
+bank of 46 bits 0.053 mW, 1.15 uW a bit. A gate stops that power on every
+edge at which its enable is low, so a bank saves bits x power per bit x
+(1 - duty). Release 1.3 has 861 enable bits in banks of 4 bits or more
+outside the unit gates, the bits of its duty table less its gated flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - banks
+     - bits
+     - duty
+     - saving
+     - mW
+   * - work SRAM read data (4)
+     - 128
+     - 0.3039, 0.2505
+     - 64 x 2.31 uW x (0.696 + 0.750)
+     - 0.214
+   * - reference and residual read data (4)
+     - 128
+     - 0.1013, 0.0945
+     - 64 x 2.31 uW x (0.899 + 0.906)
+     - 0.267
+   * - others below 0.01
+     - 513
+     - below 0.01
+     - 0.861 mW clock pins of the duty class x 1.643 / 1.681 (its ungated
+       share) x 0.99
+     - 0.833
+   * - others from 0.01 to 0.5
+     - 74
+     - 0.01 to 0.5
+     - 19 x 2.31 uW x 0.99, and 0.072 mW x 0.5
+     - 0.079
+   * - duty 0.5 and above
+     - 18
+     - 0.5 and above
+     - not counted
+     - 0
+   * - total
+     - 861
+     -
+     -
+     - 1.39
+
+The gates themselves draw power on every edge. At the 1.9 uW of a unit gate
+in release 1.3 (0.124 mW over 66), 64 gates take 0.12 mW.
+
+SRAM input registers
+~~~~~~~~~~~~~~~~~~~~
+
+The power patch set of release 2.0 changes the SRAM wrappers only. In the
+single-port wrapper ``mem_addr`` loads only on ``rd_req`` or ``wr_req``, and
+``mem_din`` and ``mem_mask`` only on ``wr_req``. In the two-port wrapper
+``write_addr`` and ``write_data`` load only on ``wr_req``, and ``read_addr``
+only on ``rd_req``. Every register is kept, the ports behave as before, and
+the locked testbench passes unchanged (18 of 18 in run ``v2``). The change
+makes 480 register bits that loaded on every cycle in release 1.3 into
+enable registers, and the clock gate pass puts them behind bank gates.
+Enables in the sample front were tried and dropped, because their registers
+sit behind unit gates, where a second gate left the proof undecided.
+
+Their clock pins save bits x power per bit x (1 - duty), with the duty of
+the SRAM pin that the register feeds, from release 1.3's SRAM table.
+``clk_smp`` runs at 122.9 MHz, so a bit there draws 2.07 uW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - bits
+     - duty
+     - mW
+   * - work SRAM address
+     - 32
+     - ``MEN`` 0.6078, 0.5544
+     - 0.031
+   * - work SRAM data
+     - 128
+     - ``WEN`` 0.3039
+     - 0.206
+   * - residual SRAM address
+     - 16
+     - ``MEN`` 0.1486
+     - 0.032
+   * - residual SRAM data
+     - 64
+     - ``WEN`` 0.0540
+     - 0.140
+   * - reference SRAM address
+     - 16
+     - ``MEN`` 0.1030
+     - 0.033
+   * - reference SRAM data and mask
+     - 128
+     - ``WEN`` 0.0017
+     - 0.296
+   * - sample buffer read address
+     - 16
+     - ``REN`` 0.0068
+     - 0.037
+   * - sample buffer write address and data, ``clk_smp``
+     - 80
+     - ``WEN`` 0.0075
+     - 0.165
+   * - total
+     - 480
+     -
+     - 0.94
+
+At the SRAMs, an input that holds between accesses is taken to save what a
+sample buffer SRAM draws with almost no access, 0.108 mW, times the share of
+cycles without an access. Over the ten SRAMs (1 - accesses per clock) sums
+to 7.16, which gives 0.77 mW. This assumes that every SRAM's inputs toggled
+like those of the sample buffer in release 1.3, which its power record did
+not measure.
+
+Clock tree for gated clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 builds its tree with release 1.0's settings (section Floorplan,
+Clocking), places the bank gates beside their registers and builds the
+leaves behind them like any leaf. In release 1.3 the 5.041 mW of tree ahead
+of the unit gates fed 1,891 sinks (1,811 flops, two lockup latches, 12 SRAM
+clock pins and 66 unit gates, counted in its final netlist), 2.67 uW a sink.
+A sink behind a bank gate takes that share only on the edges at which its
+enable is high. Summed over the bits that the gates take, with the duties
+above, (1 - duty) is 762 for the enable banks and 414 for the SRAM input
+registers, and the 64 gates are new sinks clocked on every edge, so the
+saving is (762 + 414 - 64) x 2.67 uW = 2.97 mW. The share per sink treats
+the trunk and the upper levels as if they shrank with the sinks, so this
+figure is an upper bound.
+
+Repair settings
+~~~~~~~~~~~~~~~
+
+Release 2.0 keeps release 1.0's repair settings, which aim repair after
+routing at 0.6 ns of setup and 0.1 ns of hold slack, with
+``HOLD_SLACK_MARGIN`` 0.1. No saving was estimated for them, and the
+0.529 mW of hold delay cells of release 1.3 is kept in the estimate.
+
+In release 2.0 the repair after routing made no change. The decap cells are
+placed in every free site before detailed routing, so the hold buffers of
+the repair's first round could not be legalized, and the round was undone.
+The flow estimated +0.499 ns of setup and +0.004 ns of hold slack after
+routing, and sign-off run ``v2`` measured +0.437 ns and +0.075 ns, so hold
+is met but short of the 0.1 ns aim. Every hold delay cell of release 2.0
+comes from the repairs before detailed routing. Two trials of power
+recovery, one after the tree's repair and one in the repair after routing,
+saved 0.002 mW and nothing (run record of ``v2``), and neither was
+adopted.
+
+Margin
+------
+
+The goal leaves 27.0 - 24.38 = 2.62 mW, 10.7% of the estimate, for what the
+estimate cannot see.
+
+* Layouts of the same RTL differ. Release 1.0's RTL drew 29.526 mW in
+  sign-off run ``signoff-pass`` and 30.097 mW in run ``closure``, two
+  layouts from different flow settings, a spread of 0.57 mW (1.9%).
+* The tree term is the largest and the weakest. If only half of it scales
+  with the sinks, the saving is 1.48 mW smaller and the estimate 25.86 mW.
+* Glitch power is in no figure. Sign-off takes its activity from a
+  simulation without cell delays, and glitch power was not measured for any
+  release.
+
+With the layout spread and half the tree term the estimate reaches
+26.43 mW, which leaves 0.57 mW, 11% of release 1.3's logic power, for glitch
+power and the error of the other terms.
+
+Cost
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cost
+   * - timing
+     - 64 more clock gating checks, each with less than a period (section
+       Clock gating check). Each gate adds its own delay to its registers'
+       insertion delay, 0.143 to 0.258 ns at the slow corner, which the tree
+       takes up (section Floorplan, Clocking). Run ``v2`` has +0.437 ns of
+       setup slack (release 1.3: +0.543 ns), on a path from the rebuilder's
+       tap counter to a kernel sum (``u_core.u_rebuild.count_q[0]`` to
+       ``g_tap[0].u_conv.a_sum_q[17]``), and +0.075 ns of hold slack
+       (release 1.3: +0.110 ns).
+   * - area
+     - 64 gates of 30.8 um2, 1,974 um2. The enable multiplexers of the 861
+       release 1.3 bits go, about 15,600 um2 at the size of
+       ``sg13g2_mux2_1`` (estimate). The 64 tie cells that held the gates'
+       ``SCE`` low are removed. Run ``v2`` has 37,104 synthesized cells and
+       768,776 um2 of cells against 39,095 and 794,355 um2 in release 1.3,
+       with 720 spare cells in place of 876.
+   * - test
+     - The pass ties each gate's ``SCE`` low, and the floorplan step
+       (``flow/v2_floorplan.tcl``) connects the 64 ``SCE`` pins to
+       ``scan_en``. ``shift`` clocks every flop, and ``capture`` follows the
+       enables as the RTL does, so test pattern generation must model the
+       gates. The chains are stitched again (section Clocks, modes and
+       resets, Scan chains), and release 1.3's patterns do not load. The
+       equivalence proofs hold ``scan_en`` at 0 and take each gate as its
+       bank's enable, so the scan path rests on the scan shift check. Fault
+       coverage was not measured. With every gate open in ``shift`` the
+       one-cycle droop exceeds 10%, so the patterns must keep the scan
+       toggle activity low (section Floorplan, Decoupling).
+
+Clock gating check
+------------------
+
+Every bank and unit gate is the latch-based ``sg13g2_slgcp_1``. Its latch is
+open while ``CLK`` is low, and ``GATE`` is checked against the rising edge of
+``CLK``, setup before it and hold after it, with the uncertainty of the
+constraints (3% of the period for setup, 0.219 ns on ``clk_core``, and
+0.05 ns for hold). ``SCE`` is ``scan_en``, a constant in ``func`` and
+``capture``, so only ``GATE`` is checked in the two modes that gate.
+
+A gate stands above the leaf buffers of its cluster, so its ``CLK`` sees an
+edge a lead L earlier than its registers do. An enable launched by one of
+those registers must reach ``GATE`` within T - L - setup - uncertainty of
+the register's clock edge, where a path between two flops of one cluster
+has T - setup - uncertainty. For hold, the path from the register's clock
+pin to ``GATE`` must take at least hold + 0.05 ns - L, so the lead works
+for it. L below is the gate's ``CLK`` arrival against the mean arrival at
+the clock pins that it drives, read by the timer on release 2.0's final
+database in ``func`` with the slow and fast parasitics of run ``v2``. The
+setup and hold of ``GATE`` were read on four of the worst paths, and they
+follow the slews at the gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - setup, slow corner (ns)
+     - hold, fast corner (ns)
+   * - lead L, bank gates
+     - 0.283 to 0.725
+     - 0.109 to 0.264
+   * - lead L, unit gates
+     - 0.363 to 0.715
+     - 0.139 to 0.261
+   * - setup or hold of ``GATE``
+     - 0.130 to 0.225
+     - -0.041 to -0.032
+   * - uncertainty
+     - 0.219
+     - 0.05
+   * - budget, ``clk_core`` (T = 7.299 ns)
+     - 7.299 - 0.725 - 0.225 - 0.219 = 6.130 from the register's clock pin
+       to ``GATE``
+     - at least -0.032 + 0.05 - 0.109 = -0.091, met by any path
+
+``clk_core`` and ``clk_smp`` keep their periods in ``capture``, where their
+gates see the OCC pulses, so the budget of ``func`` holds there. The gates
+of ``clk_cfg`` registers see 14.598 ns in ``func`` and ``clk_scan`` (40 ns)
+in ``capture``. A register outside the gate's cluster has its own clock
+arrival, which the timer takes.
+
+The clock gating check (``make v2-gate-checks``) times all 130 functional
+gates, 64 bank gates and 66 unit gate clones, in ``func`` and ``capture``
+with the slow and fast parasitics of run ``v2``, and fails on a gate
+without a timed enable or with a negative slack, as it does on a doctored
+table (``make v2-gate-checks-fails``). It passed with the worst slacks
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - check
+     - slack (ns)
+     - gate
+     - enable from
+   * - ``func``, slow
+     - setup
+     - +1.398
+     - ``u_core.u_rptq.u_gate.u_icg``
+     - port ``rpt_ready``
+   * - ``func``, slow, bank gates
+     - setup
+     - +2.566
+     - ``clock_gate_31``
+     - ``u_core.u_bfly.count[2]``
+   * - ``func``, fast
+     - hold
+     - +0.259
+     - ``clock_gate_38``
+     - ``u_sbuf.u_sbuf0.read_done``
+   * - ``capture``, slow
+     - setup
+     - +2.858
+     - ``clock_gate_32``
+     - ``u_core.u_peak.step_q[0]``
+   * - ``capture``, fast
+     - hold
+     - +0.259
+     - ``clock_gate_38``
+     - ``u_sbuf.u_sbuf0.read_done``
+
+The worst setup is a port path. ``rpt_ready`` arrives 3.3 ns after the mean
+clock arrival (Cayenne-SIC integration, section Port budgets) and reaches
+the report queue's unit gate through its input buffer and six more cells.
+The worst hold is a direct wire from ``read_done`` to ``GATE``. Its register
+sees the edge 0.078 ns after the gate and has 0.132 ns of clock-to-output
+delay, which covers the gate's hold with 0.259 ns to spare. In ``shift``
+``scan_en`` reaches the gates' ``SCE`` pins with +16.158 ns of setup at the
+slow corner and +0.557 ns of hold at the fast corner, read by the timer in
+the same way.
+
+Measured result
+---------------
+
+Power by class on the workload at the slow corner, from run ``eco3`` for
+release 1.3 (its power record) and from run ``v2`` for release 2.0 by
+``make power-2.0``, in mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - release 1.3
+     - release 2.0
+     - change
+   * - clock tree ahead of the clock gates
+     - 5.041
+     - 2.712
+     - -2.329
+   * - clock tree after the clock gates
+     - 1.030
+     - 1.465
+     - +0.435
+   * - unit clock gates (66)
+     - 0.124
+     - 0.124
+     - 0
+   * - bank clock gates (64)
+     - 0
+     - 0.110
+     - +0.110
+   * - OCC pulse gates (2)
+     - 0.007
+     - 0.007
+     - 0
+   * - flop clock pins
+     - 5.065
+     - 2.686
+     - -2.379
+   * - flop data
+     - 8.353
+     - 6.361
+     - -1.992
+   * - SRAMs
+     - 5.214
+     - 4.632
+     - -0.582
+   * - logic
+     - 4.957
+     - 4.855
+     - -0.102
+   * - hold delay cells
+     - 0.529
+     - 0.144
+     - -0.385
+   * - decap, fill, tie and antenna cells
+     - 0.009
+     - 0.010
+     - +0.001
+   * - unused spare cells
+     - 0.001
+     - 0.000
+     - -0.001
+   * - total
+     - 30.331
+     - 23.106
+     - -7.225
+
+The measured saving is 7.22 mW against 5.95 mW estimated. The flop clock
+pins fell by 2.38 mW against 2.33 mW estimated, and the SRAMs by 0.58 mW
+against 0.77 mW, all of it at the address, data and mask pins, since the
+enable duty of every SRAM is unchanged (the sample buffer SRAMs fell from
+0.108 to 0.003 mW each). The tree ahead of the gates fell by 2.33 mW and the
+tree after them rose by 0.44 mW, a net 1.89 mW against the 2.97 mW upper
+bound. Flop data, hold delay cells and logic fell by 2.48 mW together,
+which the estimate did not count. The hold delay cells fell from 1,002 to
+969 and from 0.529 to 0.144 mW. The repair after routing made no change
+(section Repair settings), and why the cells draw less was not analysed.
+In release 2.0 every enable bank of 4 bits or more is behind a gate, and
+the ungated ones draw 0.002 mW. The largest unit falls are ``u_core.u_rebuild``
+(3.404 to 1.634 mW), ``u_sbuf`` (1.190 to 0.297 mW) and ``u_cfg``
+(1.221 to 0.490 mW).
+
+Not checked
+-----------
+
+* Glitch power, as above.
+* The estimate's bases: the share per sink of the tree, the idle power of
+  an SRAM taken from the sample buffer, and the clock pin power per bit of
+  the duty classes whose clock the table does not give.
+* Power in ``shift`` and ``capture`` is an estimate with a uniform
+  activity (Cayenne-SIC integration, section Supply), and its droop comes
+  from the one-cycle model alone. By that model both modes exceed the 10%
+  limit (section Floorplan, Decoupling), and no dynamic drop analysis was
+  run.
+* Banks narrower than 4 bits were not gated, and no trial measured what
+  they would save.

@@ -177,3 +177,32 @@ SRAMs inside the core. The record of each run gives the cause and the fix.
      - 0 in the scratch route
      - 0
      - 1,382,796
+   * - ``power-1.3`` (sign-off run ``eco3``)
+     - power by class, unit, enable bank and SRAM from the run's
+       per-instance power, nothing rebuilt
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - 1,382,796
+   * - ``v2`` (release 2.0, first run, record commit e37cb0a)
+     - synthesis to GDS in release 1.3's outline and pins, whole sign-off
+       run, SIGNOFF PASS at 23.104 mW, then the views' Liberty check
+       failed on ``scan_in[6]``
+     - +0.461
+     - 0.000
+     - +0.076 (fast)
+     - 0
+     - 0
+     - 1,357,674
+   * - ``v2`` (release 2.0, second run, record commit ca5130a)
+     - synthesis to GDS in release 1.3's outline and pins, tree stage
+       rebuilt with port cells at their pins, whole sign-off run, SIGNOFF
+       PASS at 23.106 mW
+     - +0.437
+     - 0.000
+     - +0.075 (fast)
+     - 0
+     - 0
+     - 1,357,217
