@@ -62,6 +62,20 @@ Four measures were planned for one new layout. Three of them took effect.
    write address and data load only on a write request and the read address
    only on a read request. Every register is kept, the macro reads these
    pins only with its enables, and the ports behave as in release 1.3.
+   The report lines that call for it are those of run ``power-1.3``
+   (``make power-1.3``, SRAM table, columns SRAM, port, clock MHz, ``MEN``,
+   ``REN`` and ``WEN`` duty, accesses per clock, ``MEN`` without access,
+   mW). A sample buffer SRAM is enabled on under 1% of its cycles and still
+   draws 0.108 mW, and every SRAM's enable already follows its accesses,
+   so the power left at the SRAMs comes from inputs that toggle between
+   accesses::
+
+      u_sbuf.u_sbuf0.u_mem     A  122.9  0.0075  0.0000  0.0075  0.0075  +0.0000  0.108
+      u_sbuf.u_sbuf0.u_mem     B  137.0  0.0068  0.0068  0.0000  0.0068  +0.0000
+      u_core.u_bfly.u_work0.u_mem  A  137.0  0.6078  0.3039  0.3039  0.6078  -0.0000  1.224
+
+   In run ``v2`` the two sample buffer SRAMs draw 0.003 mW each and the
+   work SRAMs 1.011 to 1.177 mW, with the same enable duties.
 #. Repair with release 1.0's settings. The post-route repair is set to aim
    at 0.6 ns of setup and 0.1 ns of hold slack (``HOLD_SLACK_MARGIN`` 0.1).
    In release 2.0 it made no change, because the decap cells fill every
