@@ -177,6 +177,15 @@ SRAMs inside the core. The record of each run gives the cause and the fix.
      - 0 in the scratch route
      - 0
      - 1,382,796
+   * - ``release-2.0`` (commit ca5130a)
+     - GDS of all five releases, make signoff and the release run of
+       release 2.0, SIGNOFF PASS
+     - +0.437
+     - 0.000
+     - +0.075 (fast)
+     - 0
+     - 0
+     - 1,357,217
    * - ``power-1.3`` (sign-off run ``eco3``)
      - power by class, unit, enable bank and SRAM from the run's
        per-instance power, nothing rebuilt
