@@ -67,7 +67,7 @@ module report_wait_props (
     waited_bit_written: assert (waited_bit == written);
   end
 
-  // induction helpers
+  // invariants that close the induction
   always_comb begin
     known_state: assert (state_known);
     open_while_sequencing: assert (open == sequencing);
