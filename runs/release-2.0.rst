@@ -13,7 +13,8 @@ own checks, its whole sign-off run, the clock and clock gating checks on its
 parasitics, the decoupling figures, the power tables, the mode power, the
 report-wait proof and release 2.0's hand-off views with their checks. It
 then ran ``signoff run signoff/cayenne_v2.toml -j 8 --release``. Later
-commits change documents and ``tools/README.rst`` only.
+commits change documents, ``tools/README.rst`` and one comment of the
+report-wait proof's properties, and no build input.
 
 ::
 
