@@ -20,10 +20,16 @@ VIEWER_EXE ?= openroad
 # sign-off resistance and 4% more capacitance.
 EXTRACT_EXE ?= openroad
 
-# a fifth argument names another layout configuration, a sixth other tree builder arguments
+# a fifth argument names another layout configuration, a sixth other tree builder arguments, a
+# seventh a script after detailed routing that sources the repair (ROUTE_REPAIR_TCL) itself
+ROUTE_REPAIR_TCL := $(ROOT)/tools/route_repair.tcl
 layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(or $(5),$(ROOT)/flow/config.mk) OPENROAD_EXE=$(LAYOUT_EXE) CTS_ARGS='$(or $(6),$(CTS_ARGS))' \
-  POST_DETAIL_ROUTE_TCL=$(ROOT)/tools/route_repair.tcl \
+  POST_DETAIL_ROUTE_TCL=$(or $(7),$(ROUTE_REPAIR_TCL)) ROUTE_REPAIR_TCL=$(ROUTE_REPAIR_TCL) \
   WORK_HOME=$(1) FLOW_VARIANT=$(2) CAYENNE_NETLIST=$(3) CAYENNE_SDC=$(4) \
   -o $(1)/results/ihp-sg13g2/cayenne/$(2)/1_2_yosys.v \
   -o $(1)/results/ihp-sg13g2/cayenne/$(2)/1_2_yosys.sdc
+
+# The routed repair takes back a round that it could not finish (RCX-0912, "Round N undone"), and
+# the flow goes on. Where a release calls that an error, this fails on the step's log.
+repair_undone_check = test -s $(1) && ! grep -H 'RCX-0912' $(1)

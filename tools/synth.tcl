@@ -37,7 +37,12 @@ close $list
 # a netlist from the clock gate pass has its parameters applied already
 set parameters [expr { $taps eq "-" ? {} : [list -parameter KERNEL_TAPS=$taps] }]
 read_rtl -top $top {*}$parameters -ignore_assertions {*}$sources
-read_sdc $sdc
+# a speed grade's mode file reads the shared constraints from the folder above its own
+if { [info exists ::env(CONSTRAINTS_DIR)] } {
+  read_sdc -read_dir $::env(CONSTRAINTS_DIR) $sdc
+} else {
+  read_sdc $sdc
+}
 
 # stages guide the equivalence check and leave the netlist as it is
 file delete -force $report_dir/stages
