@@ -233,6 +233,7 @@ ci:
 	signoff run signoff/cayenne_eco3.toml --only lock,design,bench --out build/signoff/ci-$(ECO3)
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory ci-v2
+	$(MAKE) --no-print-directory ci-v3
 
 # every bench run in the four-state simulator
 bench-sim:
@@ -1049,3 +1050,146 @@ v2-mode-power:
 	mkdir -p $(V2_BUILD)/checks/power
 	$(foreach mode,shift capture,$(call v2_mode_power,$(mode)))
 	grep -H -E "^(Total|Clock|Sequential|Combinational|Macro)" $(V2_BUILD)/checks/power/shift.txt $(V2_BUILD)/checks/power/capture.txt
+
+# Release 3.0: release 2.0's function at 160 MHz in its outline and pins. Its RTL is release 2.0's
+# with the timing patch set of eco/v3 on top, and its constraints are the 160 MHz grade's.
+V3 := v3
+V3_BUILD := $(ROOT)/build/$(V3)
+V3_SRC := $(V3_BUILD)/src
+V3_PATCHES := $(sort $(wildcard eco/v3/*.patch))
+V3_RTL_LIST := $(V3_BUILD)/rtl.f
+V3_SDC := $(ROOT)/constraints/grade160/func.sdc
+V3_GATED := $(V3_BUILD)/gates/cayenne.v
+V3_NETLIST := $(V3_BUILD)/synth/cayenne.v
+
+.PHONY: v3-src v3-gates v3-synth v3-equiv
+
+v3-src:
+	rm -rf $(V3_SRC).new
+	mkdir -p $(V3_SRC).new
+	cp -r rtl model tb tests design.json $(V3_SRC).new/
+	for patch in $(ECO_PATCHES) $(ECO3_PATCHES) $(V2_PATCHES) $(V3_PATCHES); do \
+	  patch -s -p1 -d $(V3_SRC).new < $$patch || exit 1; done
+	python3 scripts/eco_design.py $(V3_SRC).new/design.json --copy build/$(V3)/src \
+	  --clock clk_core=6.25 --clock clk_cfg=12.5 --sdc constraints/grade160/func.sdc
+	python3 $(V3_SRC).new/model/test_model.py
+	python3 $(V3_SRC).new/tests/gen_cases.py
+	rm -rf $(V3_SRC)
+	mv $(V3_SRC).new $(V3_SRC)
+	python3 -c 'import json; print("\n".join("$(ROOT)/" + f for f in json.load(open("$(V3_SRC)/design.json"))["files"]))' \
+	  > $(V3_RTL_LIST)
+
+$(V3_RTL_LIST):
+	$(MAKE) --no-print-directory v3-src
+
+$(V3_GATED): $(V3_RTL_LIST) flow/clock_gates.tcl
+	mkdir -p $(dir $@)
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram \
+	  GATE_BANK_BITS=$(GATE_BANK_BITS) RTL_LIST=$(V3_RTL_LIST) KERNEL_TAPS=$(TAPS) GATE_REPORT_DIR=$(dir $@) \
+	  GATED_RTL=$@ yosys -q -l $(dir $@)gates.log -c flow/clock_gates.tcl
+	grep -A1 'CLOCK_GATE pass' $(dir $@)gates.log | tail -1
+	echo $@ > $(dir $@)gated.f
+
+v3-gates: $(V3_GATED)
+
+$(V3_NETLIST): $(V3_GATED) $(V3_SDC) $(SDC) $(wildcard constraints/*.tcl) $(SYNTH_SCRIPT)
+	mkdir -p $(dir $@)
+	$(call synthesize,$(TOP),$@,$(V3_SDC),$(dir $(V3_GATED))gated.f,-) > $(dir $@)synth.log 2>&1 || (tail -20 $(dir $@)synth.log; false)
+	grep -E 'FLOW-04|PROOF' $(dir $@)synth.log
+
+v3-synth: $(V3_NETLIST)
+
+v3-equiv: $(V3_NETLIST)
+	$(call prove_gated,$(V3_BUILD)/equiv/rtl,$(V3_NETLIST),$(V3_RTL_LIST),$(TAPS))
+
+# layout
+V3_LAYOUT := $(V3_BUILD)/layout
+V3_RESULTS := $(V3_LAYOUT)/results/ihp-sg13g2/cayenne/$(V3)
+V3_REPORTS := $(V3_LAYOUT)/reports/ihp-sg13g2/cayenne/$(V3)
+V3_LOGS := $(V3_LAYOUT)/logs/ihp-sg13g2/cayenne/$(V3)
+V3_FINAL := $(V3_BUILD)/final
+V3_CTS_ARGS ?=
+v3_layout = $(call layout,$(V3_LAYOUT),$(V3),$(V3_NETLIST),$(V3_SDC),$(ROOT)/flow/v3.mk,$(V3_CTS_ARGS),$(ROOT)/flow/v3_route.tcl)
+
+.PHONY: v3-place v3-cts v3-route v3-final
+
+$(V3_RESULTS)/1_2_yosys.v: $(V3_NETLIST)
+	mkdir -p $(dir $@)
+	cp $(V3_NETLIST) $@
+	cp $(V3_SDC) $(V3_RESULTS)/1_2_yosys.sdc
+
+v3-place: $(V3_RESULTS)/1_2_yosys.v
+	$(v3_layout) place
+	LAYOUT_DB=$(V3_RESULTS)/3_place.odb LAYOUT_DEF=$(V3_BUILD)/placed.def $(LAYOUT_EXE) -exit flow/write_def.tcl
+
+v3-cts: v3-place
+	$(v3_layout) cts
+
+# A repair round after detailed routing that is undone stops the flow.
+v3-route: v3-cts
+	$(v3_layout) route
+	$(call repair_undone_check,$(V3_LOGS)/5_2_route.log)
+
+# The routed netlist is proven equal to the synthesized one, and that to the RTL, before the final
+# database is written.
+v3-final: v3-route
+	$(MAKE) --no-print-directory v3-equiv
+	LAYOUT_DB=$(V3_RESULTS)/5_route.odb LAYOUT_NETLIST=$(V3_BUILD)/routed.v $(LAYOUT_EXE) -exit flow/write_netlist.tcl
+	$(call prove_layout,$(V3_BUILD)/equiv/routed,$(V3_NETLIST),$(V3_BUILD)/routed.v)
+	$(v3_layout) finish
+	mkdir -p $(V3_FINAL)
+	cp $(V3_RESULTS)/6_final.def $(V3_FINAL)/cayenne.def
+	cp $(V3_RESULTS)/6_final.v $(V3_FINAL)/cayenne.v
+	cp $(V3_RESULTS)/6_final.gds $(V3_FINAL)/cayenne.gds
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(V3_FINAL)/cayenne.def LAYOUT_IMAGE=$(V3_FINAL)/cayenne.png \
+	  $(VIEWER_EXE) -exit flow/picture.tcl
+
+# own checks on release 3.0's final netlist and layout
+V3_CHECKS := CHECK_NETLIST=$(V3_FINAL)/cayenne.v CHECK_DEF=$(V3_FINAL)/cayenne.def CHECK_OUT=$(V3_BUILD)/checks
+V3_SPEF ?=
+
+.PHONY: v3-checks v3-clock-skew v3-reach v3-ties v3-figures v3-pin-compare v3-pin-compare-fails
+
+v3-reach:
+	python3 scripts/spare_plan.py reach --def $(V3_FINAL)/cayenne.def --lef $(LAYOUT_LEFS) --reach $(SPARE_REACH) \
+	  --json $(V3_BUILD)/checks/reach.json
+
+v3-ties:
+	python3 scripts/spare_plan.py ties --netlist $(V3_FINAL)/cayenne.v --lef $(LAYOUT_LEFS)
+
+v3-figures:
+	python3 scripts/spare_plan.py figures --def $(V3_FINAL)/cayenne.def --lef $(LAYOUT_LEFS) --decap-prefix V3_DECAP_ \
+	  --start $(V2_FINAL)/cayenne.def --json $(V3_BUILD)/checks/figures.json
+
+# the outline and pins of release 2.0, which release 3.0 replaces in the chip; the comparison must
+# fail on release 2.0 against a copy with one pin moved by one grid step
+v3-pin-compare:
+	python3 scripts/pin_compare.py $(V2_FINAL)/cayenne.def $(V3_FINAL)/cayenne.def
+
+v3-pin-compare-fails:
+	sed 's/+ PLACED ( 595680 360 ) N ;/+ PLACED ( 595685 360 ) N ;/' $(V2_FINAL)/cayenne.def > $(V3_BUILD)/checks/pins_doctored.def
+	! python3 scripts/pin_compare.py $(V2_FINAL)/cayenne.def $(V3_BUILD)/checks/pins_doctored.def \
+	  > $(V3_BUILD)/checks/pins_doctored.log
+	grep -e 'axi_araddr\[10\] is' -e 'pins FAIL' $(V3_BUILD)/checks/pins_doctored.log
+
+v3-checks:
+	mkdir -p $(V3_BUILD)/checks
+	$(MAKE) --no-print-directory scan-shift reset-sim occ-check $(V3_CHECKS)
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(V3_FINAL)/cayenne.def NETLIST=$(V3_NETLIST)
+	$(MAKE) --no-print-directory v3-reach v3-ties v3-figures v3-pin-compare v3-pin-compare-fails
+
+v3-clock-skew:
+	$(MAKE) --no-print-directory clock-skew $(V3_CHECKS) CHECK_SPEF=$(V3_SPEF)
+
+# continuous integration of release 3.0's flow through placement, its checks and early sign-off
+.PHONY: ci-v3
+ci-v3:
+	$(MAKE) --no-print-directory v3-src
+	signoff run signoff/cayenne_v3.toml --only lock,design --out build/signoff/ci-$(V3)
+	$(MAKE) --no-print-directory v3-synth
+	rm -rf $(V3_LAYOUT)/*/ihp-sg13g2/cayenne/$(V3)
+	$(MAKE) --no-print-directory v3-place
+	$(MAKE) --no-print-directory flow-checks FLOW_CHECK_DB=$(V3_RESULTS)/3_place.odb BUILD=$(V3_BUILD) \
+	  FLOW_CHECK_MODES="$(foreach mode,func shift capture,$(mode) $(ROOT)/constraints/grade160/$(mode).sdc)"
+	$(MAKE) --no-print-directory v3-equiv
+	signoff run signoff/cayenne_v3.toml -j 4 --early $(V3_BUILD)/placed.def --out build/signoff/early-$(V3)

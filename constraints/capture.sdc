@@ -4,10 +4,11 @@ if {[info exists ::env(CONSTRAINTS_DIR)]} {
 }
 
 # clocks
-create_clock -name clk_core -period 7.299 [get_ports clk_core]
+source $sdc_dir/clocks.tcl
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_smp -period 8.138 [get_ports clk_smp]
 create_clock -name clk_scan -period 40.0 [get_ports clk_scan]
-set_clock_uncertainty -setup 0.219 [get_clocks clk_core]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk_core]
 set_clock_uncertainty -setup 0.245 [get_clocks clk_smp]
 set_clock_uncertainty -setup 1.2 [get_clocks clk_scan]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_smp clk_scan}]
@@ -39,9 +40,9 @@ source $sdc_dir/asynchronous.tcl
 # clk_core and clk_smp are asynchronous. The clk_scan capture pulse comes at least ten fast
 # cycles after scan_en falls, so paths between the clk_cfg flops and the OCC clocks get the
 # same bound as a crossing.
-set_max_delay 7.299 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks {clk_core clk_scan}]
-set_max_delay 7.299 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks {clk_smp clk_scan}]
-set_max_delay 7.299 -ignore_clock_latency -from [get_clocks clk_scan] -to [get_clocks {clk_core clk_smp}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks {clk_core clk_scan}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks {clk_smp clk_scan}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_scan] -to [get_clocks {clk_core clk_smp}]
 set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks {clk_core clk_scan}]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks {clk_smp clk_scan}]
 set_false_path -hold -from [get_clocks clk_scan] -to [get_clocks {clk_core clk_smp}]

@@ -8,12 +8,13 @@ if {[info exists ::env(CONSTRAINTS_DIR)]} {
 set layout_flow [expr {![info exists ::SIGNOFF_MODE] && ![info exists ::env(SIGNOFF_MODE)]}]
 
 # clocks
-create_clock -name clk_core -period 7.299 [get_ports clk_core]
+source $sdc_dir/clocks.tcl
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_smp -period 8.138 [get_ports clk_smp]
-create_clock -name clk_cfg -period 14.598 [get_ports clk_cfg]
-set_clock_uncertainty -setup 0.219 [get_clocks clk_core]
+create_clock -name clk_cfg -period $cfg_period [get_ports clk_cfg]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk_core]
 set_clock_uncertainty -setup 0.245 [get_clocks clk_smp]
-set_clock_uncertainty -setup 0.438 [get_clocks clk_cfg]
+set_clock_uncertainty -setup $cfg_setup_uncertainty [get_clocks clk_cfg]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_smp clk_cfg}]
 
 if {$layout_flow} {
@@ -74,7 +75,7 @@ source $sdc_dir/asynchronous.tcl
 # clk_smp crossings
 # clk_smp is asynchronous to clk_core and clk_cfg. Every path between them ends in a synchronizer
 # or in data that a synchronized pointer or enable qualifies, so it is bounded, not timed.
-set_max_delay 7.299 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks {clk_core clk_cfg}]
-set_max_delay 7.299 -ignore_clock_latency -from [get_clocks {clk_core clk_cfg}] -to [get_clocks clk_smp]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks {clk_core clk_cfg}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks {clk_core clk_cfg}] -to [get_clocks clk_smp]
 set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks {clk_core clk_cfg}]
 set_false_path -hold -from [get_clocks {clk_core clk_cfg}] -to [get_clocks clk_smp]

@@ -4,6 +4,7 @@ if {[info exists ::env(CONSTRAINTS_DIR)]} {
 }
 
 # clocks
+source $sdc_dir/clocks.tcl
 create_clock -name clk_scan -period 40.0 [get_ports clk_scan]
 set_clock_uncertainty -setup 1.2 [get_clocks clk_scan]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_scan]

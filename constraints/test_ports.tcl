@@ -3,4 +3,4 @@
 # times them with their budgets. The inputs get no clock and join the asynchronous inputs, and
 # the paths to the outputs get the same bound.
 lappend asynchronous_inputs {*}$held_inputs
-set_max_delay 7.299 -ignore_clock_latency -to $held_outputs
+set_max_delay $crossing_bound -ignore_clock_latency -to $held_outputs

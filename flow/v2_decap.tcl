@@ -49,6 +49,8 @@ foreach box $boxes {
   }
 }
 
+# Release 2.0 names its decap cells V2_DECAP_N, release 3.0 V3_DECAP_N (DECAP_PREFIX).
+set ::decap_prefix [expr { [info exists ::env(DECAP_PREFIX)] ? $::env(DECAP_PREFIX) : "V2_DECAP_" }]
 set ::decap_masters [list [$db findMaster sg13g2_decap_8] [$db findMaster sg13g2_decap_4]]
 set ::decap_counts {0 0}
 set ::decap_site $site_width
@@ -59,7 +61,7 @@ proc fill_gap { block from to row_x row_y orient } {
   set x [expr { $row_x + (($from - $row_x + $site - 1) / $site) * $site }]
   foreach master $::decap_masters kind {0 1} {
     while { $x + [$master getWidth] <= $to } {
-      set name V2_DECAP_[tcl::mathop::+ {*}$::decap_counts]
+      set name $::decap_prefix[tcl::mathop::+ {*}$::decap_counts]
       set decap [odb::dbInst_create $block $master $name]
       if { $decap eq "NULL" } {
         utl::error FLW 121 "$name exists already"

@@ -1,16 +1,4 @@
-# modes, macros, scan and crossings, shared by release 1.0 and its ECOs
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
+# macros, scan and crossings, shared by every release
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"

@@ -1,4 +1,4 @@
-include = ["signoff/cayenne.limits.toml", "signoff/cayenne.feeds.toml", "signoff/cayenne.common.toml"]
+include = ["signoff/cayenne.limits.toml", "signoff/cayenne.feeds.toml", "signoff/cayenne.common.toml", "signoff/cayenne.modes.toml"]
 design = "design.json"
 
 # clk_cfg is clk_core divided by two outside the block, rising edges aligned

@@ -1,4 +1,4 @@
-include = ["signoff/cayenne_eco1.limits.toml", "signoff/cayenne.feeds.toml", "signoff/cayenne.common.toml",
+include = ["signoff/cayenne_eco1.limits.toml", "signoff/cayenne.feeds.toml", "signoff/cayenne.common.toml", "signoff/cayenne.modes.toml",
            "signoff/cayenne_eco1.frozen.toml"]
 design = "build/eco1/src/design.json"
 
