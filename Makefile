@@ -1181,6 +1181,57 @@ v3-checks:
 v3-clock-skew:
 	$(MAKE) --no-print-directory clock-skew $(V3_CHECKS) CHECK_SPEF=$(V3_SPEF)
 
+# timing by class at the 160 MHz grade
+# A release's final database with the grade160 constraints, on the parasitics of the sign-off run
+# that SPEED_RUN names (by default the release's own), setup at the slow corner and hold at the
+# fast one. Each mode and corner is a job of its own, so that make -j4 runs four at a time.
+SPEED_OUT ?= $(ROOT)/build/speed
+SPEED_SDC_DIR ?= $(ROOT)/constraints/grade160
+SPEED_JOBS := $(foreach mode,func shift capture,$(mode)-slow $(mode)-fast)
+SPEED_DB_2.0 ?= $(V2_RESULTS)/6_final.odb
+SPEED_DB_3.0 ?= $(V3_RESULTS)/6_final.odb
+SPEED_SIGNOFF_2.0 := $(V2)
+SPEED_SIGNOFF_3.0 := $(V3)
+SPEED_LIBS_slow = $(SLOW_LIBS)
+SPEED_LIBS_fast = $(FAST_VIEW_LIBS)
+SPEED_SPEF_slow := slow_1p08V_125C
+SPEED_SPEF_fast := fast_1p32V_m40C
+SPEED_DELAY_slow := max
+SPEED_DELAY_fast := min
+speed_run = $(or $(SPEED_RUN),$(ROOT)/build/signoff/$(SPEED_SIGNOFF_$(1)))
+speed_job = mkdir -p $(SPEED_OUT)/$(1) && SPEED_LIBS="$(SPEED_LIBS_$(3))" SPEED_DB=$(SPEED_DB_$(1)) \
+  SPEED_SPEF=$(call speed_run,$(1))/parasitics/$(SPEED_SPEF_$(3)).spef SPEED_MODE=$(2) \
+  SPEED_SDC=$(SPEED_SDC_DIR)/$(2).sdc SPEED_DELAY=$(SPEED_DELAY_$(3)) SPEED_NEAR=0.1 \
+  SPEED_OUT=$(SPEED_OUT)/$(1)/$(2)_$(3).tsv $(TIMER) flow/speed_paths.tcl > $(SPEED_OUT)/$(1)/$(2)_$(3).log 2>&1 \
+  || { tail -5 $(SPEED_OUT)/$(1)/$(2)_$(3).log; exit 1; }
+
+SPEED_TARGETS := $(foreach release,2.0 3.0,$(addprefix speed-$(release)-,$(SPEED_JOBS)))
+.PHONY: speed-2.0 speed-3.0 $(SPEED_TARGETS)
+
+$(SPEED_TARGETS): speed-%:
+	$(call speed_job,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(word 3,$(subst -, ,$*)))
+
+speed-2.0 speed-3.0: speed-%: $(addprefix speed-%-,$(SPEED_JOBS))
+	python3 scripts/speed_table.py --dir $(SPEED_OUT)/$* --title "Release $* at the 160 MHz grade" \
+	  --db $(patsubst $(ROOT)/%,%,$(SPEED_DB_$*)) --parasitics $(notdir $(call speed_run,$*)) \
+	  --constraints $(patsubst $(ROOT)/%,%,$(SPEED_SDC_DIR)) --command "make speed-$*"
+
+# The table must fail on a report cut short, a line it cannot read, a run that stopped and a
+# missing report, each in a copy of release 2.0's tables.
+speed_doctored = rm -rf $(SPEED_OUT)/doctored/$(1) && mkdir -p $(SPEED_OUT)/doctored/$(1) && \
+  cp $(SPEED_OUT)/2.0/*_slow.* $(SPEED_OUT)/2.0/*_fast.* $(SPEED_OUT)/doctored/$(1)/ && \
+  cd $(SPEED_OUT)/doctored/$(1) && $(2) && cd $(ROOT) && \
+  ! python3 scripts/speed_table.py --dir $(SPEED_OUT)/doctored/$(1) --title doctored --db - --parasitics - \
+    --constraints - --command - > $(SPEED_OUT)/doctored/$(1).log && \
+  grep -H 'speed table FAIL' $(SPEED_OUT)/doctored/$(1).log
+
+.PHONY: speed-fails
+speed-fails:
+	$(call speed_doctored,cut,head -c $$(($$(stat -c %s func_slow.tsv) / 2)) func_slow.tsv > cut && mv cut func_slow.tsv)
+	$(call speed_doctored,unread,sed -i '2s/^-*[0-9.]*/x.y/' capture_slow.tsv)
+	$(call speed_doctored,stopped,sed -i '/^speed paths: [0-9]* endpoints/d' shift_fast.log)
+	$(call speed_doctored,missing,rm func_fast.paths)
+
 # continuous integration of release 3.0's flow through placement, its checks and early sign-off
 .PHONY: ci-v3
 ci-v3:
