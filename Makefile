@@ -17,7 +17,7 @@ REPORTS := $(LAYOUT)/reports/ihp-sg13g2/cayenne/$(VARIANT)
 
 .PHONY: synth floorplan place cts-trial early check-floorplan counts pictures clean \
   equiv equiv-layout flow-checks ci-flow ci
-.PHONY: bench-sim placed-netlist scan-shift reset-sim occ-check clock-skew own-checks
+.PHONY: bench-sim placed-netlist scan-shift reset-sim occ-check occ-check-fails clock-skew own-checks
 .PHONY: cts route final signoff-slack signoff
 
 # synthesis
@@ -271,6 +271,13 @@ reset-sim:
 
 occ-check:
 	python3 scripts/occ_check.py $(SIM_CHECK) --out $(CHECK_OUT)/occ $(USED_CHECK)
+
+occ-check-fails:
+	mkdir -p $(CHECK_OUT)/occ
+	sed '/ \\u_core\.u_seq\.u_gate\.u_icg /,/;/ s/\.SCE([^)]*)/.SCE()/' $(CHECK_NETLIST) > $(CHECK_OUT)/occ/doctored.v
+	! python3 scripts/occ_check.py --seed $(CHECK_SEED) --netlist $(CHECK_OUT)/occ/doctored.v --simulate '$(SIMULATE)' \
+	  --models $(SIM_MODELS) --out $(CHECK_OUT)/occ/doctored > $(CHECK_OUT)/occ/doctored.log
+	grep -e 'miss u_core.u_seq.u_gate.u_icg ' -e 'own-occ FAIL u_core.u_seq.u_gate.u_icg ' $(CHECK_OUT)/occ/doctored.log
 
 CHECK_LAYOUT ?= $(CHECK_DEF)
 CHECK_SPEF ?=
@@ -976,7 +983,7 @@ v2-decoupling:
 
 v2-checks:
 	mkdir -p $(V2_BUILD)/checks
-	$(MAKE) --no-print-directory scan-shift reset-sim occ-check $(V2_CHECKS)
+	$(MAKE) --no-print-directory scan-shift reset-sim occ-check occ-check-fails $(V2_CHECKS)
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(V2_FINAL)/cayenne.def NETLIST=$(V2_NETLIST)
 	$(MAKE) --no-print-directory v2-reach v2-ties v2-figures v2-pin-compare v2-pin-compare-fails
 
@@ -1174,7 +1181,7 @@ v3-pin-compare-fails:
 
 v3-checks:
 	mkdir -p $(V3_BUILD)/checks
-	$(MAKE) --no-print-directory scan-shift reset-sim occ-check $(V3_CHECKS)
+	$(MAKE) --no-print-directory scan-shift reset-sim occ-check occ-check-fails $(V3_CHECKS)
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(V3_FINAL)/cayenne.def NETLIST=$(V3_NETLIST)
 	$(MAKE) --no-print-directory v3-reach v3-ties v3-figures v3-pin-compare v3-pin-compare-fails
 

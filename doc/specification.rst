@@ -389,6 +389,14 @@ fast cycles after the fall, later than ``scan_en`` reaches any flop (the
 ``scan_en`` transitions and gives the ``clk_scan`` capture pulse for the cfg
 flops at least ten fast cycles after ``scan_en`` falls.
 
+The OCC check (``make occ-check``) simulates the final netlist over 200 random
+phases of the ``scan_en`` fall. It expects two capture pulses at each OCC
+output and at four ungated flops per OCC. At one flop behind every bank and
+unit gate of either OCC it expects one pulse for each OCC pulse at which the
+gate's enable was high just before the edge. Every sink must follow
+``clk_scan`` in ``shift`` and carry no unknown value or pulse of the wrong
+width.
+
 The OCC flops are not on the scan chains. They are sinks of their domain and
 take their clock from a delayed branch inside the domain's skew window.
 
@@ -409,10 +417,15 @@ latches, one from ``clk_cfg`` to ``clk_smp`` in chain 1 and one from
 ``clk_smp`` to ``clk_core`` in chain 3. The ``SCE`` input of every bank gate
 is ``scan_en``, so in ``shift`` every gate is open and every flop shifts. In
 ``capture`` a gated flop captures only on a pulse at which its bank's enable
-is high, as in the RTL. That rests on the clock gating check (section Power,
-Clock gating check) and on the equivalence proofs, which take each gate as
-its registers' enable. No simulation of capture covers a flop behind a gate,
-since the OCC check watches four ungated flops per OCC.
+is high, as in the RTL. The clock gating check (section Power, Clock gating
+check) and the equivalence proofs, which take each gate as its registers'
+enable, cover every gated flop. The OCC check simulates one flop behind each
+gate (section OCC). Before each capture it loads every scan flop with a
+random bit, as a full pattern would, so that the enables are known. The enable
+of every gate behind an OCC depends on registers clocked by that OCC, so the
+first capture pulse can open or close the gate for the second. The check fails
+unless, for each OCC, some gate passed both pulses and some enable changed
+between them.
 
 Resets
 ------
