@@ -8,6 +8,9 @@ write_def $plan.def
 set command [list python3 [file join $::env(CAYENNE_FLOW) .. scripts spare_plan.py] plan --placed \
   --def $plan.def --lef $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS) \
   --reach $::env(SPARE_REACH) --out $plan.json --tcl $plan.tcl]
+if { [info exists ::env(SPARE_PLAN_ARGS)] } {
+  lappend command {*}$::env(SPARE_PLAN_ARGS)
+}
 if { [catch { exec {*}$command 2>@1 } output] } {
   puts $output
   utl::error FLW 110 "no spare plan for the placed registers"

@@ -124,7 +124,9 @@ class Design:
             raise Failure(f"{path}: no rows")
         self.row_height = self.rows[0][3] - self.rows[0][1]
         blockages = re.search(r"^BLOCKAGES\s+\d+\s*;(.*?)^END BLOCKAGES", text, re.M | re.S)
-        self.blockages = [tuple(int(v) for v in b.groups()) for b in BLOCKAGE.finditer(blockages.group(1))] if blockages else []
+        found = list(BLOCKAGE.finditer(blockages.group(1))) if blockages else []
+        self.blockages = [tuple(int(v) for v in b.groups()) for b in found]
+        self.hard_blockages = [tuple(int(v) for v in b.groups()) for b in found if "+ SOFT" not in b.group(0)]
         self.site = int(re.search(r"STEP\s+(\d+)", ROW.search(text).group(0)).group(1))
 
     def dbu(self, microns):
@@ -418,9 +420,9 @@ def fit(design, rows, width, x, y):
     return best
 
 
-def row_runs(design, halos):
+def row_runs(design, halos, soft_open=False):
     """Whole rows outside the SRAM halos and placement blockages, keyed by the row's y, for a layout that has
-    no fillers yet."""
+    no fillers yet. With soft_open, soft blockages outside the halos may hold a group."""
     rows = {}
     for x0, y0, x1, _ in design.rows:
         rows.setdefault(y0, []).append([x0, x1])
@@ -432,7 +434,7 @@ def row_runs(design, halos):
                 merged[-1][1] = max(merged[-1][1], run[1])
             else:
                 merged.append(run)
-        for box in halos + design.blockages:
+        for box in halos + (design.hard_blockages if soft_open else design.blockages):
             if box[1] < y + design.row_height and y < box[3]:
                 merged = [piece for run in merged
                           for piece in ([run[0], min(run[1], box[0])], [max(run[0], box[2]), run[1]]) if piece[1] > piece[0]]
@@ -506,7 +508,7 @@ def plan(args):
     halo = design.dbu(args.halo)
     halos = [(b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo) for _, b in design.srams()]
     core = design.core()
-    rows = row_runs(design, halos) if args.placed else filler_runs(design, halos)
+    rows = row_runs(design, halos, args.soft_open) if args.placed else filler_runs(design, halos)
     flop_width = design.dbu(cells["sg13g2_sdfrbpq_1"]["size"][0])
 
     nodes, step_x, step_y = lattice(core, pitch)
@@ -1019,6 +1021,9 @@ def main():
     command.add_argument("--halo", type=float, default=HALO_UM, help="SRAM halo of the floorplan, um")
     command.add_argument("--out", required=True)
     command.add_argument("--tcl")
+    command.add_argument("--soft-open", action="store_true",
+                         help="with --placed, let groups stand in soft blockages outside the SRAM halos, where the "
+                              "channel between two SRAMs holds their capture flops")
     command.add_argument("--placed", action="store_true",
                          help="globally placed layout without fillers: points on any row site outside the SRAM halos "
                               "and placement blockages")
