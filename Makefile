@@ -94,9 +94,10 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 
 # Release 1.0 and its sign-off run come first, then ECO 1 on its final database and its run, then
-# ECO 2 on ECO 1's and ECO 3 on ECO 2's, each with its run, and last release 2.0, a new layout in
-# release 1.3's outline and pins, with its run. Each run's own parasitics give its clock check, and
-# the hand-off views are release 2.0's.
+# ECO 2 on ECO 1's and ECO 3 on ECO 2's, each with its run, then release 2.0, a new layout in
+# release 1.3's outline and pins, and last release 3.0, its 160 MHz grade in release 2.0's outline
+# and pins, each with its run. Each run's own parasitics give its clock check, and the hand-off
+# views are release 3.0's.
 signoff: final
 	$(MAKE) --no-print-directory $(SIGNOFF_CHECKS)
 	signoff run signoff/cayenne.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ROOT)/build/signoff/full
@@ -121,7 +122,14 @@ signoff: final
 	$(MAKE) --no-print-directory v2-gate-checks v2-gate-checks-fails
 	$(MAKE) --no-print-directory v2-decoupling
 	$(MAKE) --no-print-directory power-2.0 v2-mode-power proof-report-wait
-	$(MAKE) --no-print-directory views SIGNOFF_RUN=$(ROOT)/build/signoff/$(V2)
+	$(MAKE) --no-print-directory v3-final
+	$(MAKE) --no-print-directory v3-checks
+	signoff run signoff/cayenne_v3.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ROOT)/build/signoff/$(V3)
+	$(MAKE) --no-print-directory v3-clock-skew V3_SPEF=$(ROOT)/build/signoff/$(V3)/parasitics/slow_1p08V_125C.spef
+	$(MAKE) --no-print-directory v3-gate-checks v3-gate-checks-fails
+	$(MAKE) --no-print-directory v3-decoupling
+	$(MAKE) --no-print-directory power-3.0 v3-mode-power speed-2.0 speed-3.0
+	$(MAKE) --no-print-directory views SIGNOFF_RUN=$(ROOT)/build/signoff/$(V3)
 
 # ten worst setup and hold endpoints of each mode and corner, on a sign-off run's parasitics
 .PHONY: margins
@@ -272,6 +280,7 @@ reset-sim:
 occ-check:
 	python3 scripts/occ_check.py $(SIM_CHECK) --out $(CHECK_OUT)/occ $(USED_CHECK)
 
+# the OCC check must fail on a copy of the netlist whose sequencer clock gate has its SCE pin open
 occ-check-fails:
 	mkdir -p $(CHECK_OUT)/occ
 	sed '/ \\u_core\.u_seq\.u_gate\.u_icg /,/;/ s/\.SCE([^)]*)/.SCE()/' $(CHECK_NETLIST) > $(CHECK_OUT)/occ/doctored.v
@@ -399,21 +408,25 @@ run_view = $(1) > $(VIEWS_WORK)/$(2).log 2>&1 || { tail -5 $(VIEWS_WORK)/$(2).lo
 
 .PHONY: views view-files views-gds views-lef views-netlist views-spef views-sdc views-spares check-views equiv-views
 
-# The views are release 2.0's, from its final database; RELEASE=1.3, 1.2, 1.1 or 1.0 takes an
-# earlier release's, whose sign-off run SIGNOFF_RUN names.
-RELEASE ?= 2.0
+# The views are release 3.0's, from its final database; RELEASE=2.0, 1.3, 1.2, 1.1 or 1.0 takes an
+# earlier release's, whose sign-off run SIGNOFF_RUN names. Release 3.0's constraints are those of
+# the 160 MHz grade.
+RELEASE ?= 3.0
 VIEW_RELEASE_1.0 =
 VIEW_RELEASE_1.1 = RESULTS=$(ECO_RESULTS) FINAL=$(ECO_FINAL) NETLIST=$(ECO_NETLIST) RTL_LIST=$(ECO_RTL_LIST)
 VIEW_RELEASE_1.2 = RESULTS=$(ECO2_RESULTS) FINAL=$(ECO2_FINAL) NETLIST=$(ECO_NETLIST) RTL_LIST=$(ECO_RTL_LIST)
 VIEW_RELEASE_1.3 = RESULTS=$(ECO3_RESULTS) FINAL=$(ECO3_FINAL) NETLIST=$(ECO3_NETLIST) RTL_LIST=$(ECO3_RTL_LIST) \
   VIEW_REGISTERS=$(ECO3_RESULTS)/eco3_registers.txt VIEW_SPARES_USED=$(ECO3_FINAL)/spares_used.txt
 VIEW_RELEASE_2.0 = RESULTS=$(V2_RESULTS) FINAL=$(V2_FINAL) NETLIST=$(V2_NETLIST) RTL_LIST=$(V2_RTL_LIST) VIEW_GATED=1
+VIEW_RELEASE_3.0 = RESULTS=$(V3_RESULTS) FINAL=$(V3_FINAL) NETLIST=$(V3_NETLIST) RTL_LIST=$(V3_RTL_LIST) VIEW_GATED=1 \
+  VIEW_CONSTRAINTS=$(ROOT)/constraints/grade160
+VIEW_CONSTRAINTS ?= $(ROOT)/constraints
 VIEW_RELEASE ?= $(VIEW_RELEASE_$(RELEASE))
 
 views:
 	$(MAKE) --no-print-directory view-files $(VIEW_RELEASE)
 
-view-files: views-gds views-lef views-netlist views-spef views-sdc views-liberty $(if $(filter 1.2 1.3 2.0,$(RELEASE)),views-spares)
+view-files: views-gds views-lef views-netlist views-spef views-sdc views-liberty $(if $(filter 1.2 1.3 2.0 3.0,$(RELEASE)),views-spares)
 	$(MAKE) --no-print-directory check-views
 
 views-gds: $(VIEWS)/gds/cayenne.gds
@@ -428,7 +441,7 @@ views-spef: $(VIEW_SPEFS)
 
 views-sdc: $(VIEW_SDCS)
 	mkdir -p $(VIEWS)/sdc/source
-	cp constraints/* $(VIEWS)/sdc/source/
+	cp -r constraints/. $(VIEWS)/sdc/source/
 
 $(VIEWS)/gds/cayenne.gds: $(VIEW_SOURCE).gds
 	mkdir -p $(dir $@)
@@ -457,10 +470,10 @@ $(VIEW_SPEFS): $(VIEWS)/spef/cayenne_%.spef: $(VIEW_SOURCE).def flow/view_spef.t
 	  RC_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 	  $(EXTRACT_EXE) -threads 4 -exit flow/view_spef.tcl,spef_$*,$@)
 
-$(VIEW_SDCS): $(VIEWS)/sdc/cayenne_%.sdc: constraints/%.sdc $(wildcard constraints/*.tcl) $(VIEW_SOURCE).odb \
+$(VIEW_SDCS): $(VIEWS)/sdc/cayenne_%.sdc: $(VIEW_CONSTRAINTS)/%.sdc $(wildcard constraints/*.tcl) $(VIEW_SOURCE).odb \
   $(VIEW_SPEFS) flow/view_sdc.tcl
 	mkdir -p $(dir $@) $(VIEWS_WORK)
-	$(call run_view,SIGNOFF_MODE=$* MODE_SDC=$(ROOT)/$< LAYOUT_DB=$(VIEW_SOURCE).odb \
+	$(call run_view,SIGNOFF_MODE=$* MODE_SDC=$< LAYOUT_DB=$(VIEW_SOURCE).odb \
 	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_VIEW_LIBS)" SLOW_SPEF=$(word 1,$(VIEW_SPEFS)) \
 	  FAST_SPEF=$(word 2,$(VIEW_SPEFS)) VIEW_SDC=$@ $(LAYOUT_EXE) -threads 4 -exit flow/view_sdc.tcl,sdc_$*,$@)
 
@@ -496,7 +509,7 @@ LIBERTY_LIBS_fast = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p
 LIBERTY_slow := $(foreach mode,func shift capture,$(LIBERTY_DIR)/cayenne_$(mode)_slow.lib)
 LIBERTY_fast := $(foreach mode,func shift capture,$(LIBERTY_DIR)/cayenne_$(mode)_fast.lib)
 liberty_view = mkdir -p $(LIBERTY_DIR) $(LIBERTY_WORK) && \
-  VIEW_MODE=$(1) VIEW_SDC=$(ROOT)/constraints/$(1).sdc LIB_FILES="$(LIBERTY_LIBS_$(2))" \
+  VIEW_MODE=$(1) VIEW_SDC=$(VIEW_CONSTRAINTS)/$(1).sdc LIB_FILES="$(LIBERTY_LIBS_$(2))" \
   LAYOUT_DB=$(RESULTS)/6_final.odb VIEW_SPEF=$(call LIBERTY_SPEF,$(2)) VIEW_LIB=$@ \
   $(LAYOUT_EXE) -threads 1 -exit flow/view_liberty.tcl > $(LIBERTY_WORK)/$(1)_$(2).log 2>&1 \
   || { tail -5 $(LIBERTY_WORK)/$(1)_$(2).log; rm -f $@; exit 1; }
@@ -519,7 +532,7 @@ check-liberty:
 	python3 scripts/check_liberty.py --views $(LIBERTY_CHECKED) --layout $(RESULTS)/6_final.odb \
 	  --netlist $(RESULTS)/6_final.v --slow-libs $(LIBERTY_LIBS_slow) --fast-libs $(LIBERTY_LIBS_fast) \
 	  --slow-spef $(call LIBERTY_SPEF,slow) --fast-spef $(call LIBERTY_SPEF,fast) --timer '$(TIMER)' \
-	  --out $(LIBERTY_WORK)/check
+	  --constraints $(VIEW_CONSTRAINTS) --shared-constraints $(ROOT)/constraints --out $(LIBERTY_WORK)/check
 
 # integration notes
 PIN_LEF ?= $(VIEWS)/lef/cayenne.lef
@@ -1008,31 +1021,37 @@ POWER_ANALYSIS ?= $(ROOT)/build/power-analysis
 power_table = mkdir -p $(POWER_ANALYSIS)/$(1) && \
   python3 scripts/enable_duty.py --rtl-list $(2) --netlist $(3)/cayenne.v --lib $(SLOW_LIBS) \
     --bench $(4)/tb/cayenne_tb.sv --models $(SIM_MODELS) --simulate '$(SIMULATE)' \
-    --plusargs '+test=workload +period_ns=7.299' --out $(POWER_ANALYSIS)/$(1)/duty.tsv && \
+    --plusargs '+test=workload +period_ns=$(or $(6),7.299)' --out $(POWER_ANALYSIS)/$(1)/duty.tsv && \
   python3 scripts/power_table.py --run $(5) --netlist $(3)/cayenne.v --lib $(SLOW_LIBS) \
     --duty $(POWER_ANALYSIS)/$(1)/duty.tsv --out $(POWER_ANALYSIS)/$(1)/tables
 
-.PHONY: power-1.3 power-2.0
+.PHONY: power-1.3 power-2.0 power-3.0
 power-1.3:
 	$(call power_table,1.3,$(ECO3_BUILD)/rtl.f,$(ECO3_FINAL),$(ECO3_SRC),$(ECO3_SIGNOFF_RUN))
 
 power-2.0:
 	$(call power_table,2.0,$(V2_RTL_LIST),$(V2_FINAL),$(V2_SRC),$(ROOT)/build/signoff/$(V2))
 
+power-3.0:
+	$(call power_table,3.0,$(V3_RTL_LIST),$(V3_FINAL),$(V3_SRC),$(ROOT)/build/signoff/$(V3),6.25)
+
 # clock gating checks of every functional gate, setup at the slow corner and hold at the fast one, in
 # func and capture on a sign-off run's parasitics; a gate without a timed enable fails
 V2_GATE_CHECKS := $(V2_BUILD)/checks/gates
 V2_SIGNOFF_RUN ?= $(ROOT)/build/signoff/$(V2)
-v2_gate_run = MARGIN_LIBS="$(3)" MARGIN_DB=$(V2_RESULTS)/6_final.odb GATE_CHECK_DELAY=$(5) \
-  MARGIN_SPEF=$(V2_SIGNOFF_RUN)/parasitics/$(4).spef MARGIN_MODE=$(1) MARGIN_SDC=$(ROOT)/constraints/$(1).sdc \
-  MARGIN_OUT=$(V2_GATE_CHECKS)/$(1)_$(2).tsv $(TIMER) flow/gate_checks.tcl > $(V2_GATE_CHECKS)/$(1)_$(2).log 2>&1 \
-  || { tail -5 $(V2_GATE_CHECKS)/$(1)_$(2).log; exit 1; };
+# arguments: mode, corner, libraries, parasitics, delay kind, then the database, sign-off run,
+# constraints folder and output folder of the release
+gate_run = MARGIN_LIBS="$(3)" MARGIN_DB=$(6) GATE_CHECK_DELAY=$(5) \
+  MARGIN_SPEF=$(7)/parasitics/$(4).spef MARGIN_MODE=$(1) MARGIN_SDC=$(8)/$(1).sdc \
+  MARGIN_OUT=$(9)/$(1)_$(2).tsv $(TIMER) flow/gate_checks.tcl > $(9)/$(1)_$(2).log 2>&1 \
+  || { tail -5 $(9)/$(1)_$(2).log; exit 1; };
+gate_runs = $(foreach mode,func capture,$(call gate_run,$(mode),slow,$(SLOW_LIBS),slow_1p08V_125C,max,$(1),$(2),$(3),$(4)) \
+  $(call gate_run,$(mode),fast,$(FAST_VIEW_LIBS),fast_1p32V_m40C,min,$(1),$(2),$(3),$(4)))
 
 .PHONY: v2-gate-checks
 v2-gate-checks:
 	mkdir -p $(V2_GATE_CHECKS)
-	$(foreach mode,func capture,$(call v2_gate_run,$(mode),slow,$(SLOW_LIBS),slow_1p08V_125C,max) \
-	  $(call v2_gate_run,$(mode),fast,$(FAST_VIEW_LIBS),fast_1p32V_m40C,min))
+	$(call gate_runs,$(V2_RESULTS)/6_final.odb,$(V2_SIGNOFF_RUN),$(ROOT)/constraints,$(V2_GATE_CHECKS))
 	python3 scripts/gate_checks.py $(foreach mode,func capture,$(foreach corner,slow fast,$(V2_GATE_CHECKS)/$(mode)_$(corner).tsv))
 
 # the verdict must fail on a table with one negative slack and one untimed gate
@@ -1046,16 +1065,17 @@ v2-gate-checks-fails:
 # integration notes; capture's figure is that of its pulses at their full rate
 MODE_CASES_shift := scan_en 1
 MODE_CASES_capture :=
-v2_mode_power = MARGIN_LIBS="$(SLOW_LIBS)" MARGIN_DB=$(V2_RESULTS)/6_final.odb \
-  MARGIN_SPEF=$(V2_SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef MARGIN_MODE=$(1) \
-  MARGIN_SDC=$(ROOT)/constraints/$(1).sdc MODE_CASES="$(MODE_CASES_$(1))" MODE_ACTIVITY=0.5 \
-  MARGIN_OUT=$(V2_BUILD)/checks/power/$(1).txt $(TIMER) flow/mode_power.tcl > $(V2_BUILD)/checks/power/$(1).log 2>&1 \
-  || { tail -5 $(V2_BUILD)/checks/power/$(1).log; exit 1; };
+# arguments: mode, then the database, sign-off run, constraints folder and output folder
+mode_power = MARGIN_LIBS="$(SLOW_LIBS)" MARGIN_DB=$(2) \
+  MARGIN_SPEF=$(3)/parasitics/slow_1p08V_125C.spef MARGIN_MODE=$(1) \
+  MARGIN_SDC=$(4)/$(1).sdc MODE_CASES="$(MODE_CASES_$(1))" MODE_ACTIVITY=0.5 \
+  MARGIN_OUT=$(5)/$(1).txt $(TIMER) flow/mode_power.tcl > $(5)/$(1).log 2>&1 \
+  || { tail -5 $(5)/$(1).log; exit 1; };
 
 .PHONY: v2-mode-power
 v2-mode-power:
 	mkdir -p $(V2_BUILD)/checks/power
-	$(foreach mode,shift capture,$(call v2_mode_power,$(mode)))
+	$(foreach mode,shift capture,$(call mode_power,$(mode),$(V2_RESULTS)/6_final.odb,$(V2_SIGNOFF_RUN),$(ROOT)/constraints,$(V2_BUILD)/checks/power))
 	grep -H -E "^(Total|Clock|Sequential|Combinational|Macro)" $(V2_BUILD)/checks/power/shift.txt $(V2_BUILD)/checks/power/capture.txt
 
 # Release 3.0: release 2.0's function at 160 MHz in its outline and pins. Its RTL is release 2.0's
@@ -1174,7 +1194,7 @@ v3-pin-compare:
 	python3 scripts/pin_compare.py $(V2_FINAL)/cayenne.def $(V3_FINAL)/cayenne.def
 
 v3-pin-compare-fails:
-	sed 's/+ PLACED ( 595680 360 ) N ;/+ PLACED ( 595685 360 ) N ;/' $(V2_FINAL)/cayenne.def > $(V3_BUILD)/checks/pins_doctored.def
+	sed 's/+ FIXED ( 595680 360 ) N ;/+ FIXED ( 595685 360 ) N ;/' $(V2_FINAL)/cayenne.def > $(V3_BUILD)/checks/pins_doctored.def
 	! python3 scripts/pin_compare.py $(V2_FINAL)/cayenne.def $(V3_BUILD)/checks/pins_doctored.def \
 	  > $(V3_BUILD)/checks/pins_doctored.log
 	grep -e 'axi_araddr\[10\] is' -e 'pins FAIL' $(V3_BUILD)/checks/pins_doctored.log
@@ -1187,6 +1207,34 @@ v3-checks:
 
 v3-clock-skew:
 	$(MAKE) --no-print-directory clock-skew $(V3_CHECKS) CHECK_SPEF=$(V3_SPEF)
+
+# the decoupling need at release 3.0's power, from its sign-off run
+V3_SIGNOFF_RUN ?= $(ROOT)/build/signoff/$(V3)
+V3_GATE_CHECKS := $(V3_BUILD)/checks/gates
+
+.PHONY: v3-decoupling v3-gate-checks v3-gate-checks-fails v3-mode-power
+
+v3-decoupling:
+	python3 scripts/spare_plan.py decoupling --report $(V3_SIGNOFF_RUN)/report.json --netlist $(V3_FINAL)/cayenne.v \
+	  --lib $(SLOW_LIBS) --def $(V3_FINAL)/cayenne.def --lef $(LAYOUT_LEFS) --droop $(DECAP_DROOP) \
+	  --json $(V3_BUILD)/checks/decoupling.json
+
+# clock gating checks at 160 MHz, in func and capture at both corners
+v3-gate-checks:
+	mkdir -p $(V3_GATE_CHECKS)
+	$(call gate_runs,$(V3_RESULTS)/6_final.odb,$(V3_SIGNOFF_RUN),$(ROOT)/constraints/grade160,$(V3_GATE_CHECKS))
+	python3 scripts/gate_checks.py $(foreach mode,func capture,$(foreach corner,slow fast,$(V3_GATE_CHECKS)/$(mode)_$(corner).tsv))
+
+v3-gate-checks-fails:
+	sed -e '1s/\t[0-9.]*\t/\t-0.0010\t/' -e '2s/\t.*$$/\t-\t-\t-/' $(V3_GATE_CHECKS)/func_fast.tsv > $(V3_GATE_CHECKS)/doctored.tsv
+	! python3 scripts/gate_checks.py $(V3_GATE_CHECKS)/doctored.tsv > $(V3_GATE_CHECKS)/doctored.log
+	grep 'gates FAIL doctored: [0-9]* gates, worst -0.001 ns .*untimed: .*1 negative' $(V3_GATE_CHECKS)/doctored.log
+
+# power in shift and capture, capture's pulses at 160 MHz
+v3-mode-power:
+	mkdir -p $(V3_BUILD)/checks/power
+	$(foreach mode,shift capture,$(call mode_power,$(mode),$(V3_RESULTS)/6_final.odb,$(V3_SIGNOFF_RUN),$(ROOT)/constraints/grade160,$(V3_BUILD)/checks/power))
+	grep -H -E "^(Total|Clock|Sequential|Combinational|Macro)" $(V3_BUILD)/checks/power/shift.txt $(V3_BUILD)/checks/power/capture.txt
 
 # timing by class at the 160 MHz grade
 # A release's final database with the grade160 constraints, on the parasitics of the sign-off run
@@ -1251,3 +1299,74 @@ ci-v3:
 	  FLOW_CHECK_MODES="$(foreach mode,func shift capture,$(mode) $(ROOT)/constraints/grade160/$(mode).sdc)"
 	$(MAKE) --no-print-directory v3-equiv
 	signoff run signoff/cayenne_v3.toml -j 4 --early $(V3_BUILD)/placed.def --out build/signoff/early-$(V3)
+
+# repair cells of a layout
+# A final database on the parasitics of a sign-off run, each mode at both corners. The verdict
+# fails on a hold cell whose removal would still leave 0.02 ns of hold slack above sign-off's bar
+# of 0, and on a buffer or inverter of drive 8 or more whose output has more setup slack than a
+# tenth of the clk_core period. The excess is also counted against the flow's own hold margin
+# (HOLD_SLACK_MARGIN), which REPAIR_FLOW_MARGIN repeats.
+REPAIR_DB ?= $(V3_RESULTS)/6_final.odb
+REPAIR_RUN ?= $(ROOT)/build/signoff/$(V3)
+REPAIR_SDC_DIR ?= $(ROOT)/constraints/grade160
+REPAIR_OUT ?= $(ROOT)/build/repair-audit/$(V3)
+REPAIR_TITLE ?= $(patsubst $(ROOT)/%,%,$(abspath $(REPAIR_DB)))
+REPAIR_FLOW_MARGIN ?= 0.1
+REPAIR_LIBS_slow = $(SLOW_LIBS)
+REPAIR_LIBS_fast = $(FAST_VIEW_LIBS)
+REPAIR_SPEF_slow := slow_1p08V_125C
+REPAIR_SPEF_fast := fast_1p32V_m40C
+REPAIR_JOBS := $(addprefix repair-audit-,$(foreach mode,func shift capture,$(mode)-slow $(mode)-fast))
+REPAIR_VERDICT = python3 scripts/repair_audit.py --flow-margin $(REPAIR_FLOW_MARGIN)
+
+.PHONY: repair-audit repair-audit-fails $(REPAIR_JOBS)
+
+$(REPAIR_JOBS): repair-audit-%:
+	mkdir -p $(REPAIR_OUT)
+	REPAIR_LIBS="$(REPAIR_LIBS_$(word 2,$(subst -, ,$*)))" REPAIR_DB=$(REPAIR_DB) \
+	  REPAIR_SPEF=$(REPAIR_RUN)/parasitics/$(REPAIR_SPEF_$(word 2,$(subst -, ,$*))).spef \
+	  REPAIR_MODE=$(word 1,$(subst -, ,$*)) REPAIR_CORNER=$(word 2,$(subst -, ,$*)) \
+	  REPAIR_SDC=$(REPAIR_SDC_DIR)/$(word 1,$(subst -, ,$*)).sdc REPAIR_OUT=$(REPAIR_OUT)/$(subst -,_,$*).tsv \
+	  $(TIMER) flow/repair_audit.tcl > $(REPAIR_OUT)/$(subst -,_,$*).log 2>&1 \
+	  || { tail -5 $(REPAIR_OUT)/$(subst -,_,$*).log; rm -f $(REPAIR_OUT)/$(subst -,_,$*).tsv; exit 1; }
+
+repair-audit: $(REPAIR_JOBS)
+	$(REPAIR_VERDICT) --dir $(REPAIR_OUT) --title "$(REPAIR_TITLE)" --out $(REPAIR_OUT)
+
+# The verdict must fail on copies of a run's tables with one drive-4 buffer made a drive 8, with
+# a hold cell doubled in front of itself (both copies gaining its delay), with a line cut short,
+# with a run that stopped and with a table missing. The doubled cell is taken from a chain
+# without excess, so that the excess is the copy's.
+REPAIR_DOCTORED = $(REPAIR_OUT)/doctored
+repair_doctored = rm -rf $(REPAIR_DOCTORED)/$(1) && mkdir -p $(REPAIR_DOCTORED)/$(1) && \
+  cp $(REPAIR_OUT)/*_slow.tsv $(REPAIR_OUT)/*_fast.tsv $(REPAIR_DOCTORED)/$(1)/ && cd $(REPAIR_DOCTORED)/$(1)
+repair_verdict_fails = cd $(ROOT) && ! $(REPAIR_VERDICT) --dir $(REPAIR_DOCTORED)/$(1) --title doctored \
+  --out $(REPAIR_DOCTORED)/$(1)/verdict > $(REPAIR_DOCTORED)/$(1).log && cat $(REPAIR_DOCTORED)/$(1).log
+
+repair-audit-fails:
+	$(call repair_doctored,buffer) && \
+	  big=$$(awk -F'\t' '$$12 == "drive 4" && $$3 == "sg13g2_buf_4" && $$5 != "-" { print $$1; exit }' $(REPAIR_OUT)/big_buffers.tsv) && \
+	  test -n "$$big" && sed -i "s/^$$big\tsg13g2_buf_4\t/$$big\tsg13g2_buf_8\t/" *.tsv && \
+	  $(call repair_verdict_fails,buffer) && \
+	  grep -P "^$$big\t.*\toversized$$" $(REPAIR_DOCTORED)/buffer/verdict/big_buffers.tsv
+	$(call repair_doctored,hold) && \
+	  hold=$$(awk -F'\t' '$$2 == 1 && $$10 == 0 && $$5 != "-" && $$5 >= 0.02 && $$6 != "-" && $$6 >= 0.02 \
+	    && $$1 ~ /^hold[0-9]+$$/ { print $$1; exit }' $(REPAIR_OUT)/hold_chains.tsv) && \
+	  test -n "$$hold" && twin=hold99$${hold#hold} && \
+	  for table in *.tsv; do \
+	    awk -F'\t' -v OFS='\t' -v cell=$$hold -v twin=$$twin ' \
+	      $$1 == cell { delay = $$4 > $$5 ? $$4 : $$5; if ($$6 != "-") $$6 = sprintf("%.4f", $$6 + delay); \
+	        loads = $$13; $$13 = twin "/A"; print; $$1 = twin; $$13 = loads; print; next } \
+	      /^# complete rows=/ { split($$0, count, "="); print "# complete rows=" count[2] + 1; next } \
+	      { print }' $$table > $$table.new && mv $$table.new $$table; \
+	  done && \
+	  $(call repair_verdict_fails,hold) && \
+	  grep -P "^$$hold\t" $(REPAIR_OUT)/hold_chains.tsv && \
+	  awk -F'\t' -v twin=$$twin '$$15 ~ ("(^| )" twin "( |$$)") && $$10 >= 1' \
+	    $(REPAIR_DOCTORED)/hold/verdict/hold_chains.tsv | grep .
+	$(call repair_doctored,unparsed) && sed -i '5s/\t[^\t]*$$//' func_fast.tsv && \
+	  $(call repair_verdict_fails,unparsed) && grep 'repair audit FAIL .*unparsed line' $(REPAIR_DOCTORED)/unparsed.log
+	$(call repair_doctored,stopped) && sed -i '$$d' capture_slow.tsv && \
+	  $(call repair_verdict_fails,stopped) && grep 'repair audit FAIL .*the timer run stopped' $(REPAIR_DOCTORED)/stopped.log
+	$(call repair_doctored,missing) && rm shift_fast.tsv && \
+	  $(call repair_verdict_fails,missing) && grep 'repair audit FAIL .*shift_fast.tsv is missing' $(REPAIR_DOCTORED)/missing.log

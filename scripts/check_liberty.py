@@ -176,6 +176,7 @@ def main():
     parser.add_argument("--timer", required=True, help="command that runs an OpenROAD Tcl script, which it is given last")
     parser.add_argument("--script", default=str(Path(__file__).resolve().parent.parent / "flow" / "check_liberty.tcl"))
     parser.add_argument("--constraints", default="constraints")
+    parser.add_argument("--shared-constraints", help="folder that the mode files source, if not their own")
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=float, default=1800)
@@ -193,6 +194,7 @@ def main():
     folder = Path(args.out)
     folder.mkdir(parents=True, exist_ok=True)
     constraints = str(Path(args.constraints).resolve())
+    shared = str(Path(args.shared_constraints or args.constraints).resolve())
 
     # wrapper with the design's ports
     ports = design_ports(args.netlist)
@@ -215,7 +217,7 @@ def main():
     def session(case, side):
         mode, corner = case
         name = f"{mode}_{corner}_{side}"
-        environment = dict(os.environ, CONSTRAINTS_DIR=constraints, CHECK_MODE=mode,
+        environment = dict(os.environ, CONSTRAINTS_DIR=shared, CHECK_MODE=mode,
                            CHECK_SDC=f"{constraints}/{mode}.sdc", CHECK_LIBS=" ".join(libs[corner]),
                            CHECK_SLACKS=str(folder / f"{name}.tsv"))
         if side == "flat":
