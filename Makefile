@@ -126,7 +126,7 @@ signoff: final
 	$(MAKE) --no-print-directory v3-checks
 	signoff run signoff/cayenne_v3.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ROOT)/build/signoff/$(V3)
 	$(MAKE) --no-print-directory v3-clock-skew V3_SPEF=$(ROOT)/build/signoff/$(V3)/parasitics/slow_1p08V_125C.spef
-	$(MAKE) --no-print-directory v3-gate-checks v3-gate-checks-fails
+	$(MAKE) --no-print-directory v3-gate-checks v3-gate-checks-fails v3-cfg-window v3-cfg-window-fails
 	$(MAKE) --no-print-directory v3-decoupling
 	$(MAKE) --no-print-directory power-3.0 v3-mode-power speed-2.0 speed-3.0
 	$(MAKE) --no-print-directory views SIGNOFF_RUN=$(ROOT)/build/signoff/$(V3)
@@ -298,8 +298,11 @@ LAYOUT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(foreach m,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist, \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(m).lef)
 
+CHECK_CONSTRAINTS ?= constraints
+
 clock-skew:
 	python3 scripts/clock_skew.py --layout $(CHECK_LAYOUT) --spef '$(CHECK_SPEF)' --timer '$(TIMER)' \
+	  --constraints $(CHECK_CONSTRAINTS) \
 	  --libs $(SLOW_LIBS) --lefs $(LAYOUT_LEFS) --rc $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
 	  --rules $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules --out $(CHECK_OUT)/clock $(USED_CHECK)
 
@@ -1206,7 +1209,7 @@ v3-checks:
 	$(MAKE) --no-print-directory v3-reach v3-ties v3-figures v3-pin-compare v3-pin-compare-fails
 
 v3-clock-skew:
-	$(MAKE) --no-print-directory clock-skew $(V3_CHECKS) CHECK_SPEF=$(V3_SPEF)
+	$(MAKE) --no-print-directory clock-skew $(V3_CHECKS) CHECK_SPEF=$(V3_SPEF) CHECK_CONSTRAINTS=constraints/grade160
 
 # the decoupling need at release 3.0's power, from its sign-off run
 V3_SIGNOFF_RUN ?= $(ROOT)/build/signoff/$(V3)
@@ -1229,6 +1232,47 @@ v3-gate-checks-fails:
 	sed -e '1s/\t[0-9.]*\t/\t-0.0010\t/' -e '2s/\t.*$$/\t-\t-\t-/' $(V3_GATE_CHECKS)/func_fast.tsv > $(V3_GATE_CHECKS)/doctored.tsv
 	! python3 scripts/gate_checks.py $(V3_GATE_CHECKS)/doctored.tsv > $(V3_GATE_CHECKS)/doctored.log
 	grep 'gates FAIL doctored: [0-9]* gates, worst -0.001 ns .*untimed: .*1 negative' $(V3_GATE_CHECKS)/doctored.log
+
+# lead of every functional clock gate over its clock pins in func, late arrivals at the slow corner
+# and early ones at the fast corner, for the clock gating check budget
+v3_gate_leads = MARGIN_LIBS="$(3)" MARGIN_DB=$(V3_RESULTS)/6_final.odb LEAD_ARRIVAL=$(2) \
+  MARGIN_SPEF=$(V3_SIGNOFF_RUN)/parasitics/$(4).spef MARGIN_SDC=$(ROOT)/constraints/grade160/func.sdc \
+  MARGIN_OUT=$(V3_GATE_CHECKS)/leads_$(1).tsv $(TIMER) flow/gate_leads.tcl > $(V3_GATE_CHECKS)/leads_$(1).log 2>&1 \
+  || { tail -5 $(V3_GATE_CHECKS)/leads_$(1).log; exit 1; };
+
+.PHONY: v3-gate-leads
+v3-gate-leads:
+	mkdir -p $(V3_GATE_CHECKS)
+	$(call v3_gate_leads,slow,arrival_max_rise,$(SLOW_LIBS),slow_1p08V_125C)
+	$(call v3_gate_leads,fast,arrival_min_rise,$(FAST_VIEW_LIBS),fast_1p32V_m40C)
+	for corner in slow fast; do for kind in bank unit; do \
+	  awk -F'\t' -v kind=$$kind -v corner=$$corner '($$1 ~ /^clock_gate_/) == (kind == "bank") \
+	    { n++; if (n == 1 || $$2 < lo) lo = $$2; if (n == 1 || $$2 > hi) { hi = $$2; at = $$1 } } \
+	    END { if (!n) exit 1; printf "gate leads %s, %s gates: %d, %.3f to %.3f ns, largest at %s\n", corner, kind, n, lo, hi, at }' \
+	    $(V3_GATE_CHECKS)/leads_$$corner.tsv || exit 1; done; done
+
+# Hold between clk_cfg and clk_core with clk_cfg delivered early or late by release 2.0's window, at
+# the fast corner on the run's parasitics; the verdict must fail with the window doubled.
+V3_CFG_WINDOW ?= 0.082 0.211
+# arguments: window, output name, then the libraries, parasitics and delay kind of the check
+v3_cfg_window = MARGIN_LIBS="$(3)" MARGIN_DB=$(V3_RESULTS)/6_final.odb \
+  MARGIN_SPEF=$(V3_SIGNOFF_RUN)/parasitics/$(4).spef MARGIN_SDC=$(ROOT)/constraints/grade160/func.sdc \
+  CFG_WINDOW="$(1)" CFG_DELAY=$(5) MARGIN_OUT=$(V3_BUILD)/checks/cfg_window$(2).tsv $(TIMER) flow/cfg_window.tcl \
+  > $(V3_BUILD)/checks/cfg_window$(2).log 2>&1 || { tail -5 $(V3_BUILD)/checks/cfg_window$(2).log; exit 1; }
+V3_CFG_DOUBLED = $(foreach w,$(V3_CFG_WINDOW),$(shell awk 'BEGIN { print $(w) * 2 }'))
+
+.PHONY: v3-cfg-window v3-cfg-window-fails
+v3-cfg-window:
+	mkdir -p $(V3_BUILD)/checks
+	$(call v3_cfg_window,$(V3_CFG_WINDOW),_hold,$(FAST_VIEW_LIBS),fast_1p32V_m40C,min)
+	$(call v3_cfg_window,$(V3_CFG_WINDOW),_setup,$(SLOW_LIBS),slow_1p08V_125C,max)
+	python3 scripts/cfg_window.py $(V3_BUILD)/checks/cfg_window_hold.tsv --check hold --window $(V3_CFG_WINDOW)
+	python3 scripts/cfg_window.py $(V3_BUILD)/checks/cfg_window_setup.tsv --check setup --window $(V3_CFG_WINDOW)
+
+v3-cfg-window-fails:
+	$(call v3_cfg_window,$(V3_CFG_DOUBLED),_doubled,$(FAST_VIEW_LIBS),fast_1p32V_m40C,min)
+	! python3 scripts/cfg_window.py $(V3_BUILD)/checks/cfg_window_doubled.tsv --check hold > $(V3_BUILD)/checks/cfg_window_doubled.verdict
+	grep 'cfg window FAIL' $(V3_BUILD)/checks/cfg_window_doubled.verdict
 
 # power in shift and capture, capture's pulses at 160 MHz
 v3-mode-power:

@@ -18,6 +18,9 @@ switch -- $speed_grade {
         set cfg_period 12.5
         set core_setup_uncertainty 0.1875
         set cfg_setup_uncertainty 0.375
+        # The chip may deliver clk_cfg up to 0.082 ns before clk_core or 0.211 ns after it, the
+        # margins that release 2.0 gives, so that release 3.0 fits every chip made for release 2.0.
+        set cfg_arrival_window {0.082 0.211}
     }
     default {
         error "constraints: speed grade '$speed_grade' is not 137 or 160"

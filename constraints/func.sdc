@@ -27,6 +27,13 @@ if {$layout_flow} {
     # repair left X1 drivers on 100 to 160 fF at 1.0 to 1.4 ns slew, and a path through three of
     # them read 0.4 ns worse at sign-off. The flow repairs every net to 0.6 ns, not the library's 2.5.
     set_max_transition 0.6 [current_design]
+    # Once the tree is built, the repairs hold the paths between clk_cfg and clk_core over the window
+    # in which the chip may deliver clk_cfg. The tree stage reads the arrivals first, to delay the
+    # clk_cfg tree to the level of clk_core.
+    if { [info exists cfg_arrival_window] && [info exists ::clock_tree_built] } {
+        set_clock_latency -source -early [expr { -[lindex $cfg_arrival_window 0] }] [get_clocks clk_cfg]
+        set_clock_latency -source -late [lindex $cfg_arrival_window 1] [get_clocks clk_cfg]
+    }
 }
 
 set_timing_derate -early 0.95
