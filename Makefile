@@ -126,7 +126,7 @@ signoff: final
 	$(MAKE) --no-print-directory v3-checks
 	signoff run signoff/cayenne_v3.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ROOT)/build/signoff/$(V3)
 	$(MAKE) --no-print-directory v3-clock-skew V3_SPEF=$(ROOT)/build/signoff/$(V3)/parasitics/slow_1p08V_125C.spef
-	$(MAKE) --no-print-directory v3-gate-checks v3-gate-checks-fails v3-cfg-window v3-cfg-window-fails
+	$(MAKE) --no-print-directory v3-gate-checks v3-gate-checks-fails v3-gate-leads v3-cfg-window v3-cfg-window-fails
 	$(MAKE) --no-print-directory v3-decoupling
 	$(MAKE) --no-print-directory power-3.0 v3-mode-power speed-2.0 speed-3.0
 	$(MAKE) --no-print-directory views SIGNOFF_RUN=$(ROOT)/build/signoff/$(V3)

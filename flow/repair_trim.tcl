@@ -405,3 +405,6 @@ utl::info FLW 146 [format "worst hold %.3f ns at the fast corner, worst setup %.
 if { $violations > 0 } {
   utl::error FLW 147 "$violations routing violations after the trim"
 }
+if { $hold ne {} && $hold < 0 } {
+  utl::error FLW 151 [format "hold misses by %.3f ns after the trim" [expr { -$hold }]]
+}
