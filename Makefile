@@ -1285,6 +1285,7 @@ v3-mode-power:
 # that SPEED_RUN names (by default the release's own), setup at the slow corner and hold at the
 # fast one. Each mode and corner is a job of its own, so that make -j4 runs four at a time.
 SPEED_OUT ?= $(ROOT)/build/speed
+SPEED_NEAR ?= 0.1
 SPEED_SDC_DIR ?= $(ROOT)/constraints/grade160
 SPEED_JOBS := $(foreach mode,func shift capture,$(mode)-slow $(mode)-fast)
 SPEED_DB_2.0 ?= $(V2_RESULTS)/6_final.odb
@@ -1300,7 +1301,7 @@ SPEED_DELAY_fast := min
 speed_run = $(or $(SPEED_RUN),$(ROOT)/build/signoff/$(SPEED_SIGNOFF_$(1)))
 speed_job = mkdir -p $(SPEED_OUT)/$(1) && SPEED_LIBS="$(SPEED_LIBS_$(3))" SPEED_DB=$(SPEED_DB_$(1)) \
   SPEED_SPEF=$(call speed_run,$(1))/parasitics/$(SPEED_SPEF_$(3)).spef SPEED_MODE=$(2) \
-  SPEED_SDC=$(SPEED_SDC_DIR)/$(2).sdc SPEED_DELAY=$(SPEED_DELAY_$(3)) SPEED_NEAR=0.1 \
+  SPEED_SDC=$(SPEED_SDC_DIR)/$(2).sdc SPEED_DELAY=$(SPEED_DELAY_$(3)) SPEED_NEAR=$(SPEED_NEAR) \
   SPEED_OUT=$(SPEED_OUT)/$(1)/$(2)_$(3).tsv $(TIMER) flow/speed_paths.tcl > $(SPEED_OUT)/$(1)/$(2)_$(3).log 2>&1 \
   || { tail -5 $(SPEED_OUT)/$(1)/$(2)_$(3).log; exit 1; }
 
@@ -1356,6 +1357,7 @@ REPAIR_SDC_DIR ?= $(ROOT)/constraints/grade160
 REPAIR_OUT ?= $(ROOT)/build/repair-audit/$(V3)
 REPAIR_TITLE ?= $(patsubst $(ROOT)/%,%,$(abspath $(REPAIR_DB)))
 REPAIR_FLOW_MARGIN ?= 0.1
+REPAIR_CFG_WINDOW ?= $(V3_CFG_WINDOW)
 REPAIR_LIBS_slow = $(SLOW_LIBS)
 REPAIR_LIBS_fast = $(FAST_VIEW_LIBS)
 REPAIR_SPEF_slow := slow_1p08V_125C
@@ -1367,7 +1369,7 @@ REPAIR_VERDICT = python3 scripts/repair_audit.py --flow-margin $(REPAIR_FLOW_MAR
 
 $(REPAIR_JOBS): repair-audit-%:
 	mkdir -p $(REPAIR_OUT)
-	REPAIR_LIBS="$(REPAIR_LIBS_$(word 2,$(subst -, ,$*)))" REPAIR_DB=$(REPAIR_DB) \
+	REPAIR_LIBS="$(REPAIR_LIBS_$(word 2,$(subst -, ,$*)))" REPAIR_DB=$(REPAIR_DB) REPAIR_CFG_WINDOW="$(REPAIR_CFG_WINDOW)" \
 	  REPAIR_SPEF=$(REPAIR_RUN)/parasitics/$(REPAIR_SPEF_$(word 2,$(subst -, ,$*))).spef \
 	  REPAIR_MODE=$(word 1,$(subst -, ,$*)) REPAIR_CORNER=$(word 2,$(subst -, ,$*)) \
 	  REPAIR_SDC=$(REPAIR_SDC_DIR)/$(word 1,$(subst -, ,$*)).sdc REPAIR_OUT=$(REPAIR_OUT)/$(subst -,_,$*).tsv \

@@ -12,6 +12,13 @@ set ::clock_tree_built 1
 read_sdc $::env(REPAIR_SDC)
 set_propagated_clock [all_clocks]
 
+# the window in which the chip may deliver clk_cfg against clk_core, which hold must cover too
+if { [info exists ::env(REPAIR_CFG_WINDOW)] && $::env(REPAIR_CFG_WINDOW) ne "" && [llength [get_clocks -quiet clk_cfg]] } {
+  lassign $::env(REPAIR_CFG_WINDOW) early late
+  set_clock_latency -source -early [expr { -$early }] [get_clocks clk_cfg]
+  set_clock_latency -source -late $late [get_clocks clk_cfg]
+}
+
 # drivers that the SPEF leaves out
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unlisted] } {
