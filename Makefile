@@ -277,15 +277,19 @@ scan-shift:
 reset-sim:
 	python3 scripts/reset_sim.py $(SIM_CHECK) --out $(CHECK_OUT)/reset $(USED_CHECK)
 
+# OCC_CORE_PERIOD gives a speed grade's clk_core period to the OCC testbench
+OCC_CORE_PERIOD ?=
+OCC_PERIOD_CHECK = $(if $(OCC_CORE_PERIOD),--core-period $(OCC_CORE_PERIOD))
+
 occ-check:
-	python3 scripts/occ_check.py $(SIM_CHECK) --out $(CHECK_OUT)/occ $(USED_CHECK)
+	python3 scripts/occ_check.py $(SIM_CHECK) --out $(CHECK_OUT)/occ $(USED_CHECK) $(OCC_PERIOD_CHECK)
 
 # the OCC check must fail on a copy of the netlist whose sequencer clock gate has its SCE pin open
 occ-check-fails:
 	mkdir -p $(CHECK_OUT)/occ
 	sed '/ \\u_core\.u_seq\.u_gate\.u_icg /,/;/ s/\.SCE([^)]*)/.SCE()/' $(CHECK_NETLIST) > $(CHECK_OUT)/occ/doctored.v
 	! python3 scripts/occ_check.py --seed $(CHECK_SEED) --netlist $(CHECK_OUT)/occ/doctored.v --simulate '$(SIMULATE)' \
-	  --models $(SIM_MODELS) --out $(CHECK_OUT)/occ/doctored > $(CHECK_OUT)/occ/doctored.log
+	  --models $(SIM_MODELS) --out $(CHECK_OUT)/occ/doctored $(OCC_PERIOD_CHECK) > $(CHECK_OUT)/occ/doctored.log
 	grep -e 'miss u_core.u_seq.u_gate.u_icg ' -e 'own-occ FAIL u_core.u_seq.u_gate.u_icg ' $(CHECK_OUT)/occ/doctored.log
 
 CHECK_LAYOUT ?= $(CHECK_DEF)
@@ -1175,7 +1179,8 @@ v3-final: v3-route
 	  $(VIEWER_EXE) -exit flow/picture.tcl
 
 # own checks on release 3.0's final netlist and layout
-V3_CHECKS := CHECK_NETLIST=$(V3_FINAL)/cayenne.v CHECK_DEF=$(V3_FINAL)/cayenne.def CHECK_OUT=$(V3_BUILD)/checks
+V3_CHECKS := CHECK_NETLIST=$(V3_FINAL)/cayenne.v CHECK_DEF=$(V3_FINAL)/cayenne.def CHECK_OUT=$(V3_BUILD)/checks \
+  OCC_CORE_PERIOD=6.25
 V3_SPEF ?=
 
 .PHONY: v3-checks v3-clock-skew v3-reach v3-ties v3-figures v3-pin-compare v3-pin-compare-fails

@@ -268,6 +268,8 @@ def main():
     parser.add_argument("--bench", default="tb/occ_tb.sv")
     parser.add_argument("--triggers", type=int, default=200)
     parser.add_argument("--used", help="spare cells that an ECO has given a function, one a line")
+    parser.add_argument("--core-period", type=float,
+                        help="clk_core period of the speed grade in ns, in place of the testbench's own")
     args = parser.parse_args()
     require(TAG, args.netlist, args.bench)
     try:
@@ -328,7 +330,17 @@ def main():
     lines += ["endtask"]
     (folder / "occ_sinks.svh").write_text("\n".join(lines) + "\n" + GATED_MONITOR)
 
-    text = simulate(args, TAG, args.bench, "occ_tb", [f"+seed={args.seed}", f"+triggers={args.triggers}"])
+    # A faster grade runs on a copy of the testbench with its clk_core period replaced.
+    bench = args.bench
+    if args.core_period:
+        source = Path(args.bench).read_text()
+        pattern = r"(localparam realtime CORE_PERIOD = )[0-9.]+;"
+        if len(re.findall(pattern, source)) != 1:
+            fail(TAG, f"{args.bench} does not set CORE_PERIOD once")
+        bench = str(folder / Path(args.bench).name)
+        Path(bench).write_text(re.sub(pattern, rf"\g<1>{args.core_period};", source))
+        print(f"{TAG} clk_core period {args.core_period} ns, testbench copy {bench}")
+    text = simulate(args, TAG, bench, "occ_tb", [f"+seed={args.seed}", f"+triggers={args.triggers}"])
     if "occ check done" not in text:
         fail(TAG, "the testbench did not finish")
 
