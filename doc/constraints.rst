@@ -12,6 +12,14 @@ pins only.
 Clocks
 ======
 
+Releases 1.0 to 2.0 are the 137 MHz grade and release 3.0 the 160 MHz grade.
+``constraints/clocks.tcl`` gives each grade's ``clk_core`` and ``clk_cfg``
+periods and setup uncertainties, and the bound of every crossing and
+asynchronous input, one ``clk_core`` period. The mode files in
+``constraints/`` are the 137 MHz grade. Those in ``constraints/grade160`` set
+the grade to 160 and read the shared files, so both grades have the same
+constraints apart from these figures.
+
 .. list-table::
    :header-rows: 1
 
@@ -20,9 +28,14 @@ Clocks
      - setup uncertainty (ns)
      - hold uncertainty (ns)
      - modes
-   * - ``clk_core``
+   * - ``clk_core``, 137 MHz grade
      - 7.299
      - 0.219
+     - 0.05
+     - ``func``, ``capture``
+   * - ``clk_core``, 160 MHz grade
+     - 6.25
+     - 0.1875
      - 0.05
      - ``func``, ``capture``
    * - ``clk_smp``
@@ -30,9 +43,14 @@ Clocks
      - 0.245
      - 0.05
      - ``func``, ``capture``
-   * - ``clk_cfg``
+   * - ``clk_cfg``, 137 MHz grade
      - 14.598
      - 0.438
+     - 0.05
+     - ``func``
+   * - ``clk_cfg``, 160 MHz grade
+     - 12.5
+     - 0.375
      - 0.05
      - ``func``
    * - ``clk_scan``
@@ -163,9 +181,10 @@ Crossings and asynchronous inputs
 
 Every path between unrelated clocks, every path from a reset port, and every
 path through a port that the mode does not use, is bounded by
-``set_max_delay 7.299 -ignore_clock_latency``, and its hold check, where it has
-one, is cut. The bound is one ``clk_core`` period, the shortest period on either
-side of any crossing. A bit that leaves its register therefore settles at the
+``set_max_delay`` of one ``clk_core`` period with ``-ignore_clock_latency``
+(7.299 ns at 137 MHz, 6.25 ns at 160 MHz), and its hold check, where it has
+one, is cut. The bound is the shortest period on either side of any
+crossing. A bit that leaves its register therefore settles at the
 receiving synchronizer within one cycle of the fastest receiving clock. The
 bits of the Gray-coded ``clk_smp`` counters arrive within less than one
 ``clk_smp`` period of each other, so ``clk_cfg`` never sees two of their steps
@@ -189,7 +208,8 @@ paths that its ``-from`` and ``-to`` name, counted before any false path
 applies, as sign-off counts them. A case analysis covers the endpoints that are
 timed without it, or at least not constant, and become untimed or constant with
 it. A bound from inputs comes with a hold cut on the same paths, and the two
-have a row each.
+have a row each. A max delay of one period is 7.299 ns in the 137 MHz grade
+and 6.25 ns in the 160 MHz grade, whose exceptions are the same.
 
 .. list-table::
    :header-rows: 1
@@ -222,7 +242,7 @@ have a row each.
      - resets, ``scan_in``
      - every endpoint
      - 17
-     - max delay 7.299 ns
+     - max delay of one period
      - The resets are asynchronous to every clock and reach the reset
        synchronizers. ``scan_in`` reaches the chain heads of every domain and
        moves only in ``shift``.
@@ -237,7 +257,7 @@ have a row each.
      - every register
      - ``scan_out``
      - 8
-     - max delay 7.299 ns
+     - max delay of one period
      - The chains are read only in ``shift``, and their tails lie in every
        domain. Hold is timed against a nominal ``clk_core`` output delay of
        0 ns.
@@ -245,7 +265,7 @@ have a row each.
      - ``clk_smp``
      - ``clk_core``, ``clk_cfg``
      - 40
-     - max delay 7.299 ns
+     - max delay of one period
      - Unrelated clocks. The endpoints are the synchronizers of the smp
        levels, pointers and Gray-coded counters, one scan input where a chain
        passes from the smp flops to the core flops, and the two ``scan_out``
@@ -254,7 +274,7 @@ have a row each.
      - ``clk_core``, ``clk_cfg``
      - ``clk_smp``
      - 531
-     - max delay 7.299 ns
+     - max delay of one period
      - Unrelated clocks. Three synchronizers, one scan input where a chain
        enters the smp flops, and 527 flops of the front's copies of the taper
        and prefix settings, which a clock gate opened by the synchronized
@@ -298,14 +318,14 @@ have a row each.
      - every register
      - AXI and report outputs
      - 106
-     - max delay 7.299 ns
+     - max delay of one period
      - The tester does not strobe these outputs while the chains shift.
        ``func`` times them with their budgets.
    * - ``shift``
      - resets
      - every endpoint
      - 1,519
-     - max delay 7.299 ns
+     - max delay of one period
      - In ``test_mode`` the reset ports bypass the synchronizers and reach
        the flops directly. The tester holds them inactive.
    * - ``shift``
@@ -331,7 +351,7 @@ have a row each.
      - resets, AXI inputs, ``rpt_ready``, ``scan_in``
      - every endpoint
      - 1,668
-     - max delay 7.299 ns
+     - max delay of one period
      - The resets as in ``shift`` and ``scan_in`` as in ``func``. The tester
        holds the AXI inputs and ``rpt_ready`` steady around the capture
        pulses, and ``func`` times them with their budgets.
@@ -345,7 +365,7 @@ have a row each.
      - every register
      - AXI and report outputs, ``scan_out``
      - 114
-     - max delay 7.299 ns
+     - max delay of one period
      - The tester strobes no output around the capture pulses, and the
        chains are read in ``shift``. Hold to ``scan_out`` is timed against a
        nominal ``clk_scan`` output delay of 0 ns.
@@ -353,20 +373,20 @@ have a row each.
      - ``clk_smp``
      - ``clk_core``, ``clk_scan``
      - 40
-     - max delay 7.299 ns
+     - max delay of one period
      - Unrelated clocks, as in ``func``.
    * - ``capture``
      - ``clk_core``
      - ``clk_smp``, ``clk_scan``
      - 75
-     - max delay 7.299 ns
+     - max delay of one period
      - Unrelated clocks. The ``clk_scan`` pulse of the cfg flops comes at
        least one fast cycle after the second OCC pulse.
    * - ``capture``
      - ``clk_scan``
      - ``clk_core``, ``clk_smp``
      - 1,026
-     - max delay 7.299 ns
+     - max delay of one period
      - The configuration that the engine and the front read. The cfg flops
        last changed in ``shift``, before ``scan_en`` fell.
    * - ``capture``
@@ -435,7 +455,7 @@ them, and a nominal clock keeps them synchronous inputs of the mode.
    * - ``func``
      - to ``scan_out``
      - 8
-     - max delay 7.299 ns, hold timed
+     - max delay of one period, hold timed
    * - ``shift``
      - from the sample, AXI and ``rpt_ready`` inputs
      - 167
@@ -443,23 +463,23 @@ them, and a nominal clock keeps them synchronous inputs of the mode.
    * - ``shift``
      - to the AXI and report outputs
      - 106
-     - max delay 7.299 ns
+     - max delay of one period
    * - ``capture``
      - from the AXI inputs
      - 58
-     - max delay 7.299 ns and hold cut, with the resets
+     - max delay of one period and hold cut, with the resets
    * - ``capture``
      - from ``rpt_ready``
      - 83
-     - max delay 7.299 ns and hold cut, with the resets
+     - max delay of one period and hold cut, with the resets
    * - ``capture``
      - to the AXI outputs and ``scan_out``
      - 49
-     - max delay 7.299 ns, hold to ``scan_out`` timed
+     - max delay of one period, hold to ``scan_out`` timed
    * - ``capture``
      - to ``rpt_valid`` and ``rpt_data``
      - 65
-     - max delay 7.299 ns
+     - max delay of one period
 
 Sign-off run ``closure`` records 20 exceptions over 10,203 endpoints, with
 46,592 endpoints timed in the three modes. The exception figure counts each call

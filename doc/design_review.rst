@@ -20,7 +20,7 @@ metal-only change of release 1.3, against the requirements, the
 specification, the interface document, the integration notes and the
 connection list, with the first whole sign-off run of the ECO, its build
 files, short scripts and equivalence runs on copies of its netlists. Rows
-L1 to L7 come from release 2.0 and stand in their own section below. Bench
+L1 to L7 come from release 2.0 and rows T1 to T5 from release 3.0, each set in its own section below. Bench
 runs are named by their plusargs (see the testbench section of the README),
 layout runs by their record in ``runs/``.
 
@@ -375,8 +375,8 @@ layout runs by their record in ``runs/``.
        and does not see wires. Clock arrivals moved by 0.6 to 4.8 ps and
        setup slack by 3 ps.
      - moderate
-     - The flow comment, the integration notes and the README name the
-       rerouted nets. The sign-off bounds them with ``nets_rerouted``, the
+     - The flow comment, the integration notes and the release history name
+       the rerouted nets. The sign-off bounds them with ``nets_rerouted``, the
        frozen table also keeps ``netlist`` (every cell and connection) with
        only the added spare and tie cells excepted, and timing is judged at
        sign-off. Holding the released wires as special nets was not tried.
@@ -487,7 +487,7 @@ layout runs by their record in ``runs/``.
        same cell, although the decap cells only add conductance to the
        rails and 2.8 uW of load.
      - minor
-     - Listed in the README as read from the drop solver's logs (twice the
+     - Listed in the release history as read from the drop solver's logs (twice the
        resistors, a lower average drop) and not traced further. The figure
        is 0.074% against the limit of 2%.
      - run ``eco2`` (``ir``)
@@ -660,7 +660,7 @@ figures were taken again from run ``v2`` where they enter the documents.
        empty section on power recovery. Hold ends at +0.075 ns.
      - minor
      - The specification (Power, Repair settings and Measured result), the
-       run record and the README say that the repair made no change, give
+       run record and the release history say that the repair made no change, give
        the route log and the hold slack reached, and report the two power
        recovery trials. No change to the flow.
      - run ``v2`` (``slack``) and its route log; run record ``v2``,
@@ -703,10 +703,15 @@ figures were taken again from run ``v2`` where they enter the documents.
      - The run record gives 4 to 64 clock pins per gate. The run record,
        the specification (Clocks, modes and resets, Scan chains) and the
        integration notes (Test) say what the OCC check watches and what the
-       capture of a gated flop rests on. The OCC check itself was not
-       extended.
-     - ``make v2-checks`` (OCC check) and ``make v2-gate-checks`` on run
-       ``v2``; Cayenne-SIC integration, section Test
+       capture of a gated flop rests on. From release 3.0 the OCC check also
+       watches one flop behind every bank and unit gate of each OCC, with
+       random scan data loaded before each capture, and expects the pulses
+       that each gate's simulated enable lets through, among them gates
+       whose enable the first pulse changes. It fails with one gate's
+       ``SCE`` left open.
+     - ``make v2-checks`` and ``make v3-checks`` (OCC check and
+       ``occ-check-fails``) on releases 2.0 and 3.0; ``make v2-gate-checks``
+       on run ``v2``; Cayenne-SIC integration, section Test
    * - L7
      - The integration notes told the chip to time with release 2.0's
        timing models but said that the results of their checks were not
@@ -722,3 +727,89 @@ figures were taken again from run ``v2`` where they enter the documents.
      - ``make views SIGNOFF_RUN=build/signoff/v2`` after run ``v2``;
        Cayenne-SIC integration, section Taking release 2.0 in place of
        release 1.3
+
+Release 3.0
+===========
+
+Rows T1 to T5 come from a single review of release 3.0 by a reviewer who had
+not worked on it. Cases were worked through the requirements, the
+specification with its timing plan (section 160 MHz grade), the interface
+document, the integration notes and the constraints, with timer runs on the
+final database and parasitics of the first sign-off run of release 3.0, which
+had release 2.0's clock constraints in the layout flow. Cases without a
+fault: the residual loop (no RTL change, the one-access assertion active in
+every bench run), ``rpt_ready`` (+0.492 ns to the flops, +0.578 ns to the
+report queue's gates), the capture bound between the ``clk_scan`` flops and
+the OCC pulses (worst path 4.71 ns against 6.25 ns), the two-clock sample
+buffer (worst crossing 1.15 ns against 6.25 ns) and hold after the repair
+and the trim (met in every mode at every corner).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - row
+     - fault
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The chip may deliver ``clk_cfg`` 0.082 ns before ``clk_core`` or
+       0.211 ns after it (the margins published for release 2.0). The first
+       layout of release 3.0 failed hold inside that window, by 0.023 ns
+       from ``clk_cfg`` to ``clk_core`` and by 0.071 ns from ``clk_core``
+       to ``clk_cfg`` (``u_cfg.u_occasions_sync``, ``u_result_sync``),
+       where a torn ``RESULT`` could reach firmware. A chip made for
+       release 2.0 could then fail with release 3.0 in its place.
+     - serious
+     - Once the tree is built, the 160 MHz layout constraints give
+       ``clk_cfg`` a source latency of -0.082 ns early and +0.211 ns late
+       (``constraints/clocks.tcl``, ``constraints/func.sdc``), so every
+       repair and the trim hold these paths over the window. Sign-off's
+       mode files keep the clocks aligned. The final layout holds the
+       window with +0.049 ns of hold and +2.919 ns of setup.
+     - ``make v3-cfg-window``, which failed on the first layout and fails
+       with the window doubled (``make v3-cfg-window-fails``), on run
+       ``v3``; Cayenne-SIC integration, section ``clk_cfg`` and
+       ``clk_core``
+   * - T2
+     - The integration notes gave release 2.0's or release 1.0's figures
+       for the clock periods and uncertainty, the crossing bound, the port
+       slacks, the mean clock arrivals, the capture pulse power and the
+       default of the views.
+     - moderate
+     - The integration notes give release 3.0's figures beside release
+       2.0's, from run ``v3`` and its checks.
+     - Cayenne-SIC integration; ``make views`` builds release 3.0's views
+       by default
+   * - T3
+     - The clock gating check budget was given at 7.299 ns with release
+       2.0's leads, and the ``clk_cfg`` gates at 14.598 ns.
+     - minor
+     - The specification (160 MHz grade, Clock gating check) derives the
+       budget again at 6.25 and 12.5 ns with release 3.0's leads, and gives
+       the worst slacks of the check.
+     - ``make v3-gate-leads``, ``make v3-gate-checks`` and
+       ``make v3-gate-checks-fails`` on run ``v3``
+   * - T4
+     - The plan said that the earlier SRAM clock keeps the read margin of
+       the trial with the capture flops at the pins (+0.329 ns). The final
+       layout has +0.227 ns there, and taking the SRAM clocks one level up
+       raised the ``clk_core`` skew from 0.354 to 0.533 ns against the limit
+       of 0.6 ns. The trial runs had no record, and the clock check read the
+       137 MHz mode files.
+     - minor
+     - The specification states the final figures and the skew left, the
+       run record ``v3`` records the trials, and the clock check reads the
+       mode files of the grade.
+     - run ``v3`` (``slack``) and ``make v3-clock-skew``; run record
+       ``v3``
+   * - T5
+     - Decoupling, test-mode droop and static IR drop were derived at
+       137 MHz only.
+     - minor
+     - The specification (160 MHz grade, Decoupling and droop) and the
+       integration notes derive them again at release 3.0's power and at
+       6.25 ns.
+     - ``make v3-decoupling`` and ``make v3-mode-power`` on run ``v3``;
+       sign-off's ``ir`` check of run ``v3``

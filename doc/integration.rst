@@ -5,9 +5,11 @@ Cayenne-SIC integration
 ``cayenne`` is handed to the chip as one hard block, a routed layout with ten
 kit SRAMs in IHP SG13G2, with its signal pins on three edges, its supply pins
 on TopMetal1 and nothing drawn on TopMetal2.
-It runs on four clocks (``clk_core`` at 7.299 ns, ``clk_smp`` at 8.138 ns,
-``clk_cfg`` at 14.598 ns and ``clk_scan`` at 40 ns) in three modes (``func``,
-``shift``, ``capture``). Its function is defined in the specification
+It runs on four clocks (``clk_core``, ``clk_smp``, ``clk_cfg`` and
+``clk_scan``) in three modes (``func``, ``shift``, ``capture``). Releases 1.0
+to 2.0 are the 137 MHz grade, with ``clk_core`` at 7.299 ns, and release 3.0
+is the 160 MHz grade, with ``clk_core`` at 6.25 ns (section Clocks). Its
+function is defined in the specification
 (Cayenne-SIC specification), its ports and registers in the interface
 document (Cayenne-SIC interface), and its timing constraints in the
 constraints document (Constraints).
@@ -61,6 +63,21 @@ are all new, so release 2.0 needs a full mask set and the chip's work on
 the block must be done again (section Taking release 2.0 in place of
 release 1.3).
 
+Release 3.0 is the 160 MHz grade of release 2.0, a new layout of release
+2.0's RTL with ``clk_core`` at 160 MHz (6.25 ns) and ``clk_cfg`` at 80 MHz
+(12.5 ns), synthesized and repaired against these periods (Cayenne-SIC
+specification, section 160 MHz grade). Its registers, their behaviour and
+``ID`` 0xCA5E0131 are those of release 2.0, so firmware sees no difference.
+The outline, the pins, their order and their layers are release 2.0's. The
+pin comparison (``make v3-pin-compare``) passed against the final DEF of
+release 2.0 and fails on a copy with ``axi_araddr[10]`` moved by one grid
+step (``make v3-pin-compare-fails``). The cells, their placement, the clock
+tree, the scan chains, the spare and decap cells and the wiring inside the
+outline are new, so release 3.0 needs a full mask set and the chip's work
+on the block must be done again (section Taking release 3.0 in place of
+release 2.0). Release 2.0 remains the 137 MHz part, and its figures below
+still apply to it.
+
 Figures name the run that made them. Sign-off run ``closure`` built the
 final layout from a fresh clone of commit 11213aa (``make signoff`` with
 ``--record``), judged it in all three modes at three corners with the supply
@@ -76,6 +93,16 @@ run ``v2``. Release 2.0 has 48,188 placed cells besides its decap and fill
 cells, at 61.0% utilization. Run ``v2`` is the second sign-off run of that
 name. The first (record commit e37cb0a) judged a layout whose views then
 failed their timing model check, and its figures are not used here.
+
+Figures of release 3.0 name it. They come from its sign-off run ``v3``,
+which judged the layout of ``make v3-final`` with the constraints of the
+160 MHz grade and ended SIGNOFF PASS with 30 checks passed, and from own
+checks by make target on the layout and parasitics of run ``v3``. Release
+3.0 has 48,084 placed cells besides its decap and fill cells, at 61.0%
+utilization. Run ``v3`` is the second sign-off run of that name. The first
+judged an earlier layout, whose repairs did not hold the ``clk_cfg``
+window of section ``clk_cfg`` and ``clk_core``, and its figures are not
+used here.
 
 Placement
 =========
@@ -193,13 +220,36 @@ needs its feed points found and the drop measured again.
 Power by mode
 -------------
 
-Release 2.0's power in ``func`` is measured on the workload. The test modes
-have no workload, so their figures are estimates by ``make v2-mode-power``
-at the slow corner on the layout and parasitics of run ``v2``, with a
-switching activity of 0.5 per clock cycle on every net in place of random
-scan data. The currents are the power over 1.08 V on each net.
+The power in ``func`` is measured on the workload. The test modes have no
+workload, so their figures are estimates at the slow corner on the layout
+and parasitics of each release's sign-off run, by ``make v3-mode-power`` on
+run ``v3`` and ``make v2-mode-power`` on run ``v2``, with a switching
+activity of 0.5 per clock cycle on every net in place of random scan data.
+The currents are the power over 1.08 V on each net.
 
-.. list-table::
+.. list-table:: Release 3.0
+   :header-rows: 1
+
+   * - mode
+     - power (mW)
+     - current (mA)
+     - basis
+   * - ``func``
+     - 23.8
+     - 22.0
+     - measured, workload, ``clk_core`` at 6.25 ns, run ``v3``
+   * - ``shift``
+     - 21.4
+     - 19.8
+     - estimate, ``clk_scan`` at 40 ns, ``scan_en`` high, every clock gate
+       open (flops 7.75, logic 6.12, clock 2.44, SRAMs 5.07 mW)
+   * - ``capture``, during the pulses
+     - 129
+     - 119
+     - estimate, ``clk_core`` pulses at 6.25 ns (flops 46.3, logic 39.0,
+       clock 12.0, SRAMs 31.7 mW)
+
+.. list-table:: Release 2.0
    :header-rows: 1
 
    * - mode
@@ -209,7 +259,7 @@ scan data. The currents are the power over 1.08 V on each net.
    * - ``func``
      - 23.1
      - 21.4
-     - measured, workload, run ``v2``
+     - measured, workload, ``clk_core`` at 7.299 ns, run ``v2``
    * - ``shift``
      - 21.5
      - 19.9
@@ -218,65 +268,105 @@ scan data. The currents are the power over 1.08 V on each net.
    * - ``capture``, during the pulses
      - 112
      - 104
-     - estimate, ``clk_core`` pulses at their full rate (flops 39.6, logic
-       33.7, clock 11.3, SRAMs 27.5 mW)
+     - estimate, ``clk_core`` pulses at 7.299 ns (flops 39.6, logic 33.7,
+       clock 11.3, SRAMs 27.5 mW)
 
 The capture figure is an upper bound for the burst of two pulses. A pattern
 has two pulses and a load of 718 shift cycles, so averaged over a pattern
-capture adds little to the shift power.
+capture adds little to the shift power. The shift power hardly changes from
+release 2.0 to release 3.0, since ``clk_scan`` keeps its period, while the
+capture power rises with the rate of the ``clk_core`` pulses.
 
 The supply droop of each mode is estimated with the one-cycle model of the
 specification (Cayenne-SIC specification, section Floorplan, Decoupling).
 The charge of one cycle is the power times the period over 1.08 V, and the
-droop is that charge over the 2,678 pF that the model counts, 2,372 pF of
-decap cells by their upper estimate and 305.7 pF of the block's own
-decoupling.
-Every figure below is an estimate.
+droop is that charge over the capacitance that the model counts, the decap
+cells by their upper estimate and the block's own decoupling (section
+Decoupling). This is 2,693 pF in release 3.0 (2,379.2 pF of decap cells and
+313.5 pF of own decoupling) and 2,678 pF in release 2.0 (2,372 pF and
+305.7 pF). Every figure below is an estimate.
 
 .. list-table::
    :header-rows: 1
 
    * - mode
+     - release
      - power (mW)
      - period (ns)
      - charge per cycle (pC)
      - droop (mV)
      - droop (% of 1.08 V)
    * - ``func``, workload
+     - 3.0
+     - 23.74 (dynamic)
+     - 6.25
+     - 137.4
+     - 51
+     - 4.7
+   * - ``shift``, one edge
+     - 3.0
+     - 21.4
+     - 40
+     - 793
+     - 294
+     - 27.3
+   * - ``capture``, one pulse
+     - 3.0
+     - 129
+     - 6.25
+     - 747
+     - 277
+     - 25.7
+   * - ``func``, workload
+     - 2.0
      - 23.05 (dynamic)
      - 7.299
      - 155.8
      - 58
      - 5.4
    * - ``shift``, one edge
+     - 2.0
      - 21.5
      - 40
      - 796
      - 297
      - 27.5
    * - ``capture``, one pulse
+     - 2.0
      - 112
      - 7.299
      - 757
      - 283
      - 26.2
 
-By this model both test modes exceed the 10% limit. The model leaves out the
-charge that the grid delivers within the cycle, which makes it pessimistic,
-most of all for the 40 ns shift cycle, and no dynamic drop analysis was run,
-so the droop that the block will see is not known. Every free site of the
-block already holds a decap cell, so the block cannot add capacitance, and
-the limit is handed to the chip's test program.
+By this model both test modes exceed the 10% limit in both releases. The
+model leaves out the charge that the grid delivers within the cycle, which
+makes it pessimistic, most of all for the 40 ns shift cycle, and no dynamic
+drop analysis was run, so the droop that the block will see is not known.
+Every free site of the block already holds a decap cell, so the block cannot
+add capacitance, and the limit is handed to the chip's test program.
 
-At 10% (108 mV) the 2,678 pF allow 289 pC per cycle, an average of 7.8 mW
-over a 40 ns shift cycle and 42.8 mW during the capture pulses. The figures
-above assume a toggle activity of 0.5. Scaled in proportion, the limit is
-reached at an activity of 0.18 in ``shift`` and 0.19 in ``capture``. The
-clock power (2.52 mW in ``shift``, 11.3 mW in ``capture``) does not fall
-with the scan data, so pattern generation must keep the toggle activity of
-the scan data at most 0.14 per shift cycle and 0.16 per capture pulse
-(estimates), for example with low-toggle fill, until a dynamic drop
-analysis of the block sets other limits.
+The toggle condition follows from the capacitance. At 10% (108 mV) the
+2,693 pF of release 3.0 allow 291 pC per cycle, an average of
+7.9 mW over a 40 ns shift cycle and 50.3 mW during the 6.25 ns capture
+pulses. The figures above assume a toggle activity of 0.5. Scaled in
+proportion, the limit is reached at an activity of 0.18 in ``shift`` and
+0.19 in ``capture``. The clock power (2.44 mW in ``shift``, 12.0 mW in
+``capture``) does not fall with the scan data, so pattern generation for
+release 3.0 must keep the toggle activity of the scan data at most 0.14
+per shift cycle and 0.16 per capture pulse (estimates), for example with
+low-toggle fill, until a dynamic drop analysis of the block sets other
+limits.
+
+For release 2.0 the same steps give 289 pC per cycle from its 2,678 pF, an
+average of 7.8 mW over a shift cycle and 42.8 mW during the 7.299 ns
+capture pulses, and the limit at an activity of 0.18 in ``shift`` and 0.19
+in ``capture``. With its clock power (2.52 mW in ``shift``, 11.3 mW in
+``capture``) the toggle activity of the scan data must stay at most 0.14
+per shift cycle and 0.16 per capture pulse (estimates), the same limits as
+release 3.0's. The faster capture pulses of release 3.0 raise both the
+capture power and the average power that the model allows during the
+pulses, so the limit stays where it was.
 
 Drop and current
 ----------------
@@ -332,6 +422,27 @@ rail.
      - 0.721
      - 2% (21.6 mV)
 
+Release 3.0 draws 23.8 mW on the workload at the slow corner (run ``v3``),
+22.0 mA on each net, with ``clk_core`` at 6.25 ns and a placement of its
+own. Run ``v3`` measured the static drop from the same feed points,
+and the block again uses about 0.07% of its share of 0.5% per rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - drop (%)
+     - drop (mV)
+     - sign-off limit
+   * - ``VDD``
+     - 0.0687
+     - 0.742
+     - 2% (21.6 mV)
+   * - ``VSS``
+     - 0.0594
+     - 0.641
+     - 2% (21.6 mV)
+
 Decoupling
 ----------
 
@@ -350,8 +461,87 @@ estimate. The specification derives its need again at release 2.0's power
 58 mV (5.4%) with these cells on the workload. In ``shift`` and ``capture``
 the same model gives more than 10% (section Power by mode).
 
+Release 3.0 places its decap cells after the routed repair and its trim,
+in every gap that is left, 46,275 ``sg13g2_decap_8`` and 6,591
+``sg13g2_decap_4``, about 2.4 nF (2,379.2 pF) by the same estimate (``make
+v3-figures``). ``make v3-decoupling`` derives the need again at release
+3.0's power on run ``v3``, with the ``clk_core`` period of 6.25 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - basis
+   * - dynamic power on the workload
+     - 23.74 mW
+     - power less leakage, slow corner
+   * - charge per ``clk_core`` cycle
+     - 137.4 pC
+     - power x 6.25 ns / 1.08 V
+   * - switched capacitance per cycle
+     - 127.2 pF
+     - charge / supply
+   * - net capacitance
+     - 754.2 pF
+     - 382.2 pF of wire and 372.0 pF on 114,729 input pins
+   * - own decoupling
+     - 313.5 pF
+     - half of the net capacitance that does not switch
+   * - droop without decap cells
+     - 438 mV
+     - charge / own decoupling
+   * - capacitance for a 10% droop
+     - 1,272 pF
+     - charge / 108 mV
+   * - decap capacitance needed
+     - 959 pF
+     - less the own decoupling
+   * - decap capacitance placed
+     - 2,379.2 pF
+     - the decap cells above, upper estimate
+
+With the decap cells the one-cycle droop on the workload is 137.4 pC /
+(313.5 + 2,379.2 pF) = 51 mV, 4.7% of the supply. The charge of one cycle
+is lower than release 2.0's 155.8 pC, because the power on the workload
+rises by 3% while the period falls by 14%. The decap cells fill every
+free site, and ``make v3-decoupling`` finds no free filler site left.
+Every figure of this table is an estimate.
+
 Clocks
 ======
+
+The block comes in two speed grades, which differ in the periods of
+``clk_core`` and ``clk_cfg`` alone. The chip must run the clocks of the
+grade of the release it takes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - 137 MHz grade, releases 1.0 to 2.0 (ns)
+     - 160 MHz grade, release 3.0 (ns)
+     - modes
+   * - ``clk_core``
+     - 7.299
+     - 6.25
+     - ``func``, ``capture``
+   * - ``clk_smp``
+     - 8.138
+     - 8.138
+     - ``func``, ``capture``
+   * - ``clk_cfg``
+     - 14.598
+     - 12.5
+     - ``func``
+   * - ``clk_scan``
+     - 40
+     - 40
+     - ``shift``, ``capture``
+
+In both grades ``clk_cfg`` is ``clk_core`` divided by two with rising edges
+aligned (section ``clk_cfg`` and ``clk_core``), and in ``capture`` each OCC
+passes two pulses at the period of its own clock.
 
 Every clock is created on its pin with no source latency, and the port
 budgets count from the mean clock arrival at the block's registers. The block
@@ -455,9 +645,114 @@ mean arrivals in the first table are release 1.0's. Release 2.0's arrivals
 at each corner come with its timing models, and the chip's tree must be
 balanced with them.
 
+Release 3.0 has a new tree with release 2.0's settings. Sign-off run ``v3``
+counts the port budgets of each clock from the arrival at the register
+nearest the mean arrival, which it records at each corner. These arrivals
+are the insertion delays for the chip's tree, and the timing models of
+release 3.0 carry the block's clock insertion as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock (release 3.0)
+     - mode
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - ``clk_core``
+     - ``func``
+     - 1.924
+     - 1.234
+     - 0.842
+   * - ``clk_smp``
+     - ``func``, ``capture``
+     - 1.309
+     - 0.827
+     - 0.552
+   * - ``clk_cfg``
+     - ``func``
+     - 1.827
+     - 1.145
+     - 0.771
+   * - ``clk_scan``
+     - ``shift``
+     - 1.764
+     - 1.118
+     - 0.761
+   * - ``clk_scan`` at the ``clk_cfg`` flops
+     - ``capture``
+     - 1.739
+     - 1.086
+     - 0.731
+
+The clock check of release 3.0 (``make v3-clock-skew`` on the slow
+parasitics of run ``v3``) measured every flop, latch and SRAM clock pin at
+the slow corner with 5% derate. Every domain stays within the budget of
+3.0 ns of insertion delay and 0.6 ns of skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clock
+     - sinks
+     - insertion (ns)
+     - skew (ns)
+   * - ``func``
+     - ``clk_core``
+     - 3,508
+     - 1.594 to 2.110
+     - 0.516
+   * - ``func``
+     - ``clk_cfg``
+     - 1,325
+     - 1.888 to 1.989
+     - 0.100
+   * - ``func``
+     - ``clk_core`` with ``clk_cfg``
+     - 4,833
+     - 1.594 to 2.110
+     - 0.516
+   * - ``func``, ``capture``
+     - ``clk_smp``
+     - 937
+     - 1.057 to 1.418
+     - 0.361
+   * - ``capture``
+     - ``clk_core``
+     - 3,508
+     - 1.594 to 2.110
+     - 0.516
+   * - ``capture``
+     - ``clk_scan`` at the ``clk_cfg`` flops
+     - 1,325
+     - 1.796 to 1.897
+     - 0.100
+   * - ``shift``
+     - ``clk_scan``
+     - 5,758
+     - 1.449 to 1.974
+     - 0.525
+
+The skew of release 3.0 is larger than release 2.0's on purpose. Each of
+the twelve SRAM clock pins, ten on ``clk_core`` and the sample buffer's two
+write ports on ``clk_smp``, is the only load of its leaf buffer and is taken
+one tree level up, so that the SRAMs see their edge ahead of the flops
+(Cayenne-SIC specification, section 160 MHz grade).
+In ``func`` at the slow corner the SRAM clock pins of ``clk_core`` see the
+edge at 1.594 to 1.731 ns and its flops and latches at 1.872 to 2.110 ns
+(0.238 ns of skew among them). On ``clk_smp`` the two SRAM pins see it at
+1.057 ns and the flops and latches at 1.340 to 1.418 ns, and in ``shift``
+the SRAM pins at 1.449 to 1.595 ns and the flops and latches at 1.732 to
+1.974 ns. The 67 spare flops and 67 spare clock gates have no clock and are
+left out. The earliest sink of ``clk_core`` is the clock pin of
+``u_core.u_rebuild.u_ref0.u_mem`` and the latest
+``u_core.u_peak.in_low_q[2]``.
+
 The constraints keep 3% of each period as setup uncertainty (0.219 ns on
-``clk_core``) and 0.05 ns for hold. The chip's jitter and the skew of its tree
-at the block's pins must fit inside them. Each input, the clocks included,
+``clk_core`` at 137 MHz, 0.1875 ns at 160 MHz) and 0.05 ns for hold. The
+chip's jitter and the skew of its tree at the block's pins must fit inside
+them. Each input, the clocks included,
 was timed driven by ``sg13g2_buf_4``.
 
 ``clk_cfg`` and ``clk_core``
@@ -482,6 +777,21 @@ by the timer in ``func`` at the fast corner on the final database and
 parasitics of run ``v2``. The setup margin from ``clk_cfg`` to ``clk_core``
 is 0.744 ns at the slow corner. The typical corner was not read.
 
+Release 3.0 keeps release 2.0's margins, so the chip's delivery of the two
+clocks need not change. ``clk_cfg`` may reach its pin at most 0.082 ns
+before ``clk_core`` or 0.211 ns after it. Its layout was repaired with
+``clk_cfg`` shifted over this window (Cayenne-SIC specification, section 160
+MHz grade), and ``make v3-cfg-window`` times the paths between the two
+clocks in both directions with ``clk_cfg`` anywhere in the window, on the
+final database and parasitics of run ``v3``. The worst hold over the window
+is +0.049 ns at the fast corner (``u_core.u_rebuild.ref_rdata[16]`` to
+``u_cfg.axi_rdata[16]``, from ``clk_core`` to ``clk_cfg``) and +0.056 ns
+from ``clk_cfg`` to ``clk_core``, and the worst setup is +2.919 ns at the
+slow corner. With the window doubled, 0.164 ns before and 0.422 ns after,
+the check fails, as it should, with a hold slack of -0.162 ns (``make
+v3-cfg-window-fails``). Beyond the window the block keeps only 0.049 ns of
+hold. The typical corner was not read.
+
 Resets
 ======
 
@@ -497,8 +807,9 @@ At power-up all three resets are held low, with all clocks running, for at
 least 16 ``clk_cfg`` cycles, as in the four-state reset check (``make
 reset-sim``, which releases them in a random order). The flops that drive SRAM
 pins have no reset. In releases 1.0 to 1.3 they become known at the first
-clock edges. In release 2.0 the 480 address, data and mask bits load only
-on an access, so each stays unknown until the first access of its SRAM.
+clock edges. In releases 2.0 and 3.0 the 480 address, data and mask bits
+load only on an access, so each stays unknown until the first access of its
+SRAM.
 This is harmless, because the SRAM reads these pins only with its enables,
 but a four-state simulation of the chip shows x on them until then. Later,
 a reset of one domain may be as short as one cycle of its clock.
@@ -639,7 +950,7 @@ clock check of run ``v2``.
 
    * - chain
      - in, out
-     - flops, release 2.0
+     - flops, releases 2.0 and 3.0
      - clock domains in shift order
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
@@ -662,14 +973,40 @@ clock check of run ``v2``.
      - 718 each
      - ``clk_core``
 
-Every clock gate of release 2.0, the 66 unit gates and the 64 bank gates,
-has ``scan_en`` on its ``SCE`` pin. In ``shift`` every gate is open, so
-every flop shifts. In ``capture`` a gated flop captures on a pulse only if
-its gate's enable is high, as in the RTL. This rests on the clock gating
+Release 3.0 stitches its chains again by location after global placement,
+in the same way as release 2.0 but on its own placement. The stitch put
+5,744 scan flops on eight chains of 718 flops with two lockup latches
+(messages FLW-0020 and FLW-0021 in the placement log of ``make
+v3-place``). The scan check of release 3.0 (``make v3-checks``) shifted a
+walking one, a walking zero and a random pattern through each chain of the
+final netlist, with every length at 718. Counted with the clock of each
+flop in the clock check of run ``v3``, each chain holds the domains of
+release 2.0 in the table above, in the same order and numbers, with the
+two lockup latches in chains 1 and 3.
+
+The order of the flops is new. The chains were traced from each
+``scan_in`` through buffers, delay cells and lockup latches to
+``scan_out`` in the final netlists of both releases (``make v2-final`` and
+``make v3-final``). The final DEFs have no scan chain section, so the
+netlists were compared, and the trace of release 3.0 equals the chain order
+of its scan check. The same 5,744 flops are on the chains in both releases,
+but only 34 of them stand at the same place of the same chain, and of the
+718 flops of a chain 406 to 663 stay in that chain. Patterns of release 2.0
+therefore do not load release 3.0, and patterns must be generated again
+from release 3.0's netlist. A load takes 718 ``clk_scan`` cycles (28.7 us
+at 25 MHz), as in release 2.0.
+
+Every clock gate of releases 2.0 and 3.0, the 66 unit gates and the 64 bank
+gates, has ``scan_en`` on its ``SCE`` pin. In ``shift`` every gate is open,
+so every flop shifts. In ``capture`` a gated flop captures on a pulse only
+if its gate's enable is high, as in the RTL. This rests on the clock gating
 check and on the equivalence proofs, which take each gate as its registers'
-enable. No simulation of capture covers a flop behind a gate. The 60 spare
-flops of release 2.0 are on no chain. Patterns for release 2.0 must keep
-the scan toggle activity within the limits of section Power by mode.
+enable, and the OCC check simulates the capture of one flop behind each of
+the 98 gates behind an OCC (section Capture). The other 32 gates clock
+``clk_cfg`` flops, which capture on ``clk_scan``, and their capture is not
+simulated. The 60 spare flops of release 2.0 and the 67 of release 3.0 are
+on no chain. Patterns must keep the scan toggle activity within the limits
+of section Power by mode, which come out the same for both releases.
 
 Capture
 -------
@@ -677,13 +1014,34 @@ Capture
 ``clk_core`` and ``clk_smp`` may keep running in ``shift``, where they reach
 only the OCC flops, and must run at their functional periods for the capture.
 Each OCC cuts exactly two pulses from its own clock. The test controller
-drives the sequence below. The OCC check (``make occ-check``) counted two
-pulses at each watched sink over 200 phases of the ``scan_en`` fall, none
-in shift, with the first pulse six fast cycles after the fall (run
-``closure``). The OCC check of release 2.0 (``make v2-checks`` on the
-layout of run ``v2``) passed in the same way. It watches the output of each
-OCC and four flops per OCC that sit behind no clock gate, so no flop behind
-a bank or unit gate is watched.
+drives the sequence below. The OCC check (``make occ-check``) simulates
+the final netlist over 200 phases of the ``scan_en`` fall. It counted two
+pulses at the output of each OCC and at four flops per OCC that sit behind
+no clock gate, none in shift, with the first pulse six fast cycles after
+the fall (run ``closure``). The check of release 2.0 in ``make v2-checks``
+on the layout of run ``v2`` passed in the same way and watched these
+ungated sinks only.
+
+The OCC check now also watches one flop behind every bank and unit gate of
+each OCC, 80 behind the ``clk_core`` OCC and 18 behind the ``clk_smp`` OCC.
+Before each capture it loads every scan flop with a random bit, as a full
+pattern would, so that the enables are known, and at each gated flop it
+expects one pulse for each OCC pulse at which the gate's enable was high
+just before the edge. On release 3.0's final netlist (``make v3-checks``)
+no sink and no gated flop showed an error in 200 phases. The first pulse
+came 6.0 fast cycles or more and the second 8.0 or fewer after the fall.
+Gates were open at both pulses 5,653 times behind the ``clk_core`` OCC and
+676 times behind the ``clk_smp`` OCC, and an enable changed between the
+two pulses 3,526 and 1,344 times. The check fails, as it should, on a copy
+of the netlist whose sequencer clock gate has its ``SCE`` pin open (``make
+occ-check-fails``, part of ``make v3-checks``). Run by the check's script
+on the final netlist of ``make v2-final``, outside ``make v2-checks``, the
+extended check passes on release 2.0 with the same 98 gated flops.
+
+The simulation has no cell delays and runs ``clk_core`` at 7.299 ns in
+every release, so it counts pulses in fast cycles. That the pulses of
+release 3.0 arrive at 6.25 ns rests on the timing of ``capture`` in run
+``v3``.
 
 .. list-table::
    :header-rows: 1
@@ -722,8 +1080,11 @@ The budgets are the constraints document's (section Port budgets). Each is the
 part of the period that lies outside the block, counted from the mean clock
 arrival at the block's registers (see Clocks), with every input driven by
 ``sg13g2_buf_4`` and each output loaded with 20 fF. The resets have no budget,
-and their paths are bounded by a maximum delay of 7.299 ns. ``test_mode`` is a
-constant in each mode.
+and their paths are bounded by a maximum delay of one ``clk_core`` period
+(7.299 ns, 6.25 ns in release 3.0). ``test_mode`` is a constant in each
+mode. The budgets are the same in both grades, in ns, because the chip's
+paths outside the block keep their delays, so at 160 MHz the block keeps
+less of each period.
 
 The measured columns give the slack that the block leaves on each interface, the
 worst over all ports of the interface and over the three corners: setup at the
@@ -841,13 +1202,63 @@ sign-off does not make, is left out, as in run ``margins``.
      - +20.913
      - +0.134
 
+Release 3.0's slacks below are the endpoint slacks that sign-off run ``v3``
+recorded with the constraints of the 160 MHz grade, in ``func`` and
+``capture`` for the functional ports and in ``shift`` for the scan ports,
+setup at the slow corner and hold at the fast corner. For each interface
+the worst line was taken whose path starts at one of its input ports or
+ends at one of its output ports. Sign-off records only the worst path of
+each endpoint, and it counts an output's budget from the clock pin of the
+register nearest the mean arrival. Read the same way, run ``v2`` gives the
+input slacks of release 2.0's table above within 1 ps, but output slacks
+0.03 to 0.17 ns larger, so release 3.0's output slacks may be high by as
+much. The timer was not run on release 3.0 for a reading like release
+2.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - setup slack (ns)
+     - hold slack (ns)
+   * - ``smp_valid``, ``smp_sop``, ``smp_i``, ``smp_q``
+     - +3.280
+     - +0.567
+   * - AXI inputs
+     - +2.700
+     - +0.420
+   * - AXI outputs
+     - +3.913
+     - +0.190
+   * - ``rpt_ready``
+     - +0.369
+     - +0.140
+   * - ``rpt_valid``, ``rpt_data``
+     - +2.349
+     - +0.162
+   * - ``scan_in``
+     - +20.767
+     - +0.274
+   * - ``scan_en``
+     - +14.931
+     - +0.237
+   * - ``scan_out``
+     - +21.254
+     - +0.226
+
+The AXI inputs lose 2.556 ns of setup slack against release 2.0, 2.098 ns
+of it because ``clk_cfg`` is shorter while their budget keeps its value.
+``rpt_ready`` has the least slack in release 3.0 as well, +0.369 ns on its
+paths to the report queue's output registers.
+
 Spare cells
 ===========
 
 Release 1.2 holds 73 groups of spare cells in its base layers for a fix
-after tape-out that changes only the metal layers, and release 2.0 holds 60
-groups of the same mix in new places. Every register lies within 150 um
-(Manhattan, cell centres) of a group's flop.
+after tape-out that changes only the metal layers. Release 2.0 holds 60
+groups and release 3.0 holds 67 groups of the same mix, each in places of
+its own. Every register lies within 150 um (Manhattan, cell centres) of a
+group's flop.
 
 .. list-table::
    :header-rows: 1
@@ -857,56 +1268,67 @@ groups of the same mix in new places. Every register lies within 150 um
      - in release 1.2
      - left in release 1.3
      - in release 2.0
+     - in release 3.0
    * - ``sg13g2_inv_1``
      - 2
      - 146
      - 142
      - 120
+     - 134
    * - ``sg13g2_nand2_1``
      - 2
      - 146
      - 143
      - 120
+     - 134
    * - ``sg13g2_nor2_1``
      - 2
      - 146
      - 142
      - 120
+     - 134
    * - ``sg13g2_a22oi_1``
      - 1
      - 73
      - 71
      - 60
+     - 67
    * - ``sg13g2_o21ai_1``
      - 1
      - 73
      - 72
      - 60
+     - 67
    * - ``sg13g2_mux2_1``
      - 1
      - 73
      - 72
      - 60
+     - 67
    * - ``sg13g2_buf_2``
      - 1
      - 73
      - 73
      - 60
+     - 67
    * - ``sg13g2_sdfrbpq_1`` (scan flop with reset)
      - 1
      - 73
      - 68
      - 60
+     - 67
    * - ``sg13g2_slgcp_1`` (clock gate)
      - 1
      - 73
      - 73
      - 60
+     - 67
    * - ``sg13g2_tielo``, one for each spare
      - 12
      - 876
      - 876, 856 of them tying a spare
      - 720
+     - 804
 
 A spare is named ``spare_gNN_CELL_K`` and its tie cell
 ``spare_gNN_tie_CELL_K``, where NN is the group and K counts the cells of
@@ -957,6 +1379,24 @@ lists the 720 spares and their 720 tie cells and has no column of used
 spares. The chip's timing finds 60 unclocked spare flops and 60 spare clock
 gates in release 2.0.
 
+Release 3.0 has 804 spare cells and 804 tie cells in 67 groups (``make
+v3-figures``). Its layout flow plans the lattice from its own global
+placement, after the SRAM capture flops have been placed beside their pins
+(Cayenne-SIC specification, section 160 MHz grade). None is used. The names,
+ties, outputs, reset state and do-not-touch mark follow the rules of release
+1.2, and the group numbers and places are new, so a fix planned on the
+spares of release 2.0 does not carry over. The capture flops of the sample
+buffer stand in the channel between its two SRAMs, so the groups may stand
+in the soft placement blockage of that channel as well, outside the SRAM
+halos. Groups g57, g58, g60 and g61 and 15 of the 24 cells of g62 stand
+there (final DEF of ``make v3-final`` against the blockages of the placed
+DEF). The farthest register lies 140.82 um from a spare flop
+(``u_core.u_rptq.rpt_data[38]`` to group g41, ``make v3-reach``). The spare
+table of release 3.0 in the hand-off views (``make views``, step
+``views-spares``) lists the 804 spares and their 804 tie cells and has no
+column of used spares. The chip's timing finds 67 unclocked spare flops and
+67 spare clock gates in release 3.0.
+
 Masks of release 1.3
 --------------------
 
@@ -997,8 +1437,8 @@ fails, as it should, on Activ, GatPoly, Cont, pSD, NWell, Via4 and Metal5.
 The changed area is the XOR of the two layouts on each layer, so a moved
 wire counts at both its old and its new place.
 
-Release 2.0 is a new layout with new base layers, so it needs a full mask
-set. The mask comparison was not run for it.
+Releases 2.0 and 3.0 are new layouts with new base layers, so each needs a
+full mask set. The mask comparison was not run for them.
 
 Left to the chip
 ================
@@ -1009,7 +1449,7 @@ The block does not provide the following:
   the chip's work. The decap cells of release 1.2 raise the Activ share of
   the outline from 31.2% to 34.7% (run ``eco2``), still under
   the kit's 55% global limit and short of its 35% minimum, which the chip's
-  fill makes up. The Activ share of release 2.0 was not measured.
+  fill makes up. The Activ share of releases 2.0 and 3.0 was not measured.
 * Decoupling beyond the block's rows, and any decoupling in releases 1.0 and
   1.1, which have no decap cells.
 * Spare cells in releases 1.0 and 1.1, which have none.
@@ -1064,18 +1504,27 @@ The following was not checked:
   the scan shift check only.
 * The hand-off views cover the slow and fast corners. The typical corner was
   timed at sign-off but has no view.
-* In release 2.0 the equivalence proofs take each clock gate as the enable
-  of its bank, with ``scan_en`` at 0. The synthesized netlist was proven
-  against release 2.0's RTL and the routed netlist against the synthesized
-  one, register by register, inside ``make v2-final``. The RTL check of
+* In releases 2.0 and 3.0 the equivalence proofs take each clock gate as
+  the enable of its bank, with ``scan_en`` at 0. The synthesized netlist
+  was proven against the RTL and the routed netlist against the synthesized
+  one inside ``make v2-final`` and ``make v3-final``. The RTL check of
   sign-off run ``v2`` is not a full proof, since 435 of its 19,224 compare
-  points rest on 20,000 random cycles.
-* The fault coverage of release 2.0 was not measured.
-* The power of release 2.0 in ``shift`` and ``capture`` is an estimate with
-  a uniform activity, and their droop comes from the one-cycle model alone.
-  No dynamic drop analysis was run.
-* In release 2.0 the capture of flops behind clock gates was not simulated.
-  The OCC check watches ungated flops only.
+  points rest on 20,000 random cycles. The RTL check of run ``v3`` leaves
+  the same 435 compare points to random cycles.
+* The fault coverage of releases 2.0 and 3.0 was not measured.
+* The power of releases 2.0 and 3.0 in ``shift`` and ``capture`` is an
+  estimate with a uniform activity, and their droop comes from the
+  one-cycle model alone. No dynamic drop analysis was run.
+* The OCC check simulates the capture of one flop behind each of the 98
+  gates behind an OCC, but not of the flops behind the 32 gates on
+  ``clk_cfg``. It runs without cell delays and with ``clk_core`` at
+  7.299 ns, so the 6.25 ns capture pulses of release 3.0 are covered by
+  timing alone. The record of ``make v2-checks`` on release 2.0 predates the
+  gated flops.
+* The port slacks of release 3.0 were read from sign-off's endpoint
+  records rather than from the timer (section Port budgets).
+* The hand-off views of release 3.0 have not been built and checked
+  (section Hand-off views).
 
 Hand-off views
 ==============
@@ -1086,12 +1535,22 @@ port path through the timing models was within 9.1 ps of the flat timing of the
 layout (setup of ``scan_out[2]`` in ``capture`` at the slow corner), where 20 ps
 is allowed.
 
-The views are release 2.0's by default, written from the final database of
-``make v2-final`` and checked against the LVS of run ``v2``, and
-``RELEASE=1.3`` (or 1.2, 1.1, 1.0) gives an earlier release's. The 9.1 ps
-above is release 1.0's. Release 2.0's views, built by ``make views
-SIGNOFF_RUN=build/signoff/v2`` after run ``v2``, passed every check. The
-abstract matches the netlist and the DEF, the three SDCs stand alone, the
+The views are release 3.0's by default, written from the final database of
+``make v3-final`` with the constraints of the 160 MHz grade
+(``constraints/grade160``), so their SDCs and timing models are at 160 MHz
+(``clk_core`` at 6.25 ns, ``clk_cfg`` at 12.5 ns). ``RELEASE=2.0`` gives
+release 2.0's views, at 137 MHz, and ``RELEASE=1.3`` (or 1.2, 1.1, 1.0) an
+earlier release's. The views of release 3.0 are built by ``make views
+SIGNOFF_RUN=build/signoff/v3`` after run ``v3``, as the last step of
+``make signoff``. They had not been built when the figures of this document
+were taken, so the results of their checks, among them the difference
+between the timing models and the flat timing, are not given here, and the
+chip must not take them before the checks have passed.
+
+The 9.1 ps above is release 1.0's. Release 2.0's views, built after run
+``v2`` while they were the default, passed every check, and ``make views
+RELEASE=2.0 SIGNOFF_RUN=build/signoff/v2`` builds them now. The abstract
+matches the netlist and the DEF, the three SDCs stand alone, the
 netlist with supplies is the one that LVS passed in run ``v2`` and was
 proven equal to the RTL through the synthesized netlist, and the worst port
 path through the timing models is within 7.8 ps of the flat timing (setup
@@ -1126,8 +1585,8 @@ layout was rebuilt with the port cells at their pins before run ``v2``.
      - ``spares/cayenne_spares.csv``
      - The place of every spare and tie cell, for a fix in the metal layers.
        In release 1.3 a last column marks the 20 spares that the release
-       uses, which are ordinary cells of the block. Release 2.0 uses none
-       and has no such column.
+       uses, which are ordinary cells of the block. Releases 2.0 and 3.0 use
+       none and have no such column.
    * - parasitics
      - ``spef/cayenne_slow.spef``, ``spef/cayenne_fast.spef``
      - Flat timing of the chip with ``cayenne.v``, at the slow and fast
@@ -1145,7 +1604,8 @@ layout was rebuilt with the port cells at their pins before run ``v2``.
      - Hierarchical timing of the chip. Each model holds the block's arcs in
        one mode, its clock insertion included, and no driver at the inputs,
        so the chip's drivers are timed with it. The chip times each of its modes
-       with the block's model of the same mode.
+       with the block's model of the same mode. Release 3.0's models are
+       timed at the 160 MHz grade and release 2.0's at 137 MHz.
 
 Taking release 2.0 in place of release 1.3
 ==========================================
@@ -1189,3 +1649,56 @@ of the block changes. The chip team must do the following again.
 
 Firmware needs no change, because the registers and ``ID`` are release
 1.3's.
+
+Taking release 3.0 in place of release 2.0
+==========================================
+
+Release 3.0 fits the place, pins and firmware of release 2.0, but it runs
+at the 160 MHz grade and every view of the block changes. A chip that stays
+at 137 MHz keeps release 2.0 and its views. The chip team that takes
+release 3.0 must do the following again.
+
+* Merge the GDS of release 3.0. Every mask layer of the block changes.
+* Read the abstract again. Outline, pins and pin layers are release 2.0's
+  (``make v3-pin-compare``), but its antenna data and obstructions are
+  written from the new layout.
+* Replace both netlists and the SPEF files. The cells and nets inside the
+  block come from a new synthesis and layout.
+* Run ``clk_core`` at 6.25 ns and ``clk_cfg`` at 12.5 ns, still divided by
+  two from ``clk_core`` with rising edges aligned. ``clk_core`` keeps its
+  period during the capture, because the OCCs cut their pulses from it.
+  ``clk_smp`` and ``clk_scan`` keep their periods.
+* Time the chip at these clocks with release 3.0's timing models or flat
+  netlist in all three modes. The port budgets keep their values in ns, but
+  the port slacks are smaller (section Port budgets, ``rpt_ready`` +0.369 ns
+  against +0.824 ns). ``clk_cfg`` may reach its pin within release 2.0's
+  window, at most 0.082 ns before ``clk_core`` or 0.211 ns after it
+  (section Clocks). The checks of release 3.0's views must pass first
+  (section Hand-off views).
+* Balance the chip's clock tree with release 3.0's insertion delays, which
+  the timing models carry (for ``clk_core`` 1.924 ns at the register
+  nearest the mean and 2.110 ns at most at the slow corner, against
+  2.045 ns at most in release 2.0).
+* Run the chip's DRC and LVS with the new GDS and the netlist with supplies.
+* Run the chip's IR drop with release 3.0's power (23.8 mW on the
+  workload at 160 MHz, new placement), and check the supply current in
+  ``shift`` and ``capture`` against the estimates of section Power by mode,
+  now 119 mA during the capture pulses. The chip's grid may drop 1.5% per
+  rail up to the feed points, and the block keeps 0.5% (section Supply,
+  Drop and current).
+* Generate the test patterns again on release 3.0's netlist, with chains
+  of 718 flops, the 64 bank and 66 unit clock gates modelled and the
+  capture pulses at 6.25 ns. Release 2.0's patterns do not load, because
+  the chains are stitched anew by location (section Test).
+* Keep the toggle activity of the scan data at most 0.14 per shift cycle
+  and 0.16 per capture pulse (estimates), the limits of release 2.0, since
+  at the activity of 0.5 the one-cycle droop of both modes exceeds 10%
+  (section Power by mode).
+* Replace the spare list for metal fixes with release 3.0's spare table (67
+  groups, new places and names), and leave its 804 ``spare_*`` cells out of
+  timing, test coverage and netlist repair as before.
+* Fill the metal over the block again, and check density with the new
+  layout.
+
+Firmware needs no change, because the registers and ``ID`` are release
+2.0's, which are release 1.3's.

@@ -6,7 +6,8 @@ Cayenne-SIC is the ranging receiver of one receive beam. It takes one 512-sample
 ranging symbol every 250 us, finds up to eight users in it by successive
 cancellation in the frequency domain, and reports each user's delay, leakage
 kernel and complex gain on a 64-bit stream. The block is one flat level,
-``cayenne``, in IHP SG13G2 with ten kit SRAMs, clocked at 137 MHz.
+``cayenne``, in IHP SG13G2 with ten kit SRAMs, clocked at 137 MHz, or at
+160 MHz in release 3.0.
 
 The symbol is transformed once. For each user the residual spectrum is
 multiplied by the conjugate reference and transformed back, and the strongest
@@ -34,6 +35,12 @@ is a new layout, synthesized again with clock gates on the enable registers
 and an RTL change at the SRAM inputs, in the outline and pins of release 1.3,
 to bring the power on the workload under 27.0 mW (section Power). A rule that
 names release 2.0 applies to it alone.
+
+Release 3.0 has the function, registers and ``ID`` of release 2.0 exactly. It
+is a new layout of release 2.0's RTL in release 2.0's outline and pins, with
+``clk_core`` at 160 MHz and ``clk_cfg`` at 80 MHz (section 160 MHz grade).
+Every rule for release 2.0 applies to it, unless that section says
+otherwise.
 
 Number formats
 ==============
@@ -1794,3 +1801,422 @@ Not checked
   run.
 * Banks narrower than 4 bits were not gated, and no trial measured what
   they would save.
+
+160 MHz grade
+=============
+
+Release 3.0 is a speed grade of release 2.0. ``clk_core`` runs at 160 MHz
+(6.25 ns) and ``clk_cfg`` at 80 MHz (12.5 ns), still ``clk_core`` divided by
+two with rising edges aligned. ``clk_smp`` (122.88 MHz) and ``clk_scan``
+(25 MHz) keep their periods, and the OCCs pass their two capture pulses at
+the new rate. The setup uncertainty stays at 3% of each period (0.1875 ns on
+``clk_core``, 0.375 ns on ``clk_cfg``), the hold uncertainty at 0.05 ns, and
+every crossing bound falls to one ``clk_core`` period, 6.25 ns. The port
+budgets keep their values in ns, since the chip's paths outside the block
+keep their delays, so ``rpt_ready`` leaves 6.25 - 3.3 = 2.95 ns inside the
+block. The function, registers and ``ID`` (0xCA5E0131) are release 2.0's,
+and so are the outline and the pins. The power on the workload at the slow
+corner must stay at or below 30.3 mW, no more than release 1.3 draws.
+
+The constraints of the grade are the mode files in ``constraints/grade160``.
+Each sets the grade and reads the shared mode file, and
+``constraints/clocks.tcl`` gives the periods and uncertainties of each grade
+(Cayenne-SIC constraints, section Clocks).
+
+Release 2.0 at 160 MHz
+----------------------
+
+Release 2.0's final layout was timed with the constraints of the grade on its
+own sign-off parasitics (run record ``speed-2.0``, ``make speed-2.0``). Setup
+fails on 284 endpoints in ``func`` and 256 in ``capture``, all at the slow
+corner. Hold, ``shift``, reset recovery and removal, the crossing bounds,
+the clock gating checks, the SRAM inputs and the scan paths have no endpoint
+within 0.1 ns of failing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class (``func``, slow corner)
+     - failing endpoints
+     - TNS (ns)
+     - worst (ns)
+     - cause in the paths
+   * - registers of ``u_core.u_rebuild``
+     - 89
+     - -17.500
+     - -0.582
+     - logic depth, 27 to 39 stages and 5.1 to 5.8 ns in cells
+   * - registers of ``u_core.u_bfly``
+     - 80
+     - -18.292
+     - -0.497
+     - logic depth, 60 paths from ``mode_inv``
+   * - registers of ``u_core.u_peak``
+     - 43
+     - -10.212
+     - -0.424
+     - logic depth
+   * - SRAM read data (sample buffer)
+     - 44
+     - -6.618
+     - -0.422
+     - 5.55 to 5.63 ns from the SRAM clock to its data, capture flops 208
+       to 775 um from the pins behind one or two small repeaters
+   * - port ``rpt_ready``
+     - 28
+     - -2.773
+     - -0.193
+     - 2.95 ns in the block, capture flops clocked 0.24 ns ahead of the
+       mean arrival that the budget counts from
+
+Wire delay on the logic paths is under 0.1 ns and the clock costs them at
+most 0.15 ns, so they fail because release 2.0's netlist was mapped and
+sized for 7.299 ns.
+
+Plan
+----
+
+Each class is taken at its cause in the implementation. No class calls for
+an RTL change, so ``eco/v3`` holds no patch, and the latencies, the residual
+loop (a bin written back nine cycles after its read), the register map and
+the cycle count of four users stay those of release 2.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - fix
+     - expected gain
+     - cost
+   * - logic depth in the rebuilder, butterfly engine and peak search
+     - synthesis and repair against the 6.25 ns constraints
+     - the whole miss. Synthesis read the worst path at 0.96 ns short of
+       6.25 ns on its wire model, and the first layout closed it with
+       +0.090 ns at sign-off (trial run ``v3-first``)
+     - none in cycles or test. 36,909 synthesized cells against 37,104
+       in release 2.0
+   * - SRAM read data
+     - each flop whose D is driven by an SRAM output alone is placed beside
+       that pin, outside the halo, before the spare groups
+       (``flow/v3_place.tcl``), and each SRAM clock pin that is the only
+       load of its leaf buffer is taken one tree level up, so the SRAMs see
+       their edge ahead of the flops (``flow/v3_cts.tcl``)
+     - the capture flops at the pins took the class from +0.084 to
+       +0.329 ns (trial runs ``v3-first`` and ``v3-pins``, run record
+       ``v3``). The spare groups that followed them into the channel and
+       the trim moved the tree and took the class to +0.154 ns, and the
+       earlier SRAM clock brought it back to +0.227 ns, and to +0.289 ns in
+       the final layout
+     - the capture flops' outputs now carry the wire to the logic, with a
+       full cycle from a flop. The 320 flops stand in the SRAM channels, so
+       spare groups may stand in the soft blockage of the sample buffer's
+       channel. The SRAM clocks lead their flops by up to the tree level
+       they skip, inside the 0.6 ns skew limit
+   * - ``rpt_ready``
+     - synthesis and repair against the 6.25 ns constraints, the port cell
+       at its pin as in release 2.0
+     - met at +0.35 ns in trial run ``v3-pins``
+     - none
+   * - hold
+     - the routed repair with every free site open (decap cells go in after
+       it), then a trim that takes back the hold cells and the drive that
+       the routed timing no longer needs (section Repair)
+     - hold met with the fewest cells that the layout's constraints allow
+     - none
+
+The layout keeps release 2.0's floorplan, SRAM places and orientations,
+power grid, bank and unit gates, scan stitch and spare mix. The sample
+buffer's SRAMs already face their data pins into their shared channel, so no
+orientation changes.
+
+Margins
+-------
+
+Setup at the slow corner has the 5% late derate, the 3% setup uncertainty
+(0.1875 ns) and the sign-off's maximum RC, so the layout aims at these and
+no more. The routed repair aims at +0.6 ns of setup and +0.1 ns of hold on
+its own extraction, which at 160 MHz read setup 0.03 to 0.05 ns better than
+sign-off and hold within a few ps. It runs one round: at 160 MHz the first
+round reached +0.33 ns with hold met, and a second round gained too little
+and was taken back, which the flow treats as an error. The trim keeps 0.03 ns
+of hold on sign-off's extraction before the touched nets are routed again,
+and 0.02 ns after.
+
+Clock tree
+----------
+
+The tree keeps release 2.0's settings: a Metal4 and Metal5 trunk from the
+OCC to the tap, skew bounded at 0.3 ns below it, leaves of at most eight
+sinks and the ``clk_cfg`` delay chain. At 160 MHz the budget is unchanged,
+3.0 ns of insertion delay and 0.6 ns of skew per domain in every mode. The
+only arrivals skewed on purpose are the twelve SRAM clock pins taken one
+level up, which reach the SRAMs 0.14 to 0.28 ns ahead of the earliest flop
+of their domain.
+
+The own clock check (``make v3-clock-skew``) on the slow parasitics of
+sign-off run ``v3`` passed, at the slow corner with 5% derate over every
+flop, latch and SRAM clock pin, with the mode files of the grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clock
+     - sinks
+     - insertion (ns)
+     - skew (ns)
+     - SRAM clock pins (ns)
+   * - ``func``, ``capture``
+     - ``clk_core``
+     - 3,508
+     - 1.594 to 2.110
+     - 0.516
+     - 1.594 to 1.731
+   * - ``func``
+     - ``clk_cfg``
+     - 1,325
+     - 1.888 to 1.989
+     - 0.100
+     -
+   * - ``func``
+     - ``clk_core`` with ``clk_cfg``
+     - 4,833
+     - 1.594 to 2.110
+     - 0.516
+     - 1.594 to 1.731
+   * - ``func``, ``capture``
+     - ``clk_smp``
+     - 937
+     - 1.057 to 1.418
+     - 0.361
+     - 1.057
+   * - ``capture``
+     - ``clk_scan`` at the ``clk_cfg`` flops
+     - 1,325
+     - 1.796 to 1.897
+     - 0.100
+     -
+   * - ``shift``
+     - ``clk_scan``
+     - 5,758
+     - 1.449 to 1.974
+     - 0.525
+     - 1.449 to 1.594
+
+Without the SRAM pins the flops and latches of ``clk_core`` spread over
+0.238 ns (1.872 to 2.110 ns). The SRAMs' lead leaves 0.084 ns of the 0.6 ns
+skew limit for ``clk_core`` and 0.075 ns in ``shift``.
+
+The chip may deliver ``clk_cfg`` up to 0.082 ns before ``clk_core`` or
+0.211 ns after it, the margins that release 2.0 gives, and release 3.0 keeps
+them, so that it fits every chip made for release 2.0. Once the tree is
+built, the layout's constraints give ``clk_cfg`` a source latency of
+-0.082 ns early and +0.211 ns late (``constraints/clocks.tcl``), so that
+every repair and the trim hold the paths between the two clocks over the
+window. Sign-off's mode files keep the two clocks aligned. ``make
+v3-cfg-window`` times both directions with the window on the run's
+parasitics and fails on a negative slack. On run ``v3`` the worst hold is
++0.049 ns (``u_core.u_rebuild.ref_rdata[16]`` to ``u_cfg.axi_rdata[16]``)
+and the worst setup +2.919 ns. With the window doubled the check fails
+(``make v3-cfg-window-fails``), and on the first layout of release 3.0,
+whose repairs did not see the window, it failed by 0.071 ns (design review,
+row T1).
+
+Clock gating check
+------------------
+
+The budget of section Power, Clock gating check, derived again at 6.25 ns.
+The leads L are read by ``make v3-gate-leads`` on the final database and
+parasitics of run ``v3`` in ``func``, late arrivals at the slow corner and
+early ones at the fast corner. The setup and hold of ``GATE`` are the
+library's, as for release 2.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - setup, slow corner (ns)
+     - hold, fast corner (ns)
+   * - lead L, bank gates
+     - 0.311 to 0.652 (``clock_gate_59``)
+     - 0.116 to 0.247
+   * - lead L, unit gates
+     - 0.360 to 0.641
+     - 0.135 to 0.245
+   * - setup or hold of ``GATE``
+     - 0.130 to 0.225
+     - -0.041 to -0.032
+   * - uncertainty
+     - 0.1875 (``clk_core``), 0.375 (``clk_cfg``)
+     - 0.05
+   * - budget, ``clk_core`` (T = 6.25 ns)
+     - 6.25 - 0.652 - 0.225 - 0.1875 = 5.186 from the register's clock pin
+       to ``GATE``
+     - at least -0.032 + 0.05 - 0.116 = -0.098, met by any path
+   * - budget, ``clk_cfg`` (T = 12.5 ns)
+     - 12.5 - 0.652 - 0.225 - 0.375 = 11.248
+     - as for ``clk_core``
+
+The gates of ``clk_cfg`` registers see 12.5 ns in ``func`` and ``clk_scan``
+(40 ns) in ``capture``. The clock gating check (``make v3-gate-checks``)
+times all 130 functional gates in ``func`` and ``capture`` with the slow
+and fast parasitics of run ``v3``, and fails on a doctored table (``make
+v3-gate-checks-fails``). It passed with these worst slacks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - check
+     - slack (ns)
+     - gate
+     - enable from
+   * - ``func``, slow
+     - setup
+     - +0.469
+     - ``u_core.u_rptq.g_entry[3].u_gate.u_icg``
+     - port ``rpt_ready``
+   * - ``func``, fast
+     - hold
+     - +0.278
+     - ``clock_gate_12``
+     - ``u_cfg.ref_we``
+   * - ``capture``, slow
+     - setup
+     - +2.259
+     - ``u_core.u_peak.u_gate.u_icg_clone6``
+     - ``u_core.u_peak.step_q[0]``
+   * - ``capture``, fast
+     - hold
+     - +0.286
+     - ``clock_gate_2``
+     - ``u_core.u_rebuild.u_ref0.read_done``
+
+The worst setup is again the port path from ``rpt_ready``, which arrives
+3.3 ns after the mean clock arrival and has 2.95 ns in the block at
+160 MHz.
+
+Repair
+------
+
+Release 2.0's repair after routing was undone, because decap cells filled
+every free site before detailed routing and its 510 hold buffers found no
+room. In release 3.0 the decap cells go in after the repair and the trim,
+into every gap that is left, and an undone repair round stops the flow
+(``make v3-route``).
+
+The hold margins of the stages before routing (0.1 ns, and 0.15 ns of hold
+uncertainty at the SRAM clock pins against the flow's own extraction) leave
+hold cells that the routed layout no longer needs, and the sizing before
+routing leaves large repeaters on paths with slack. The trim
+(``flow/repair_trim.tcl``) runs after the routed repair on parasitics that
+OpenROAD extracts from the routed layout as sign-off does, each corner in a
+session of its own, with sign-off's 0.05 ns hold uncertainty at the SRAM
+clock pins. It removes the hold cells of each chain, the smallest first,
+while hold stays at 0.03 ns or more and setup is not made negative, keeps a
+port's own buffer (a port delay cell becomes a buffer where hold allows),
+and downsizes each repair buffer or inverter of drive 8 or more whose setup
+slack exceeds a tenth of the period, less 0.1 ns, to the smallest drive that
+keeps that slack, its slew under 0.6 ns and its load within the Liberty
+limit. The touched nets are routed again, extracted again, and a removed
+cell whose net then has more than 0.5 ns of slew or less than 0.02 ns of hold
+goes back, as a buffer where slew alone wants it.
+
+The repair audit (``make repair-audit``) judges the result on sign-off's
+parasitics and mode constraints: a hold cell is excess when hold would keep
+0.02 ns with it removed, and a buffer or inverter of drive 8 or more is
+oversized when its output has more setup slack than a tenth of the period.
+It fails on a damaged table (``make repair-audit-fails``).
+
+Decoupling and droop
+--------------------
+
+The need of section Floorplan, Decoupling, derived again at release 3.0's
+power and at 6.25 ns, from sign-off run ``v3`` by ``make v3-decoupling``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.0 (``v2``)
+     - release 3.0 (``v3``)
+   * - dynamic power on the workload
+     - 23.05 mW
+     - 23.74 mW
+   * - charge per ``clk_core`` cycle
+     - 155.8 pC (7.299 ns)
+     - 137.4 pC (6.25 ns)
+   * - own decoupling
+     - 305.7 pF
+     - 313.5 pF
+   * - decap capacitance needed for a 10% droop
+     - 1,136 pF
+     - 959 pF
+   * - decap cells placed, capacitance (estimate)
+     - 52,668, 2,372 pF
+     - 52,866, 2,379 pF
+   * - one-cycle droop
+     - 58 mV, 5.4%
+     - 51 mV, 4.7%
+
+The decap cells go in after the repair and the trim, into every gap that is
+left, so they no longer take the repair's sites. The charge per cycle falls
+at 160 MHz, because the workload is paced by the samples and the power rose
+less than the rate.
+
+In the test modes the estimates of ``make v3-mode-power`` (toggle activity
+0.5, slow corner) give 21.4 mW in ``shift`` at 40 ns, 792.6 pC per edge, and
+129 mW during the capture pulses at 6.25 ns, 746.5 pC per pulse. Over
+313.5 + 2,379 pF the one-cycle droop is 294 mV (27.3%) on a shift edge and
+277 mV (25.7%) on a capture pulse, against the 10% limit, as in release 2.0
+(design review, row L1). The charge per pulse does not depend on the rate,
+so the condition on the test patterns holds at 160 MHz: at 10% the 2,693 pF
+allow 291 pC per cycle, a toggle activity of the scan data of at most 0.14
+per shift cycle and 0.16 per capture pulse with the clock power (2.44 and
+12.0 mW) taken as fixed. The one-cycle model leaves out the grid's supply
+within the cycle, which has less time to act at 6.25 ns, and no dynamic drop
+analysis was run.
+
+The static drop of run ``v3`` is 0.0687% on ``VDD`` and 0.0594% on ``VSS``,
+within the block's share of 0.5% per rail (section Floorplan, Power grid).
+
+Result
+------
+
+Sign-off run ``v3`` gave SIGNOFF PASS on release 3.0 with the limits of the
+160 MHz grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 3.0 (run ``v3``)
+     - limit
+   * - setup slack, every mode, slow corner
+     - +0.289 ns (``u_core.u_rebuild``, and the sample buffer's SRAM read
+       data at the same figure)
+     - met
+   * - hold slack, every mode, fast corner
+     - +0.062 ns
+     - met
+   * - ``clk_cfg`` window, hold and setup
+     - +0.049 ns, +2.919 ns
+     - met over -0.082 to +0.211 ns
+   * - insertion delay, skew
+     - 2.110 ns at most, 0.525 ns at most
+     - 3.0 ns, 0.6 ns
+   * - power on the workload at 160 MHz
+     - 23.800 mW
+     - 30.3 mW
+   * - static drop per rail
+     - 0.0687%
+     - 0.5% (the block's share)
+   * - four users after the last sample
+     - 16,125 core cycles
+     - 20,000
+
+No setup endpoint of release 3.0 lies within 0.1 ns in any mode (``make
+speed-3.0``). The repair audit finds no oversized repair buffer and 30 hold
+cells that sign-off's mode constraints would let go, which the trim keeps
+because the layout's constraints, which time all modes at once and refer
+some port delays to other clock pins, need them (run record ``v3``).
