@@ -731,8 +731,8 @@ figures were taken again from run ``v2`` where they enter the documents.
 Release 3.0
 ===========
 
-Rows T1 to T5 come from a single review of release 3.0 by a reviewer who had
-not worked on it. Cases were worked through the requirements, the
+Rows T1 to T5 come from a single review of release 3.0, made apart from its
+design work. Cases were worked through the requirements, the
 specification with its timing plan (section 160 MHz grade), the interface
 document, the integration notes and the constraints, with timer runs on the
 final database and parasitics of the first sign-off run of release 3.0, which
