@@ -1038,10 +1038,12 @@ occ-check-fails``, part of ``make v3-checks``). Run by the check's script
 on the final netlist of ``make v2-final``, outside ``make v2-checks``, the
 extended check passes on release 2.0 with the same 98 gated flops.
 
-The simulation has no cell delays and runs ``clk_core`` at 7.299 ns in
-every release, so it counts pulses in fast cycles. That the pulses of
-release 3.0 arrive at 6.25 ns rests on the timing of ``capture`` in run
-``v3``.
+The simulation has no cell delays and counts pulses in fast cycles. It
+runs ``clk_core`` at 7.299 ns for releases 1.0 to 2.0 and at 6.25 ns for
+release 3.0, on a copy of its testbench with the grade's period
+(``OCC_CORE_PERIOD`` in ``make v3-checks``), where the pulses of every
+watched sink came 6.0 to 8.0 fast cycles after ``scan_en`` fell over the 200
+phases.
 
 .. list-table::
    :header-rows: 1
@@ -1517,10 +1519,8 @@ The following was not checked:
   one-cycle model alone. No dynamic drop analysis was run.
 * The OCC check simulates the capture of one flop behind each of the 98
   gates behind an OCC, but not of the flops behind the 32 gates on
-  ``clk_cfg``. It runs without cell delays and with ``clk_core`` at
-  7.299 ns, so the 6.25 ns capture pulses of release 3.0 are covered by
-  timing alone. The record of ``make v2-checks`` on release 2.0 predates the
-  gated flops.
+  ``clk_cfg``. It runs without cell delays, so the pulse widths at the
+  sinks rest on the timing of ``capture``.
 * The port slacks of release 3.0 were read from sign-off's endpoint
   records rather than from the timer (section Port budgets).
 * The hand-off views of release 3.0 have not been built and checked
