@@ -1929,6 +1929,22 @@ power grid, bank and unit gates, scan stitch and spare mix. The sample
 buffer's SRAMs already face their data pins into their shared channel, so no
 orientation changes.
 
+Power budget
+------------
+
+The goal is 30.3 mW on the workload at the slow corner. Release 2.0 draws
+23.106 mW at 137 MHz (run ``v2``), and scaled whole with the rate that is
+23.106 x 160 / 137 = 27.0 mW, an upper bound, since the workload is paced by
+the samples and the parts behind the clock gates do the same work per symbol
+at either rate. Only the tree ahead of the gates (2.71 mW), the gates, and
+the clock pins and data of the flops behind no gate (about 1.8 mW) run on
+every edge and scale, about 0.8 mW at 160 MHz. The fixes add no clocked
+load: the plan changes no RTL, the capture flops only move, the SRAM clock
+pins drop a leaf buffer each, and the trim removes hold cells (0.144 mW in
+release 2.0). The budget is thus about 24 mW, which leaves 6 mW of the goal
+for what the estimate cannot see. Run ``v3`` measured 23.800 mW (section
+Result; run record ``v3`` splits it by class and unit).
+
 Margins
 -------
 
