@@ -2,10 +2,41 @@
 # timing no longer needs. They are taken back here, before the decap cells fill the rows.
 set block [ord::get_db_block]
 
-# hold slack kept (TRIM_HOLD_GUARD), for the nets that are routed again
-set hold_guard [expr { [info exists ::env(TRIM_HOLD_GUARD)] ? $::env(TRIM_HOLD_GUARD) : 0.03 }]
+# Hold slack kept (TRIM_HOLD_GUARD): the repair audit counts a hold cell as excess where its chain
+# keeps 0.02 ns without it, so the trim keeps no more.
+set hold_guard [expr { [info exists ::env(TRIM_HOLD_GUARD)] ? $::env(TRIM_HOLD_GUARD) : 0.02 }]
 set setup_bar [expr { 0.1 * [get_property [get_clocks clk_core] period] }]
 set slew_limit 0.6
+
+# Sign-off's modes (TRIM_MODES), read from their own files (TRIM_SDC_DIR). The layout's constraints
+# time every mode at once, with scan_en and test_mode free, clk_scan beside the functional clocks
+# and port budgets against the flow's own clock arrivals. Judged on them, the trim of release 3.0
+# kept 30 hold cells that sign-off's modes would let go: shift paths that the layout read 0.7 ns
+# worse, since its scan inputs counted from the clock source, and cells before output ports.
+foreach name { TRIM_MODES TRIM_SDC_DIR } {
+  if { ![info exists ::env($name)] || $::env($name) eq "" } {
+    utl::error FLW 152 "$name is not set: the trim times sign-off's modes"
+  }
+}
+set ::trim_modes $::env(TRIM_MODES)
+set ::hold_scenes {}
+set ::setup_scenes {}
+foreach mode $::trim_modes {
+  if { ![file readable [file join $::env(TRIM_SDC_DIR) $mode.sdc]] } {
+    utl::error FLW 153 "no constraints of mode $mode in $::env(TRIM_SDC_DIR)"
+  }
+  lappend ::hold_scenes ${mode}_fast ${mode}_slow
+  lappend ::setup_scenes ${mode}_slow
+}
+
+# The first mode named takes the flow's own one and drops its constraints. It keeps the flow's
+# corners, which nothing here times; each sign-off mode gets a scene for each corner.
+set_mode layout
+foreach mode $::trim_modes {
+  set_mode $mode
+  define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES)
+  define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIB_FILES)
+}
 
 # global routing follows every change from here
 global_route -start_incremental
@@ -22,34 +53,45 @@ proc signoff_parasitics { step } {
     exec env LEF_FILES=$lefs LAYOUT_DEF=$trim_def RC_SCALE=$scale VIEW_SPEF=$spef RC_RULES=$::env(RCX_RULES) \
       $::env(TRIM_EXTRACT_EXE) -threads 4 -exit [file join $::env(CAYENNE_FLOW) view_spef.tcl] \
       > [file join $::env(LOG_DIR) 5_2_trim_${step}_$corner.log] 2>@1
-    read_spef -corner $corner $spef
+    foreach mode $::trim_modes {
+      read_spef -corner ${mode}_$corner $spef
+    }
     file delete $spef
   }
   file delete $trim_def
 }
 signoff_parasitics before
 
-# These parasitics are sign-off's, so the SRAM clock pins take sign-off's hold uncertainty again.
-# The tree stage gave them 0.15 ns against the flow's own extraction.
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    foreach pin { A_CLK B_CLK } {
-      if { [$inst findITerm $pin] ne "NULL" } {
-        set_clock_uncertainty -hold 0.05 [get_pins "[$inst getName]/$pin"]
-      }
-    }
+# Each mode's constraints, read as sign-off reads them, after the parasitics, since the port
+# budgets count from the clock arrivals. Where a mode has clk_cfg, the window in which the chip may
+# deliver it against clk_core (cfg_arrival_window of the speed grade) holds as in the repairs before.
+# The route stage reads the layout's constraints as written after the tree, so the flag that makes
+# the budgets follow the tree is set here again.
+set ::clock_tree_built 1
+foreach mode $::trim_modes {
+  set ::SIGNOFF_MODE $mode
+  set ::env(SIGNOFF_MODE) $mode
+  read_sdc -mode $mode [file join $::env(TRIM_SDC_DIR) $mode.sdc]
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+  if { [info exists ::cfg_arrival_window] && [llength [get_clocks -quiet clk_cfg]] } {
+    lassign $::cfg_arrival_window early late
+    set_clock_latency -source -early [expr { -$early }] [get_clocks clk_cfg]
+    set_clock_latency -source -late $late [get_clocks clk_cfg]
+    utl::info FLW 154 "mode $mode: clk_cfg from $early ns before to $late ns after clk_core"
   }
 }
+unset ::SIGNOFF_MODE ::env(SIGNOFF_MODE)
 
 # A mux select gating a clock is the tester's protocol, not a register check, so gated clock
 # paths are left out, as sign-off does.
-proc worst_slack { pins delay scene } {
+proc worst_slack { pins delay scenes } {
   set worst {}
   if { ![llength $pins] } {
     return $worst
   }
   set through [expr { $pins eq "all" ? {} : [list -through $pins] }]
-  foreach path [find_timing_paths {*}$through -path_delay $delay -scenes $scene -group_path_count 1] {
+  foreach path [find_timing_paths {*}$through -path_delay $delay -scenes $scenes -group_path_count 1] {
     if { [$path is_gated_clock] } {
       continue
     }
@@ -83,7 +125,7 @@ proc pin_of { iterm } {
   get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# fast corner delay of a cell, the larger of rise and fall
+# least delay of a cell over the scenes, the fast corner's, the larger of rise and fall
 proc cell_delay { inst } {
   set delay 0.0
   foreach edge [get_timing_edges -from [pin_of [input_iterm $inst]] -to [pin_of [output_iterm $inst]]] {
@@ -105,6 +147,11 @@ proc remove_cells { names } {
     }
   }
   remove_buffers [get_cells $names]
+  foreach name $names {
+    if { [[ord::get_db_block] findInst $name] ne "NULL" } {
+      utl::error FLW 155 "$name was not removed"
+    }
+  }
 }
 
 # hold cells and delay cells of other repairs, as the repair audit takes them
@@ -159,7 +206,90 @@ proc net_slew { net } {
 # 0.595 ns of slew at the slow corner. A merged net has no parasitics until it is routed again, so
 # its slew is checked after the route, where it must stay under 0.5 ns.
 set trim_slew_limit 0.5
-set microns [expr { double([$block getDbUnitsPerMicron]) }]
+
+# The port's own buffer: a cell on a port's net whose removal would leave the port without a
+# buffer of its own. Sign-off wants every port buffered, so such a cell is kept. A hold cell
+# between a port buffer and its port is not one: without it the buffer drives the port alone.
+proc is_buffer { inst } {
+  regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]
+}
+proc port_buffer { inst } {
+  set in_net [[input_iterm $inst] getNet]
+  set out_net [[output_iterm $inst] getNet]
+  if { [llength [$out_net getBTerms]] } {
+    # the driver of the input net would drive the port
+    set others {}
+    foreach iterm [$in_net getITerms] {
+      if { [$iterm getInst] ne $inst } {
+        lappend others $iterm
+      }
+    }
+    return [expr { [llength $others] != 1 || ![[lindex $others 0] isOutputSignal]
+                   || ![is_buffer [[lindex $others 0] getInst]] || [llength [$in_net getBTerms]] }]
+  }
+  if { [llength [$in_net getBTerms]] } {
+    # the port would drive the loads of the output net
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+      if { [$iterm getInst] ne $inst } {
+        lappend loads $iterm
+      }
+    }
+    return [expr { [llength [$in_net getITerms]] != 1 || [llength $loads] != 1
+                   || ![is_buffer [[lindex $loads 0] getInst]] || [llength [$out_net getBTerms]] }]
+  }
+  return 0
+}
+
+# what a cell feeds: input pins of its output net, and an output port by name
+proc cell_loads { inst } {
+  set loads {}
+  set net [[output_iterm $inst] getNet]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads [get_full_name [pin_of $iterm]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getIoType] eq "OUTPUT" } {
+      lappend loads [$bterm getName]
+    }
+  }
+  return $loads
+}
+proc load_objects { names } {
+  set objects {}
+  foreach name $names {
+    if { [string first / $name] >= 0 } {
+      lappend objects [get_pins $name]
+    } else {
+      lappend objects [get_ports $name]
+    }
+  }
+  return $objects
+}
+# the net of the loads, by name
+proc loads_net { names } {
+  set name [lindex $names 0]
+  if { [string first / $name] >= 0 } {
+    return [get_full_name [get_nets -of_objects [get_pins $name]]]
+  }
+  return [[[ord::get_db_block] findBTerm $name] getNet] getName]
+}
+# A removed cell back before its loads. Before an output port it goes after the driver of the
+# port's net. insert_buffer appends a serial number to the name, so the new cell is a hold cell by
+# name as well.
+proc restore_cell { names master kind x y } {
+  set microns [expr { double([[ord::get_db_block] getDbUnitsPerMicron]) }]
+  set location [list [expr { $x / $microns }] [expr { $y / $microns }]]
+  if { [string first / [lindex $names 0]] < 0 } {
+    insert_buffer -net [get_nets [loads_net $names]] -buffer_cell $master -buffer_name $kind \
+      -net_name ${kind}_net -location $location
+  } else {
+    insert_buffer -load_pins [get_pins $names] -buffer_cell $master -buffer_name $kind \
+      -net_name ${kind}_net -location $location
+  }
+}
 
 # excess hold cells, smallest first, each chain down to the guard
 suppress_message GRT 1347
@@ -182,31 +312,24 @@ dict for { head members } $chains {
     }
     set inst [$block findInst $name]
     set in_net [get_full_name [get_nets -of_objects [pin_of [input_iterm $inst]]]]
-    set loads {}
-    foreach iterm [[[output_iterm $inst] getNet] getITerms] {
-      if { [$iterm isInputSignal] } {
-        lappend loads [pin_of $iterm]
-      }
-    }
-    # A port keeps its buffer, which sign-off requires, so a port cell that the hold repair made
-    # a delay cell becomes a buffer again where hold allows.
-    set port_net [expr { [llength [[[input_iterm $inst] getNet] getBTerms]]
-                         || [llength [[[output_iterm $inst] getNet] getBTerms]] }]
-    if { ![llength $loads] || [$inst isDoNotTouch] } {
+    set load_names [cell_loads $inst]
+    if { ![llength $load_names] || [$inst isDoNotTouch] } {
       break
     }
-    if { $port_net } {
+    # A port keeps its buffer, which sign-off requires, so a port buffer that the hold repair
+    # made a delay cell becomes a buffer again where hold allows.
+    if { [port_buffer $inst] } {
       set master [[$inst getMaster] getName]
       if { [string match sg13g2_dlygate* $master] } {
         lassign [$inst getOrigin] x y
         replace_cell $name sg13g2_buf_2
         $inst setOrigin $x $y
-        set hold [worst_slack $outputs min fast]
-        set setup [worst_slack $outputs max slow]
+        set hold [worst_slack $outputs min $::hold_scenes]
+        set setup [worst_slack $outputs max $::setup_scenes]
         if { ($hold eq {} || $hold >= $hold_guard) && ($setup eq {} || $setup >= 0) } {
           incr swapped
           dict set touched $in_net 1
-          dict set touched [get_full_name [get_nets -of_objects [lindex $loads 0]]] 1
+          dict set touched [loads_net $load_names] 1
           set remaining [lsearch -all -inline -exact -not $remaining $name]
           continue
         }
@@ -215,39 +338,45 @@ dict for { head members } $chains {
       }
       break
     }
-    set hold [worst_slack $outputs min fast]
+    set hold [worst_slack $outputs min $::hold_scenes]
     if { $hold ne {} && $hold - $delay < $hold_guard } {
       break
     }
     set master [[$inst getMaster] getName]
     lassign [$inst getOrigin] x y
+    set input_name [get_full_name [pin_of [input_iterm $inst]]]
     remove_cells [list $name]
     set remaining [lsearch -all -inline -exact -not $remaining $name]
 
     # timing again on what the cell fed
-    set through $loads
+    set through [load_objects $load_names]
     foreach other $remaining {
       lappend through [pin_of [output_iterm [$block findInst $other]]]
     }
-    set hold [worst_slack $through min fast]
-    set setup [worst_slack $through max slow]
+    set hold [worst_slack $through min $::hold_scenes]
+    set setup [worst_slack $through max $::setup_scenes]
     if { ($hold eq {} || $hold >= $hold_guard) && ($setup eq {} || $setup >= 0) } {
       incr removed
-      dict set touched [get_full_name [get_nets -of_objects [lindex $loads 0]]] 1
-      set load_names {}
-      foreach load $loads {
-        lappend load_names [get_full_name $load]
+      dict set touched [loads_net $load_names] 1
+      # A removed cell that fed this one now feeds its loads.
+      set records {}
+      foreach record $trim_removed {
+        set fed [lindex $record 4]
+        set at [lsearch -exact $fed $input_name]
+        if { $at >= 0 } {
+          set record [lreplace $record 4 4 [concat [lreplace $fed $at $at] $load_names]]
+        }
+        lappend records $record
       }
+      set trim_removed $records
       lappend trim_removed [list $name $master $x $y $load_names]
       continue
     }
 
-    # The cell goes back where it was. insert_buffer appends a serial number to the name, so the
-    # new cell is a hold cell by name as well.
-    insert_buffer -load_pins $loads -buffer_cell $master -buffer_name hold -net_name hold_net \
-      -location [list [expr { $x / $microns }] [expr { $y / $microns }]]
+    # The cell goes back where it was.
+    restore_cell $load_names $master hold $x $y
     dict set touched $in_net 1
-    dict set touched [get_full_name [get_nets -of_objects [lindex $loads 0]]] 1
+    dict set touched [loads_net $load_names] 1
     incr restored
     break
   }
@@ -270,10 +399,10 @@ foreach inst [$block getInsts] {
        || $drive < 8 } {
     continue
   }
-  # The bar is read on the flow's constraints, which sign-off's capture mode can exceed by some
-  # tens of ps, so cells within 0.1 ns under it are taken too.
+  # The routes after the trim move setup slack by some tens of ps, so cells within 0.1 ns under
+  # the bar are taken too.
   set output [pin_of [output_iterm $inst]]
-  set setup [worst_slack $output max slow]
+  set setup [worst_slack $output max $::setup_scenes]
   if { $setup ne {} && $setup <= $setup_bar - 0.1 } {
     continue
   }
@@ -285,7 +414,7 @@ foreach inst [$block getInsts] {
   foreach size {1 2 4} {
     replace_cell $name sg13g2_${family}_$size
     $inst setOrigin $x $y
-    set setup [worst_slack $output max slow]
+    set setup [worst_slack $output max $::setup_scenes]
     if { ($setup eq {} || $setup > $setup_bar - 0.1) && [net_slew $net] < $slew_limit
          && [sta::max_capacitance_violation_count] <= $cap_violations } {
       set fitted 1
@@ -347,21 +476,21 @@ detailed_route {*}$::all_args
 set violations [drt::detailed_route_num_drvs]
 
 # Each merged net, now routed and extracted as sign-off does, must keep its slew under the bar and
-# its hold at 0.02 ns or more, or its cell goes back.
+# its hold at the guard or more, or its cell goes back.
 signoff_parasitics after
 global_route -start_incremental
 set touched {}
 set returned 0
 foreach record $trim_removed {
   lassign $record name master x y load_names
-  set loads [get_pins $load_names]
-  set net [get_nets -of_objects [lindex $loads 0]]
-  set hold [worst_slack $loads min fast]
-  set hold_met [expr { $hold eq {} || $hold >= 0.02 }]
-  if { [net_slew $net] < $trim_slew_limit && $hold_met } {
+  set loads [load_objects $load_names]
+  set net_name [loads_net $load_names]
+  set hold [worst_slack $loads min $::hold_scenes]
+  set hold_met [expr { $hold eq {} || $hold >= $hold_guard }]
+  if { [net_slew [get_nets $net_name]] < $trim_slew_limit && $hold_met } {
     continue
   }
-  dict set touched [get_full_name $net] 1
+  dict set touched $net_name 1
 
   # A cell wanted for its slew alone returns as a repeater, one wanted for hold as it was.
   if { $hold_met } {
@@ -370,9 +499,8 @@ foreach record $trim_removed {
   } else {
     set kind hold
   }
-  insert_buffer -load_pins $loads -buffer_cell $master -buffer_name $kind -net_name ${kind}_net \
-    -location [list [expr { $x / $microns }] [expr { $y / $microns }]]
-  dict set touched [get_full_name [get_nets -of_objects [lindex $loads 0]]] 1
+  restore_cell $load_names $master $kind $x $y
+  dict set touched [loads_net $load_names] 1
   incr returned
 }
 if { $returned } {
@@ -393,18 +521,21 @@ if { $returned } {
 set removed [expr { $removed - $returned }]
 utl::info FLW 149 "$returned removed hold cells put back for slew or hold after the route"
 
-# timing of the trimmed layout, on the flow's own extraction
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set hold [worst_slack all min fast]
-set setup [worst_slack all max slow]
+# timing of the trimmed layout in sign-off's modes, extracted again where cells went back
+if { $returned } {
+  signoff_parasitics final
+}
+set hold [worst_slack all min $::hold_scenes]
+set setup [worst_slack all max $::setup_scenes]
 
 utl::info FLW 144 "$removed hold cells removed, $downsized buffers and inverters downsized, $moved cells moved"
 utl::info FLW 145 "$rerouted nets routed again, $violations violations"
-utl::info FLW 146 [format "worst hold %.3f ns at the fast corner, worst setup %.3f ns at the slow corner" \
+utl::info FLW 146 [format "worst hold %.3f ns, worst setup %.3f ns, in sign-off's modes at both corners" \
   $hold $setup]
 if { $violations > 0 } {
   utl::error FLW 147 "$violations routing violations after the trim"
 }
 if { $hold ne {} && $hold < 0 } {
+  report_checks -path_delay min -scenes $::hold_scenes -group_path_count 3 -digits 3
   utl::error FLW 151 [format "hold misses by %.3f ns after the trim" [expr { -$hold }]]
 }

@@ -20,5 +20,8 @@ export POST_CTS_TCL = $(CAYENNE_FLOW)v3_cts.tcl
 # rows before detailed routing and its round was undone.
 export ROUTE_ROUNDS = 1
 export TRIM_EXTRACT_EXE = openroad
+# The trim times hold and setup in sign-off's three modes at both corners, from their own files.
+export TRIM_MODES = func shift capture
+export TRIM_SDC_DIR = $(CONSTRAINTS_DIR)/grade160
 export PRE_DETAIL_ROUTE_TCL =
 export DECAP_PREFIX = V3_DECAP_
