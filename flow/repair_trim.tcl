@@ -2,9 +2,11 @@
 # timing no longer needs. They are taken back here, before the decap cells fill the rows.
 set block [ord::get_db_block]
 
-# Hold slack kept (TRIM_HOLD_GUARD): the repair audit counts a hold cell as excess where its chain
-# keeps 0.02 ns without it, so the trim keeps no more.
-set hold_guard [expr { [info exists ::env(TRIM_HOLD_GUARD)] ? $::env(TRIM_HOLD_GUARD) : 0.02 }]
+# Hold slack kept (TRIM_HOLD_GUARD): the repair audit counts a hold cell as excess where by estimate,
+# slack less the cell's delay, its chain keeps 0.02 ns without it. The routes after the trim move
+# hold by some ps, and with a guard of 0.02 ns one cell that the trim measured at 0.018 ns without
+# it read 0.022 ns by that estimate on the routed layout, so the trim goes down to 0.015 ns.
+set hold_guard [expr { [info exists ::env(TRIM_HOLD_GUARD)] ? $::env(TRIM_HOLD_GUARD) : 0.015 }]
 set setup_bar [expr { 0.1 * [get_property [get_clocks clk_core] period] }]
 set slew_limit 0.6
 
@@ -476,34 +478,101 @@ detailed_route {*}$::all_args
 set violations [drt::detailed_route_num_drvs]
 
 # Each merged net, now routed and extracted as sign-off does, must keep its slew under the bar and
-# its hold at the guard or more, or its cell goes back.
-signoff_parasitics after
-global_route -start_incremental
-set touched {}
-set returned 0
-foreach record $trim_removed {
-  lassign $record name master x y load_names
-  set loads [load_objects $load_names]
-  set net_name [loads_net $load_names]
-  set hold [worst_slack $loads min $::hold_scenes]
-  set hold_met [expr { $hold eq {} || $hold >= $hold_guard }]
-  if { [net_slew [get_nets $net_name]] < $trim_slew_limit && $hold_met } {
-    continue
+# its hold at the guard or more, or its cell goes back: as a repeater where slew alone wants it
+# (these names are kept in ::slew_returned), else as it was. Returns the number put back and sets
+# ::violations after the route that follows.
+set ::slew_returned {}
+set ::hold_guard $hold_guard
+set ::trim_slew_limit $trim_slew_limit
+proc check_removed { records step } {
+  set block [ord::get_db_block]
+  signoff_parasitics $step
+  global_route -start_incremental
+  set touched {}
+  set returned 0
+  foreach record $records {
+    lassign $record name master x y load_names
+    set loads [load_objects $load_names]
+    set net_name [loads_net $load_names]
+    set hold [worst_slack $loads min $::hold_scenes]
+    set hold_met [expr { $hold eq {} || $hold >= $::hold_guard }]
+    if { [net_slew [get_nets $net_name]] < $::trim_slew_limit && $hold_met } {
+      continue
+    }
+    dict set touched $net_name 1
+    if { $hold_met } {
+      set master sg13g2_buf_2
+      set kind load_slew
+      lappend ::slew_returned $name
+    } else {
+      set kind hold
+    }
+    restore_cell $load_names $master $kind $x $y
+    dict set touched [loads_net $load_names] 1
+    incr returned
   }
-  dict set touched $net_name 1
-
-  # A cell wanted for its slew alone returns as a repeater, one wanted for hold as it was.
-  if { $hold_met } {
-    set master sg13g2_buf_2
-    set kind load_slew
-  } else {
-    set kind hold
+  if { $returned } {
+    detailed_placement
+    check_placement
+    foreach name [dict keys $touched] {
+      set net [$block findNet $name]
+      if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
   }
-  restore_cell $load_names $master $kind $x $y
-  dict set touched [loads_net $load_names] 1
-  incr returned
+  global_route -end_incremental
+  if { $returned } {
+    detailed_route {*}$::all_args
+    set ::violations [drt::detailed_route_num_drvs]
+  }
+  return $returned
 }
-if { $returned } {
+set ::violations $violations
+set returned [check_removed $trim_removed after]
+utl::info FLW 149 "$returned removed hold cells put back for slew or hold after the route"
+
+# A cell that came back as a repeater is faster than the delay cell that the chain was judged
+# with, so the hold cells left in its chain are tried again on the routed layout, the smallest
+# first, as above, and checked after a route of their own. Cells that this check puts back stay.
+set again {}
+foreach name $::slew_returned {
+  foreach member [dict get $chains [chain_root $name]] {
+    set inst [$block findInst $member]
+    if { $inst ne "NULL" && ![$inst isDoNotTouch] && ![port_buffer $inst] } {
+      lappend again [list $member [cell_delay $inst]]
+    }
+  }
+}
+set second {}
+if { [llength $again] } {
+  signoff_parasitics again
+  global_route -start_incremental
+  set touched {}
+  foreach entry [lsort -real -index 1 -unique $again] {
+    lassign $entry name delay
+    set inst [$block findInst $name]
+    set load_names [cell_loads $inst]
+    set output [pin_of [output_iterm $inst]]
+    set hold [worst_slack $output min $::hold_scenes]
+    if { ![llength $load_names] || ($hold ne {} && $hold - $delay < $hold_guard) } {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    lassign [$inst getOrigin] x y
+    set in_net [get_full_name [get_nets -of_objects [pin_of [input_iterm $inst]]]]
+    remove_cells [list $name]
+    set hold [worst_slack [load_objects $load_names] min $::hold_scenes]
+    set setup [worst_slack [load_objects $load_names] max $::setup_scenes]
+    dict set touched [loads_net $load_names] 1
+    if { ($hold eq {} || $hold >= $hold_guard) && ($setup eq {} || $setup >= 0) } {
+      lappend second [list $name $master $x $y $load_names]
+      continue
+    }
+    restore_cell $load_names $master hold $x $y
+    dict set touched $in_net 1
+    dict set touched [loads_net $load_names] 1
+  }
   detailed_placement
   check_placement
   foreach name [dict keys $touched] {
@@ -512,22 +581,41 @@ if { $returned } {
       odb::dbWire_destroy [$net getWire]
     }
   }
-}
-global_route -end_incremental
-if { $returned } {
+  global_route -end_incremental
   detailed_route {*}$::all_args
-  set violations [drt::detailed_route_num_drvs]
+  set ::violations [drt::detailed_route_num_drvs]
+  set back [check_removed $second second]
+  set removed [expr { $removed + [llength $second] }]
+  set returned [expr { $returned + $back }]
+  utl::info FLW 156 "[llength $second] hold cells of [llength $again] in chains with a repeater put back removed, $back of them put back"
 }
+set violations $::violations
 set removed [expr { $removed - $returned }]
-utl::info FLW 149 "$returned removed hold cells put back for slew or hold after the route"
 
 # timing of the trimmed layout in sign-off's modes, extracted again where cells went back
-if { $returned } {
+if { $returned || [llength $second] } {
   signoff_parasitics final
 }
 set hold [worst_slack all min $::hold_scenes]
 set setup [worst_slack all max $::setup_scenes]
 
+# The repair audit's estimate on the same parasitics: hold cells whose chain would keep 0.02 ns
+# of hold without them, by slack less the cell's delay
+set estimate 0
+set hold_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![regexp {^hold[0-9]+$} $name] && !([string match sg13g2_dlygate* [[$inst getMaster] getName]]
+                                            && ![regexp {^clk[A-Za-z_]*[0-9]+$} $name]) } {
+    continue
+  }
+  incr hold_cells
+  set slack [worst_slack [pin_of [output_iterm $inst]] min $::hold_scenes]
+  if { $slack ne {} && $slack - [cell_delay $inst] >= 0.02 } {
+    incr estimate
+  }
+}
+utl::info FLW 157 "$estimate of $hold_cells hold cells would by estimate leave 0.02 ns of hold without them"
 utl::info FLW 144 "$removed hold cells removed, $downsized buffers and inverters downsized, $moved cells moved"
 utl::info FLW 145 "$rerouted nets routed again, $violations violations"
 utl::info FLW 146 [format "worst hold %.3f ns, worst setup %.3f ns, in sign-off's modes at both corners" \
