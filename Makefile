@@ -876,7 +876,10 @@ V2_RTL_LIST := $(V2_BUILD)/rtl.f
 
 .PHONY: v2-src
 
+# The bench reads its cases from release 1.3's copy (build/eco3/src), a path of ECO 3's bench
+# patch, so that copy is made first where it is missing.
 v2-src:
+	test -d $(ECO3_SRC)/tests/cases || $(MAKE) --no-print-directory eco3-src
 	rm -rf $(V2_SRC).new
 	mkdir -p $(V2_SRC).new
 	cp -r rtl model tb tests design.json $(V2_SRC).new/
@@ -1098,7 +1101,9 @@ V3_NETLIST := $(V3_BUILD)/synth/cayenne.v
 
 .PHONY: v3-src v3-gates v3-synth v3-equiv
 
+# The bench reads its cases from release 1.3's copy, as for release 2.0.
 v3-src:
+	test -d $(ECO3_SRC)/tests/cases || $(MAKE) --no-print-directory eco3-src
 	rm -rf $(V3_SRC).new
 	mkdir -p $(V3_SRC).new
 	cp -r rtl model tb tests design.json $(V3_SRC).new/
