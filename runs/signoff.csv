@@ -70,16 +70,16 @@ cayenne_v2,synth_cells,37104
 cayenne_v2,timed_endpoints,47222
 cayenne_v2,wire_length_um,2.35528e+06
 cayenne_v3,bench_users4_cycles,16125
-cayenne_v3,cell_area_um2,768046
+cayenne_v3,cell_area_um2,767526
 cayenne_v3,core_area_um2,2.22419e+06
 cayenne_v3,die_area_um2,2.39551e+06
 cayenne_v3,excepted_endpoints,10204
 cayenne_v3,exceptions,20
-cayenne_v3,hold_slack_ns,0.061529
+cayenne_v3,hold_slack_ns,0.034645
 cayenne_v3,max_delays_ns,6.25
 cayenne_v3,period_ns,6.25
-cayenne_v3,power_mw,23.8003
-cayenne_v3,setup_slack_ns,0.288872
+cayenne_v3,power_mw,23.8008
+cayenne_v3,setup_slack_ns,0.278957
 cayenne_v3,synth_cells,36909
 cayenne_v3,timed_endpoints,47222
-cayenne_v3,wire_length_um,2.36881e+06
+cayenne_v3,wire_length_um,2.36862e+06
