@@ -767,7 +767,7 @@ and the trim (met in every mode at every corner).
        (``constraints/clocks.tcl``, ``constraints/func.sdc``), so every
        repair and the trim hold these paths over the window. Sign-off's
        mode files keep the clocks aligned. The final layout holds the
-       window with +0.049 ns of hold and +2.919 ns of setup.
+       window with +0.021 ns of hold and +2.920 ns of setup.
      - ``make v3-cfg-window``, which failed on the first layout and fails
        with the window doubled (``make v3-cfg-window-fails``), on run
        ``v3``; Cayenne-SIC integration, section ``clk_cfg`` and

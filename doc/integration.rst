@@ -701,8 +701,8 @@ the slow corner with 5% derate. Every domain stays within the budget of
    * - ``func``
      - ``clk_core``
      - 3,508
-     - 1.594 to 2.110
-     - 0.516
+     - 1.593 to 2.108
+     - 0.515
    * - ``func``
      - ``clk_cfg``
      - 1,325
@@ -711,28 +711,28 @@ the slow corner with 5% derate. Every domain stays within the budget of
    * - ``func``
      - ``clk_core`` with ``clk_cfg``
      - 4,833
-     - 1.594 to 2.110
-     - 0.516
+     - 1.593 to 2.108
+     - 0.515
    * - ``func``, ``capture``
      - ``clk_smp``
      - 937
      - 1.057 to 1.418
-     - 0.361
+     - 0.362
    * - ``capture``
      - ``clk_core``
      - 3,508
-     - 1.594 to 2.110
-     - 0.516
+     - 1.593 to 2.108
+     - 0.515
    * - ``capture``
      - ``clk_scan`` at the ``clk_cfg`` flops
      - 1,325
-     - 1.796 to 1.897
+     - 1.796 to 1.896
      - 0.100
    * - ``shift``
      - ``clk_scan``
      - 5,758
-     - 1.449 to 1.974
-     - 0.525
+     - 1.449 to 1.972
+     - 0.523
 
 The skew of release 3.0 is larger than release 2.0's on purpose. Each of
 the twelve SRAM clock pins, ten on ``clk_core`` and the sample buffer's two
@@ -740,11 +740,11 @@ write ports on ``clk_smp``, is the only load of its leaf buffer and is taken
 one tree level up, so that the SRAMs see their edge ahead of the flops
 (Cayenne-SIC specification, section 160 MHz grade).
 In ``func`` at the slow corner the SRAM clock pins of ``clk_core`` see the
-edge at 1.594 to 1.731 ns and its flops and latches at 1.872 to 2.110 ns
-(0.238 ns of skew among them). On ``clk_smp`` the two SRAM pins see it at
+edge at 1.593 to 1.732 ns and its flops and latches at 1.873 to 2.108 ns
+(0.235 ns of skew among them). On ``clk_smp`` the two SRAM pins see it at
 1.057 ns and the flops and latches at 1.340 to 1.418 ns, and in ``shift``
-the SRAM pins at 1.449 to 1.595 ns and the flops and latches at 1.732 to
-1.974 ns. The 67 spare flops and 67 spare clock gates have no clock and are
+the SRAM pins at 1.449 to 1.596 ns and the flops and latches at 1.732 to
+1.972 ns. The 67 spare flops and 67 spare clock gates have no clock and are
 left out. The earliest sink of ``clk_core`` is the clock pin of
 ``u_core.u_rebuild.u_ref0.u_mem`` and the latest
 ``u_core.u_peak.in_low_q[2]``.
@@ -784,12 +784,13 @@ before ``clk_core`` or 0.211 ns after it. Its layout was repaired with
 MHz grade), and ``make v3-cfg-window`` times the paths between the two
 clocks in both directions with ``clk_cfg`` anywhere in the window, on the
 final database and parasitics of run ``v3``. The worst hold over the window
-is +0.049 ns at the fast corner (``u_core.u_rebuild.ref_rdata[16]`` to
-``u_cfg.axi_rdata[16]``, from ``clk_core`` to ``clk_cfg``) and +0.056 ns
-from ``clk_cfg`` to ``clk_core``, and the worst setup is +2.919 ns at the
-slow corner. With the window doubled, 0.164 ns before and 0.422 ns after,
-the check fails, as it should, with a hold slack of -0.162 ns (``make
-v3-cfg-window-fails``). Beyond the window the block keeps only 0.049 ns of
+is +0.021 ns at the fast corner from ``clk_cfg`` to ``clk_core``
+(``u_cfg.ref_wdata[24]`` to ``u_core.u_rebuild.u_ref1.mem_din[24]``) and
++0.037 ns from ``clk_core`` to ``clk_cfg`` (``u_core.u_rebuild.ref_rdata[17]``
+to ``u_cfg.axi_rdata[17]``), and the worst setup is +2.920 ns at the slow
+corner. With the window doubled, 0.164 ns before and 0.422 ns after, the
+check fails, as it should, with a hold slack of -0.174 ns (``make
+v3-cfg-window-fails``). Beyond the window the block keeps only 0.021 ns of
 hold. The typical corner was not read.
 
 Resets
@@ -1544,7 +1545,7 @@ SIGNOFF_RUN=build/signoff/v3`` after run ``v3``, as the last step of
 and the DEF, the three SDCs standing alone, the netlist with supplies equal
 to the one that LVS passed in run ``v3`` and, through the synthesized
 netlist, to the RTL, and the timing models against the flat timing of the
-layout, where the worst difference is -8.0 ps (setup of ``axi_rdata[12]``
+layout, where the worst difference is -7.9 ps (setup of ``axi_rdata[21]``
 in ``shift`` at the slow corner) against the 20 ps allowed.
 
 The 9.1 ps above is release 1.0's. Release 2.0's views, built after run

@@ -1905,7 +1905,7 @@ the cycle count of four users stay those of release 2.0.
        +0.329 ns (trial runs ``v3-first`` and ``v3-pins``, run record
        ``v3``). The spare groups that followed them into the channel and
        the trim moved the tree and took the class to +0.154 ns, and the
-       earlier SRAM clock brought it back to +0.227 ns, and to +0.289 ns in
+       earlier SRAM clock brought it back to +0.227 ns, and to +0.286 ns in
        the final layout
      - the capture flops' outputs now carry the wire to the logic, with a
        full cycle from a flop. The 320 flops stand in the SRAM channels, so
@@ -1942,7 +1942,7 @@ every edge and scale, about 0.8 mW at 160 MHz. The fixes add no clocked
 load: the plan changes no RTL, the capture flops only move, the SRAM clock
 pins drop a leaf buffer each, and the trim removes hold cells (0.144 mW in
 release 2.0). The budget is thus about 24 mW, which leaves 6 mW of the goal
-for what the estimate cannot see. Run ``v3`` measured 23.800 mW (section
+for what the estimate cannot see. Run ``v3`` measured 23.801 mW (section
 Result; run record ``v3`` splits it by class and unit).
 
 Margins
@@ -1985,9 +1985,9 @@ flop, latch and SRAM clock pin, with the mode files of the grade.
    * - ``func``, ``capture``
      - ``clk_core``
      - 3,508
-     - 1.594 to 2.110
-     - 0.516
-     - 1.594 to 1.731
+     - 1.593 to 2.108
+     - 0.515
+     - 1.593 to 1.732
    * - ``func``
      - ``clk_cfg``
      - 1,325
@@ -1997,31 +1997,31 @@ flop, latch and SRAM clock pin, with the mode files of the grade.
    * - ``func``
      - ``clk_core`` with ``clk_cfg``
      - 4,833
-     - 1.594 to 2.110
-     - 0.516
-     - 1.594 to 1.731
+     - 1.593 to 2.108
+     - 0.515
+     - 1.593 to 1.732
    * - ``func``, ``capture``
      - ``clk_smp``
      - 937
      - 1.057 to 1.418
-     - 0.361
+     - 0.362
      - 1.057
    * - ``capture``
      - ``clk_scan`` at the ``clk_cfg`` flops
      - 1,325
-     - 1.796 to 1.897
+     - 1.796 to 1.896
      - 0.100
      -
    * - ``shift``
      - ``clk_scan``
      - 5,758
-     - 1.449 to 1.974
-     - 0.525
-     - 1.449 to 1.594
+     - 1.449 to 1.972
+     - 0.523
+     - 1.449 to 1.596
 
 Without the SRAM pins the flops and latches of ``clk_core`` spread over
-0.238 ns (1.872 to 2.110 ns). The SRAMs' lead leaves 0.084 ns of the 0.6 ns
-skew limit for ``clk_core`` and 0.075 ns in ``shift``.
+0.235 ns (1.873 to 2.108 ns). The SRAMs' lead leaves 0.085 ns of the 0.6 ns
+skew limit for ``clk_core`` and 0.077 ns in ``shift``.
 
 The chip may deliver ``clk_cfg`` up to 0.082 ns before ``clk_core`` or
 0.211 ns after it, the margins that release 2.0 gives, and release 3.0 keeps
@@ -2032,8 +2032,8 @@ every repair and the trim hold the paths between the two clocks over the
 window. Sign-off's mode files keep the two clocks aligned. ``make
 v3-cfg-window`` times both directions with the window on the run's
 parasitics and fails on a negative slack. On run ``v3`` the worst hold is
-+0.049 ns (``u_core.u_rebuild.ref_rdata[16]`` to ``u_cfg.axi_rdata[16]``)
-and the worst setup +2.919 ns. With the window doubled the check fails
++0.021 ns (``u_cfg.ref_wdata[24]`` to ``u_core.u_rebuild.u_ref1.mem_din[24]``)
+and the worst setup +2.920 ns. With the window doubled the check fails
 (``make v3-cfg-window-fails``), and on the first layout of release 3.0,
 whose repairs did not see the window, it failed by 0.071 ns (design review,
 row T1).
@@ -2127,16 +2127,36 @@ hold cells that the routed layout no longer needs, and the sizing before
 routing leaves large repeaters on paths with slack. The trim
 (``flow/repair_trim.tcl``) runs after the routed repair on parasitics that
 OpenROAD extracts from the routed layout as sign-off does, each corner in a
-session of its own, with sign-off's 0.05 ns hold uncertainty at the SRAM
-clock pins. It removes the hold cells of each chain, the smallest first,
-while hold stays at 0.03 ns or more and setup is not made negative, keeps a
-port's own buffer (a port delay cell becomes a buffer where hold allows),
-and downsizes each repair buffer or inverter of drive 8 or more whose setup
-slack exceeds a tenth of the period, less 0.1 ns, to the smallest drive that
-keeps that slack, its slew under 0.6 ns and its load within the Liberty
-limit. The touched nets are routed again, extracted again, and a removed
-cell whose net then has more than 0.5 ns of slew or less than 0.02 ns of hold
-goes back, as a buffer where slew alone wants it.
+session of its own, and times them in sign-off's three modes at both
+corners, each mode from its own constraint file of the grade with its
+clocks propagated and, where it has ``clk_cfg``, the ``clk_cfg`` window. It
+removes the hold cells of each chain, the smallest first, while hold stays
+at 0.015 ns or more and setup is not made negative. The audit below counts a
+cell as excess at 0.02 ns by an estimate on the routed layout, and the
+routes after the trim move hold by some ps: with a guard of 0.02 ns one
+delay cell that the trim measured at 0.018 ns without it read 0.022 ns by
+that estimate. It keeps a port's own
+buffer, a cell on a port's net whose removal would leave the port without a
+buffer (a port delay cell becomes a buffer where hold allows), and lets a
+hold cell between a port buffer and its port go. It downsizes each repair
+buffer or inverter of drive 8 or more whose setup slack exceeds a tenth of
+the period, less 0.1 ns, to the smallest drive that keeps that slack, its
+slew under 0.6 ns and its load within the Liberty limit. The touched nets
+are routed again, extracted again, and a removed cell whose net then has
+more than 0.5 ns of slew or less than 0.015 ns of hold goes back, as a
+buffer where slew alone wants it. Such a buffer is faster than the delay
+cell that its chain was judged with, so the hold cells left in that chain
+are tried again on the routed layout and checked after a route of their
+own. The trim ends with the repair audit's estimate on its last
+parasitics: the hold cells whose chain would keep 0.02 ns without them, by
+slack less the cell's delay (FLW-157).
+
+The first trim of release 3.0 timed hold on the layout's own constraints,
+which time every mode at once with ``scan_en`` and ``test_mode`` free and
+refer some port delays to other clock pins than the mode files do, kept a
+margin of 0.03 ns, and never removed a cell between a port buffer and its
+port. The repair audit found 30 hold cells on it that sign-off's modes
+would let go.
 
 The repair audit (``make repair-audit``) judges the result on sign-off's
 parasitics and mode constraints: a hold cell is excess when hold would keep
@@ -2209,20 +2229,20 @@ Sign-off run ``v3`` gave SIGNOFF PASS on release 3.0 with the limits of the
      - release 3.0 (run ``v3``)
      - limit
    * - setup slack, every mode, slow corner
-     - +0.289 ns (``u_core.u_rebuild``, and the sample buffer's SRAM read
-       data at the same figure)
+     - +0.279 ns (``u_core.u_rebuild``; the sample buffer's SRAM read
+       data +0.286 ns)
      - met
    * - hold slack, every mode, fast corner
-     - +0.062 ns
+     - +0.035 ns
      - met
    * - ``clk_cfg`` window, hold and setup
-     - +0.049 ns, +2.919 ns
+     - +0.021 ns, +2.920 ns
      - met over -0.082 to +0.211 ns
    * - insertion delay, skew
-     - 2.110 ns at most, 0.525 ns at most
+     - 2.108 ns at most, 0.523 ns at most
      - 3.0 ns, 0.6 ns
    * - power on the workload at 160 MHz
-     - 23.800 mW
+     - 23.801 mW
      - 30.3 mW
    * - static drop per rail
      - 0.0687%
@@ -2232,7 +2252,5 @@ Sign-off run ``v3`` gave SIGNOFF PASS on release 3.0 with the limits of the
      - 20,000
 
 No setup endpoint of release 3.0 lies within 0.1 ns in any mode (``make
-speed-3.0``). The repair audit finds no oversized repair buffer and 30 hold
-cells that sign-off's mode constraints would let go, which the trim keeps
-because the layout's constraints, which time all modes at once and refer
-some port delays to other clock pins, need them (run record ``v3``).
+speed-3.0``). The repair audit finds no oversized repair buffer and no
+excess hold cell among 660 (run record ``v3``).

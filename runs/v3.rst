@@ -6,9 +6,10 @@ Release 3.0 runs ``clk_core`` at 160 MHz (6.25 ns) and ``clk_cfg`` at 80 MHz
 (12.5 ns), with the function, registers, ``ID``, outline and pins of release
 2.0. It is a new layout of release 2.0's RTL, synthesized and laid out again
 against the constraints of the 160 MHz grade (``constraints/grade160``).
-Sign-off run ``v3`` judged it at 23.800 mW on the workload at 160 MHz,
-against the goal of at most 30.3 mW, with setup slack +0.289 ns and hold
-slack +0.062 ns at the 6.25 ns period. No RTL changed, so ``eco/v3`` holds
+Sign-off run ``v3`` judged it at 23.801 mW on the workload at 160 MHz,
+against the goal of at most 30.3 mW, with setup slack +0.279 ns and hold
+slack +0.035 ns at the 6.25 ns period, and the repair audit found no excess
+hold cell on it. No RTL changed, so ``eco/v3`` holds
 no patch.
 
 .. image:: v3.png
@@ -57,36 +58,46 @@ the order of the stages:
    against ``clk_core``.
 #. After detailed routing, one round of repair, then the trim of hold cells
    and oversized repair buffers on parasitics extracted as sign-off does,
-   then decap cells in every gap that is left.
+   timed in sign-off's three modes at both corners from the grade's own
+   constraint files, then decap cells in every gap that is left.
 
 Reports
 =======
 
 Sign-off run ``v3``::
 
-   PASS  bench        18 of 18 items passed, 38 s
-   PASS  slack        57 of 57 items passed, 172 s
-   PASS  frozen       4 of 4 items passed, 174 s
-   PASS  lvs          11 of 11 items passed, 432 s
-   PASS  clocks       21 of 21 items passed, 572 s
-   PASS  power        5 of 5 items passed, 668 s
-   PASS  mutants      2 of 2 items passed, 944 s
-   PASS  ir           2 of 2 items passed, 953 s
-   PASS  drc          3 of 3 items passed, 1622 s
+   PASS  bench        18 of 18 items passed, 94 s
+   PASS  slack        57 of 57 items passed, 189 s
+   PASS  frozen       4 of 4 items passed, 219 s
+   PASS  clocks       21 of 21 items passed, 309 s
+   PASS  power        5 of 5 items passed, 435 s
+   PASS  lvs          11 of 11 items passed, 659 s
+   PASS  gatesim      24 of 24 items passed, 892 s
+   PASS  ir           2 of 2 items passed, 1016 s
+   PASS  mutants      2 of 2 items passed, 1138 s
+   PASS  drc          3 of 3 items passed, 1792 s
    PASS  goals        3 of 3 items passed, 0 s
    N/A   record       14 figures were written to runs/signoff.csv, not compared
-   figures: bench_users4_cycles=16125 synth_cells=36909 die_area_um2=2.3955e+06 core_area_um2=2.2242e+06 cell_area_um2=7.6805e+05 wire_length_um=2.3688e+06 power_mw=23.8 period_ns=6.25 setup_slack_ns=0.28887 hold_slack_ns=0.061529 timed_endpoints=47222 exceptions=20 excepted_endpoints=10204 max_delays_ns=6.25
+   figures: bench_users4_cycles=16125 synth_cells=36909 die_area_um2=2.3955e+06 core_area_um2=2.2242e+06 cell_area_um2=7.6753e+05 wire_length_um=2.3686e+06 power_mw=23.801 period_ns=6.25 setup_slack_ns=0.27896 hold_slack_ns=0.034645 timed_endpoints=47222 exceptions=20 excepted_endpoints=10204 max_delays_ns=6.25
    SIGNOFF PASS cayenne_v3: 30 passed; not applicable: rebuilt, levels, faults, record
 
 The routed repair and the trim, from the route log::
 
    [INFO RCX-0910] Routed: setup slack 0.237, total 0.000, hold slack -0.039, pins at or over limits 2.
    [INFO RCX-0911] Round 1 kept: setup slack 0.367, total 0.000, hold slack 0.108, pins at or over limits 0.
-   [INFO FLW-0140] 1321 hold cells removed, 0 put back, 2 port delay cells made buffers
+   [INFO FLW-0140] 1365 hold cells removed, 0 put back, 4 port delay cells made buffers
    [INFO FLW-0142] 71 repair buffers and inverters downsized, 0 kept at their drive
-   [INFO FLW-0149] 30 removed hold cells put back for slew or hold after the route
-   [INFO FLW-0145] 1071 nets routed again, 0 violations
-   [INFO FLW-0122] 46275 sg13g2_decap_8 and 6591 sg13g2_decap_4 placed
+   [INFO FLW-0149] 40 removed hold cells put back for slew or hold after the route
+   [INFO FLW-0156] 1 hold cells of 21 in chains with a repeater put back removed, 0 of them put back
+   [INFO FLW-0157] 3 of 660 hold cells would by estimate leave 0.02 ns of hold without them
+   [INFO FLW-0145] 1094 nets routed again, 0 violations
+   [INFO FLW-0146] worst hold 0.021 ns, worst setup 0.279 ns, in sign-off's modes at both corners
+   [INFO FLW-0122] 46316 sg13g2_decap_8 and 6590 sg13g2_decap_4 placed
+
+FLW-0157 takes each hold cell alone, at its worst scene over both corners
+less its fast-corner delay; the repair audit (below) takes a chain's cells
+together and asks the estimate at each corner with that corner's delay, and
+finds none.
 
 Timing by class before and after
 ================================
@@ -105,23 +116,23 @@ speed-3.0``, read to 1 ns). Capture gives the same figures.
      - what moved it
    * - registers of ``u_core.u_rebuild``
      - -0.582 (89 failing)
-     - +0.289
+     - +0.279
      - synthesis and repair at 6.25 ns
    * - SRAM read data
      - -0.422 (44 failing)
-     - +0.289
+     - +0.286
      - capture flops beside the pins, SRAM clocks one level up
    * - registers of ``u_core.u_peak``
      - -0.424 (43 failing)
-     - +0.344
+     - +0.317
      - synthesis and repair at 6.25 ns
    * - port ``rpt_ready``
      - -0.193 (28 failing)
-     - +0.369
+     - +0.370
      - synthesis and repair at 6.25 ns
    * - registers of ``u_core.u_bfly``
      - -0.497 (80 failing)
-     - +0.377
+     - +0.375
      - synthesis and repair at 6.25 ns
    * - clock gating checks
      - met, none under 0.1 ns
@@ -129,12 +140,14 @@ speed-3.0``, read to 1 ns). Capture gives the same figures.
      -
    * - hold, all modes, fast corner
      - +0.075
-     - +0.062
+     - +0.035
      - routed repair, then the trim
 
 At the slow corner no setup endpoint of release 3.0 is within 0.1 ns in any
-mode. At the fast corner 84 hold endpoints in ``func`` are under 0.1 ns,
-the trim's doing, none of them failing.
+mode. At the fast corner 70 hold endpoints in ``func`` are under 0.1 ns,
+44 of them at SRAM inputs, the trim's doing, none of them failing. The
+figures are from ``make speed-3.0`` on run ``v3``, with the near-miss bound
+set to 1 ns (``SPEED_NEAR=1``) for the setup classes.
 
 Trials
 ======
@@ -193,15 +206,34 @@ sign-off's ``slack``, ``electrical`` and ``clocks`` checks unless stated.
      - passed; repair audit 26 excess, none oversized. Its whole sign-off
        run was stopped when the review found the ``clk_cfg`` window fault
        (design review, row T1): ``make v3-cfg-window`` failed by 0.071 ns
-   * - ``v3``
+   * - ``v3-window``
      - the ``clk_cfg`` window in the layout's constraints after the tree
      - +0.289, +0.062
-     - this run
+     - SIGNOFF PASS at 23.800 mW, recorded at commit 7d2ba52 and released
+       as the first candidate (tag ``v3.0-rc1``); repair audit 30 excess
+       hold cells, none oversized: the trim judged hold on the layout's
+       constraints, which time every mode at once, with a margin of
+       0.03 ns, and kept cells between a port buffer and its port
+   * - ``v3-modes``
+     - the trim in sign-off's three modes at both corners from the grade's
+       constraint files, 0.02 ns kept, cells before ports removable
+     - +0.279, +0.022
+     - repair audit 2 excess hold cells: one measured 0.018 ns without it
+       in the trim and read 0.022 ns by the audit's estimate after the
+       route, one left in a chain whose other cell came back as a repeater
+       after the route. Its sign-off run failed every bench run, since the
+       bench reads its cases from release 1.3's copy of the sources, which
+       that build folder lacked (``make v3-src`` now makes it)
+   * - ``v3``
+     - the trim down to 0.015 ns, and the cells of a chain with a repeater
+       put back tried again after the route
+     - +0.279, +0.035
+     - this run; repair audit passes
 
 Power
 =====
 
-Sign-off run ``v3`` measured 23.800 mW on the workload at the slow corner with
+Sign-off run ``v3`` measured 23.801 mW on the workload at the slow corner with
 ``clk_core`` at 160 MHz, against 23.106 mW for release 2.0 at 137 MHz in run
 ``v2`` and the goal of at most 30.3 mW. The workload is paced by the
 samples, whose clock keeps its rate, so the core does the same work per
@@ -221,8 +253,8 @@ bound that the block does not reach. By class, from ``make power-3.0`` and
      - change
    * - clock tree ahead of the clock gates
      - 2.712
-     - 2.976
-     - +0.264
+     - 2.975
+     - +0.263
    * - clock tree after the clock gates
      - 1.465
      - 1.359
@@ -249,20 +281,20 @@ bound that the block does not reach. By class, from ``make power-3.0`` and
      - -0.214
    * - logic
      - 4.855
-     - 5.071
-     - +0.216
+     - 5.073
+     - +0.218
    * - hold delay cells
      - 0.144
-     - 0.094
-     - -0.050
+     - 0.093
+     - -0.051
    * - decap, fill, tie, antenna and spare cells
      - 0.010
      - 0.011
      - +0.001
    * - total
      - 23.106
-     - 23.800
-     - +0.694
+     - 23.801
+     - +0.695
 
 By unit, with the flops' share in parentheses:
 
@@ -274,7 +306,7 @@ By unit, with the flops' share in parentheses:
      - release 3.0 (``v3``)
    * - ``u_core.u_bfly``
      - 9.164 (4.756)
-     - 9.244 (5.036)
+     - 9.245 (5.036)
    * - ``u_core.u_rebuild``
      - 1.634 (1.360)
      - 1.724 (1.459)
@@ -301,10 +333,10 @@ By unit, with the flops' share in parentheses:
      - 4.343
    * - other
      - 5.247
-     - 5.440
+     - 5.441
 
 The fixes cost little power. The SRAM capture flops and the earlier SRAM
-clocks add no clocked load, the trim took 0.050 mW of hold cells away, and
+clocks add no clocked load, the trim took 0.051 mW of hold cells away, and
 synthesis at 6.25 ns gave 195 cells fewer. Why the SRAMs draw 0.214 mW less
 was not analysed. Leakage is 0.060 mW.
 
@@ -322,19 +354,19 @@ Area and cells
      - 36,909
    * - cell area (um2)
      - 768,776
-     - 768,046
+     - 767,526
    * - wire length (m)
      - 2.355
      - 2.369
    * - hold delay cells
      - 969
-     - 682
+     - 650
    * - spare groups, cells
      - 60, 720
      - 67, 804
    * - decap cells, capacitance (estimate)
      - 52,668, 2,372 pF
-     - 52,866, 2,379 pF
+     - 52,906, 2,381 pF
    * - scan chains
      - 8 of 718 flops, 2 lockup latches
      - 8 of 718 flops, 2 lockup latches
@@ -365,16 +397,16 @@ Own checks on run ``v3``
        and the outline equal to release 2.0's, and a copy with one pin moved
        fails
    * - clock check (``make v3-clock-skew``)
-     - PASS, insertion 1.057 to 2.110 ns, skew at most 0.525 ns
+     - PASS, insertion 1.057 to 2.108 ns, skew at most 0.523 ns
    * - clock gating check (``make v3-gate-checks``)
-     - PASS, 130 gates, worst setup +0.469 ns, worst hold +0.278 ns;
+     - PASS, 130 gates, worst setup +0.469 ns, worst hold +0.280 ns;
        fails on a doctored table
    * - ``clk_cfg`` window (``make v3-cfg-window``)
-     - PASS, hold +0.049 ns and setup +2.919 ns with ``clk_cfg`` 0.082 ns
+     - PASS, hold +0.021 ns and setup +2.920 ns with ``clk_cfg`` 0.082 ns
        early to 0.211 ns late; fails with the window doubled
    * - decoupling (``make v3-decoupling``)
-     - 959 pF needed for a 10% one-cycle droop at 137.4 pC per cycle,
-       2,379 pF placed, droop 51 mV (4.7%)
+     - 958 pF needed for a 10% one-cycle droop at 137.4 pC per cycle,
+       2,381 pF placed, droop 51 mV (4.7%)
    * - mode power (``make v3-mode-power``)
      - 21.4 mW in ``shift``, 129 mW during the capture pulses at 160 MHz
        (estimates at an activity of 0.5)
@@ -387,21 +419,21 @@ Repair audit
 ``make repair-audit`` judges the layout on sign-off's parasitics and mode
 constraints, with the ``clk_cfg`` window in ``func``::
 
-   repair audit FAIL build/v3/layout/results/ihp-sg13g2/cayenne/v3/6_final.odb: 8554 repair cells, 705 hold cells in 649 chains, 30 excess in 30 chains, 0 oversized buffers, 385 of drive 4 above 0.625 ns
+   repair audit PASS build/v3/layout/results/ihp-sg13g2/cayenne/v3/6_final.odb: 8519 repair cells, 660 hold cells in 607 chains, 0 excess in 0 chains, 0 oversized buffers, 385 of drive 4 above 0.625 ns
 
-It fails. Of the 30 excess hold cells, 8 sit before output ports and 1 in
-``shift``, 8 on scan inputs in ``shift``, 6 at SRAM pins and 7 at register
-inputs in ``func``. The trim judges hold on the layout's own constraints,
-which time every mode at once and reference the port delays to other clock
-pins than sign-off's mode files do. On those constraints the cells are
-needed, so the trim keeps them. No repair buffer or inverter of drive 8 or
-more has more than 0.625 ns of setup slack (release 2.0: 48, the first
-layout of release 3.0: 85). The audit is listed among the weaknesses.
+It passes: no hold cell whose removal would, by slack less its delay, leave
+0.02 ns of hold at both corners, and no repair buffer or inverter of drive 8
+or more with more than 0.625 ns of setup slack (release 2.0: 48, the first
+layout of release 3.0: 85). ``make repair-audit-fails`` fails on doctored
+tables: a drive-4 buffer made a drive 8, a hold cell doubled, a line cut
+short, a run that stopped and a table missing. Trial ``v3-window`` had 30
+excess hold cells (8 before output ports and 1 more in ``shift``, 8 on scan
+inputs in ``shift``, 6 at SRAM pins and 7 at register inputs in ``func``),
+trial ``v3-modes`` 2.
 
 Failed and unchecked
 ====================
 
-* The repair audit fails with 30 excess hold cells, as above.
 * Decoupling and test-mode droop rest on the one-cycle model, with no
   dynamic drop analysis.
 * Glitch power is not in any figure.
