@@ -96,8 +96,8 @@ SIGNOFF_ARGS ?=
 # Release 1.0 and its sign-off run come first, then ECO 1 on its final database and its run, then
 # ECO 2 on ECO 1's and ECO 3 on ECO 2's, each with its run, then release 2.0, a new layout in
 # release 1.3's outline and pins, and last release 3.0, its 160 MHz grade in release 2.0's outline
-# and pins, each with its run. Each run's own parasitics give its clock check, and the hand-off
-# views are release 3.0's.
+# and pins, each with its run. Each run's own parasitics give its clock check, release 3.0's the
+# repair audit, and the hand-off views are release 3.0's.
 signoff: final
 	$(MAKE) --no-print-directory $(SIGNOFF_CHECKS)
 	signoff run signoff/cayenne.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ROOT)/build/signoff/full
@@ -129,6 +129,7 @@ signoff: final
 	$(MAKE) --no-print-directory v3-gate-checks v3-gate-checks-fails v3-gate-leads v3-cfg-window v3-cfg-window-fails
 	$(MAKE) --no-print-directory v3-decoupling
 	$(MAKE) --no-print-directory power-3.0 v3-mode-power speed-2.0 speed-3.0
+	$(MAKE) --no-print-directory repair-audit repair-audit-fails
 	$(MAKE) --no-print-directory views SIGNOFF_RUN=$(ROOT)/build/signoff/$(V3)
 
 # ten worst setup and hold endpoints of each mode and corner, on a sign-off run's parasitics
