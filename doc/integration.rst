@@ -282,8 +282,8 @@ specification (Cayenne-SIC specification, section Floorplan, Decoupling).
 The charge of one cycle is the power times the period over 1.08 V, and the
 droop is that charge over the capacitance that the model counts, the decap
 cells by their upper estimate and the block's own decoupling (section
-Decoupling). This is 2,693 pF in release 3.0 (2,379.2 pF of decap cells and
-313.5 pF of own decoupling) and 2,678 pF in release 2.0 (2,372 pF and
+Decoupling). This is 2,695 pF in release 3.0 (2,381.2 pF of decap cells and
+313.6 pF of own decoupling) and 2,678 pF in release 2.0 (2,372 pF and
 305.7 pF). Every figure below is an estimate.
 
 .. list-table::
@@ -309,14 +309,14 @@ Decoupling). This is 2,693 pF in release 3.0 (2,379.2 pF of decap cells and
      - 40
      - 793
      - 294
-     - 27.3
+     - 27.2
    * - ``capture``, one pulse
      - 3.0
      - 129
      - 6.25
      - 747
      - 277
-     - 25.7
+     - 25.6
    * - ``func``, workload
      - 2.0
      - 23.05 (dynamic)
@@ -347,7 +347,7 @@ Every free site of the block already holds a decap cell, so the block cannot
 add capacitance, and the limit is handed to the chip's test program.
 
 The toggle condition follows from the capacitance. At 10% (108 mV) the
-2,693 pF of release 3.0 allow 291 pC per cycle, an average of
+2,695 pF of release 3.0 allow 291 pC per cycle, an average of
 7.9 mW over a 40 ns shift cycle and 50.3 mW during the 6.25 ns capture
 pulses. The figures above assume a toggle activity of 0.5. Scaled in
 proportion, the limit is reached at an activity of 0.18 in ``shift`` and
@@ -462,8 +462,8 @@ estimate. The specification derives its need again at release 2.0's power
 the same model gives more than 10% (section Power by mode).
 
 Release 3.0 places its decap cells after the routed repair and its trim,
-in every gap that is left, 46,275 ``sg13g2_decap_8`` and 6,591
-``sg13g2_decap_4``, about 2.4 nF (2,379.2 pF) by the same estimate (``make
+in every gap that is left, 46,316 ``sg13g2_decap_8`` and 6,590
+``sg13g2_decap_4``, about 2.4 nF (2,381.2 pF) by the same estimate (``make
 v3-figures``). ``make v3-decoupling`` derives the need again at release
 3.0's power on run ``v3``, with the ``clk_core`` period of 6.25 ns.
 
@@ -483,10 +483,10 @@ v3-figures``). ``make v3-decoupling`` derives the need again at release
      - 127.2 pF
      - charge / supply
    * - net capacitance
-     - 754.2 pF
-     - 382.2 pF of wire and 372.0 pF on 114,729 input pins
+     - 754.5 pF
+     - 382.5 pF of wire and 372.0 pF on 114,694 input pins
    * - own decoupling
-     - 313.5 pF
+     - 313.6 pF
      - half of the net capacitance that does not switch
    * - droop without decap cells
      - 438 mV
@@ -495,14 +495,14 @@ v3-figures``). ``make v3-decoupling`` derives the need again at release
      - 1,272 pF
      - charge / 108 mV
    * - decap capacitance needed
-     - 959 pF
+     - 958 pF
      - less the own decoupling
    * - decap capacitance placed
-     - 2,379.2 pF
+     - 2,381.2 pF
      - the decap cells above, upper estimate
 
 With the decap cells the one-cycle droop on the workload is 137.4 pC /
-(313.5 + 2,379.2 pF) = 51 mV, 4.7% of the supply. The charge of one cycle
+(313.6 + 2,381.2 pF) = 51 mV, 4.7% of the supply. The charge of one cycle
 is lower than release 2.0's 155.8 pC, because the power on the workload
 rises by 3% while the period falls by 14%. The decap cells fill every
 free site, and ``make v3-decoupling`` finds no free filler site left.

@@ -1954,9 +1954,9 @@ no more. The routed repair aims at +0.6 ns of setup and +0.1 ns of hold on
 its own extraction, which at 160 MHz read setup 0.03 to 0.05 ns better than
 sign-off and hold within a few ps. It runs one round: at 160 MHz the first
 round reached +0.33 ns with hold met, and a second round gained too little
-and was taken back, which the flow treats as an error. The trim keeps 0.03 ns
-of hold on sign-off's extraction before the touched nets are routed again,
-and 0.02 ns after.
+and was taken back, which the flow treats as an error. The trim keeps
+0.015 ns of hold on sign-off's extraction, before the touched nets are
+routed again and after.
 
 Clock tree
 ----------
@@ -2094,7 +2094,7 @@ v3-gate-checks-fails``). It passed with these worst slacks.
      - port ``rpt_ready``
    * - ``func``, fast
      - hold
-     - +0.278
+     - +0.280
      - ``clock_gate_12``
      - ``u_cfg.ref_we``
    * - ``capture``, slow
@@ -2184,13 +2184,13 @@ power and at 6.25 ns, from sign-off run ``v3`` by ``make v3-decoupling``.
      - 137.4 pC (6.25 ns)
    * - own decoupling
      - 305.7 pF
-     - 313.5 pF
+     - 313.6 pF
    * - decap capacitance needed for a 10% droop
      - 1,136 pF
-     - 959 pF
+     - 958 pF
    * - decap cells placed, capacitance (estimate)
      - 52,668, 2,372 pF
-     - 52,866, 2,379 pF
+     - 52,906, 2,381 pF
    * - one-cycle droop
      - 58 mV, 5.4%
      - 51 mV, 4.7%
@@ -2203,10 +2203,10 @@ less than the rate.
 In the test modes the estimates of ``make v3-mode-power`` (toggle activity
 0.5, slow corner) give 21.4 mW in ``shift`` at 40 ns, 792.6 pC per edge, and
 129 mW during the capture pulses at 6.25 ns, 746.5 pC per pulse. Over
-313.5 + 2,379 pF the one-cycle droop is 294 mV (27.3%) on a shift edge and
-277 mV (25.7%) on a capture pulse, against the 10% limit, as in release 2.0
+313.6 + 2,381 pF the one-cycle droop is 294 mV (27.2%) on a shift edge and
+277 mV (25.6%) on a capture pulse, against the 10% limit, as in release 2.0
 (design review, row L1). The charge per pulse does not depend on the rate,
-so the condition on the test patterns holds at 160 MHz: at 10% the 2,693 pF
+so the condition on the test patterns holds at 160 MHz: at 10% the 2,695 pF
 allow 291 pC per cycle, a toggle activity of the scan data of at most 0.14
 per shift cycle and 0.16 per capture pulse with the clock power (2.44 and
 12.0 mW) taken as fixed. The one-cycle model leaves out the grid's supply
