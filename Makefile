@@ -243,6 +243,7 @@ ci:
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory ci-v2
 	$(MAKE) --no-print-directory ci-v3
+	$(MAKE) --no-print-directory ci-v31
 
 # every bench run in the four-state simulator
 bench-sim:
@@ -1198,18 +1199,21 @@ v3-reach:
 v3-ties:
 	python3 scripts/spare_plan.py ties --netlist $(V3_FINAL)/cayenne.v --lef $(LAYOUT_LEFS)
 
+# the final layout of the release that this one replaces in the chip
+V3_START ?= $(V2_FINAL)/cayenne.def
+
 v3-figures:
 	python3 scripts/spare_plan.py figures --def $(V3_FINAL)/cayenne.def --lef $(LAYOUT_LEFS) --decap-prefix V3_DECAP_ \
-	  --start $(V2_FINAL)/cayenne.def --json $(V3_BUILD)/checks/figures.json
+	  --start $(V3_START) --json $(V3_BUILD)/checks/figures.json
 
 # the outline and pins of release 2.0, which release 3.0 replaces in the chip; the comparison must
 # fail on release 2.0 against a copy with one pin moved by one grid step
 v3-pin-compare:
-	python3 scripts/pin_compare.py $(V2_FINAL)/cayenne.def $(V3_FINAL)/cayenne.def
+	python3 scripts/pin_compare.py $(V3_START) $(V3_FINAL)/cayenne.def
 
 v3-pin-compare-fails:
-	sed 's/+ FIXED ( 595680 360 ) N ;/+ FIXED ( 595685 360 ) N ;/' $(V2_FINAL)/cayenne.def > $(V3_BUILD)/checks/pins_doctored.def
-	! python3 scripts/pin_compare.py $(V2_FINAL)/cayenne.def $(V3_BUILD)/checks/pins_doctored.def \
+	sed 's/+ FIXED ( 595680 360 ) N ;/+ FIXED ( 595685 360 ) N ;/' $(V3_START) > $(V3_BUILD)/checks/pins_doctored.def
+	! python3 scripts/pin_compare.py $(V3_START) $(V3_BUILD)/checks/pins_doctored.def \
 	  > $(V3_BUILD)/checks/pins_doctored.log
 	grep -e 'axi_araddr\[10\] is' -e 'pins FAIL' $(V3_BUILD)/checks/pins_doctored.log
 
@@ -1344,17 +1348,20 @@ speed-fails:
 	$(call speed_doctored,missing,rm func_fast.paths)
 
 # continuous integration of release 3.0's flow through placement, its checks and early sign-off
+V3_SIGNOFF ?= signoff/cayenne_v3.toml
+V3_CI_CHECKS ?= lock,design
+
 .PHONY: ci-v3
 ci-v3:
 	$(MAKE) --no-print-directory v3-src
-	signoff run signoff/cayenne_v3.toml --only lock,design --out build/signoff/ci-$(V3)
+	signoff run $(V3_SIGNOFF) --only $(V3_CI_CHECKS) --out build/signoff/ci-$(V3)
 	$(MAKE) --no-print-directory v3-synth
 	rm -rf $(V3_LAYOUT)/*/ihp-sg13g2/cayenne/$(V3)
 	$(MAKE) --no-print-directory v3-place
 	$(MAKE) --no-print-directory flow-checks FLOW_CHECK_DB=$(V3_RESULTS)/3_place.odb BUILD=$(V3_BUILD) \
 	  FLOW_CHECK_MODES="$(foreach mode,func shift capture,$(mode) $(ROOT)/constraints/grade160/$(mode).sdc)"
 	$(MAKE) --no-print-directory v3-equiv
-	signoff run signoff/cayenne_v3.toml -j 4 --early $(V3_BUILD)/placed.def --out build/signoff/early-$(V3)
+	signoff run $(V3_SIGNOFF) -j 4 --early $(V3_BUILD)/placed.def --out build/signoff/early-$(V3)
 
 # repair cells of a layout
 # A final database on the parasitics of a sign-off run, each mode at both corners. The verdict
@@ -1427,3 +1434,46 @@ repair-audit-fails:
 	  $(call repair_verdict_fails,stopped) && grep 'repair audit FAIL .*the timer run stopped' $(REPAIR_DOCTORED)/stopped.log
 	$(call repair_doctored,missing) && rm shift_fast.tsv && \
 	  $(call repair_verdict_fails,missing) && grep 'repair audit FAIL .*shift_fast.tsv is missing' $(REPAIR_DOCTORED)/missing.log
+
+# Release 3.1: release 3.0 with the reference SRAM requests mended by the patch set of eco/v31,
+# laid out again in build/v31 by release 3.0's flow and checked as release 3.0 is. Each v31 target
+# runs release 3.0's target of the same step with these names, and compares with release 3.0's
+# final layout, which release 3.1 replaces in the chip.
+V31 := v31
+V31_BUILD := $(ROOT)/build/$(V31)
+V31_PATCHES := $(sort $(wildcard eco/v31/*.patch))
+v31_make = $(MAKE) --no-print-directory V3=$(V31) V3_PATCHES="$(V3_PATCHES) $(V31_PATCHES)" \
+  V3_START=$(V3_FINAL)/cayenne.def V3_SIGNOFF=signoff/cayenne_v31.toml V3_CI_CHECKS=lock,design,bench
+V31_STEPS := src gates synth equiv place cts route final checks clock-skew gate-checks gate-checks-fails \
+  gate-leads cfg-window cfg-window-fails decoupling mode-power
+V31_TARGETS := $(addprefix v31-,$(V31_STEPS))
+
+.PHONY: $(V31_TARGETS) v31-repair-audit v31-repair-audit-fails ci-v31 power-3.1
+
+$(V31_TARGETS): v31-%:
+	$(v31_make) v3-$*
+
+v31-repair-audit v31-repair-audit-fails: v31-%:
+	$(v31_make) $*
+
+power-3.1:
+	$(call power_table,3.1,$(V31_BUILD)/rtl.f,$(V31_BUILD)/final,$(V31_BUILD)/src,$(ROOT)/build/signoff/$(V31),6.25)
+
+ci-v31:
+	$(v31_make) ci-v3
+
+# A reference write cut by a core or cfg reset inside the window of its registering edge, on a
+# final netlist whose flops settle to a random value when an input changes inside their window.
+# Release 3.1 must keep every other reference word, and release 3.0 must fail.
+REF_RESET_OUT := $(ROOT)/build/ref-reset
+ref_reset = python3 scripts/ref_reset.py --seed 1 --netlist $(1) --simulate '$(SIMULATE)' --models $(SIM_MODELS) \
+  --out $(REF_RESET_OUT)/$(2)
+
+.PHONY: ref-reset ref-reset-fails
+ref-reset:
+	$(call ref_reset,$(V31_BUILD)/final/cayenne.v,$(V31))
+
+ref-reset-fails:
+	mkdir -p $(REF_RESET_OUT)/$(V3)
+	! $(call ref_reset,$(V3_FINAL)/cayenne.v,$(V3)) > $(REF_RESET_OUT)/$(V3)/verdict.log
+	grep '^own-ref-reset FAIL [0-9]* of [0-9]* trials changed reference words' $(REF_RESET_OUT)/$(V3)/verdict.log
