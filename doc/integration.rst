@@ -541,7 +541,8 @@ grade of the release it takes.
 
 In both grades ``clk_cfg`` is ``clk_core`` divided by two with rising edges
 aligned (section ``clk_cfg`` and ``clk_core``), and in ``capture`` each OCC
-passes two pulses at the period of its own clock.
+passes two pulses at the period of its own clock. ``clk_smp`` may stop
+between symbols while no reset is in progress.
 
 Every clock is created on its pin with no source latency, and the port
 budgets count from the mean clock arrival at the block's registers. The block
@@ -834,20 +835,33 @@ a reset of one domain may be as short as one cycle of its clock.
      - second ``clk_core`` edge after the rise
      - The engine and the report queue reset, and ``rpt_valid`` falls. The
        front clears its write side through a handshake on ``clk_smp``, which
-       must be running. Configuration and SRAM contents are kept.
+       must be running. Configuration and SRAM contents are kept. The core
+       drops its clear request on the fifth ``clk_core`` edge after the rise,
+       or later after a short reset, and the front takes samples again from
+       the second ``clk_smp`` edge after that. At 137 MHz the front takes ``smp_sop`` from the seventh
+       ``clk_smp`` edge after the rise, and at 160 MHz from the sixth, or
+       from the seventh after a reset shorter than two ``clk_core`` cycles.
+       An earlier one is ignored.
    * - ``rst_smp_n``
      - ``clk_smp``
      - second ``clk_smp`` edge after the rise
      - Samples are ignored. The core clears its read pointer and drops a load
-       in progress with no report. An occasion already loaded goes on.
+       in progress with no report. An occasion already loaded goes on. The
+       front takes ``smp_sop`` from the fifth ``clk_smp`` edge after the rise.
+       An earlier one is ignored.
 
 The host may start an AXI access in the first ``clk_cfg`` cycle after the cfg
-synchronizer releases. Reads of the core's status (``STATUS``, ``RESULT``,
-``DISCARDED``, ``OCCASIONS``) answer SLVERR while the slave sees the core reset
-level, and reference accesses do so for three ``clk_cfg`` cycles more. The level falls ten
-``clk_core`` edges after ``rst_core_n`` (or ``rst_cfg_n``) rises and reaches the
-slave two ``clk_cfg`` cycles later, so these accesses succeed from about the
-tenth ``clk_cfg`` cycle after the rise.
+synchronizer releases, so after ``rst_cfg_n`` rises the first address can be
+accepted on the fourth ``clk_cfg`` edge. Reads of the core's status
+(``STATUS``, ``RESULT``, ``DISCARDED``, ``OCCASIONS``) answer SLVERR while the
+slave sees the core reset level, and reference accesses do so for three
+``clk_cfg`` cycles more. The level falls ten ``clk_core`` edges after
+``rst_core_n`` (or ``rst_cfg_n``) rises and crosses two ``clk_cfg`` flops to
+the slave. At both grades and in every phase, a core status read whose
+address is accepted (``axi_arvalid`` and ``axi_arready`` high) up to the sixth
+``clk_cfg`` edge after either reset rises answers SLVERR, and from the seventh
+OKAY. A reference access accepted up to the ninth edge answers SLVERR, and from
+the tenth OKAY.
 
 Test
 ====

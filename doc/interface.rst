@@ -156,9 +156,9 @@ Registers
    * - 0x0008
      - ``STATUS``
      - RO core
-     - 0
-     - bit 0 engine idle, bit 1 front idle, bit 2 core reset level,
-       bit 3 smp reset level
+     - 0x3
+     - bit 0 engine idle, bit 1 front idle (the front has seen ``FRONT_EN``
+       low), bit 2 core reset level, bit 3 smp reset level
    * - 0x000C
      - ``THRESHOLD``
      - RW any time
@@ -273,14 +273,15 @@ The access column gives the rule:
   request to the response, or during the three ``clk_cfg`` cycles after that
   level falls. A reference write answered SLVERR in this way may or may not
   have reached the SRAM, and the host writes it again. A reference write with
-  every strobe low is answered OKAY and changes nothing.
+  every strobe low that the engine rule allows is answered OKAY and changes
+  nothing.
 * RO core: while the core reset level is seen, a read answers SLVERR.
 * RO front: counters cross from ``clk_smp`` as Gray codes and are always
   OKAY; they read 0 after a smp reset once the level has crossed.
 
 A write to a read-only register (``ID``, ``STATUS``, ``RESULT`` or a counter)
 completes with SLVERR. ``MAX_USERS`` and ``TAPER_LEN`` are range-checked on the
-whole 32-bit word. A write to ``CTRL`` is always accepted. Clearing
+whole 32-bit word. A write to ``CTRL`` with every strobe high is always accepted. Clearing
 ``ENGINE_EN`` lets the occasion in progress finish; the engine counts as idle once that occasion
 has ended and the core has seen the cleared enable.
 
@@ -404,6 +405,13 @@ Where requests meet
    * - ``rst_smp_n`` during a load
      - the load is abandoned, no report is made and ``RESULT`` is left
        unchanged
+   * - symbol published as the smp reset level reaches the core
+     - which the core sees first is free, so the symbol is lost with no
+       count, or its load starts, counts in ``OCCASIONS`` and is abandoned
+   * - ``CTRL`` write that changes ``ENGINE_EN`` as the core first sees a
+       published symbol
+     - which the core sees first is free, so the symbol starts an occasion or
+       is discarded and counted in ``DISCARDED``
    * - new ``smp_sop`` inside a symbol
      - capture restarts, ``FRAMING_ERRORS`` increments
    * - symbol while the buffer holds an unreleased one

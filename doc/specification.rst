@@ -103,7 +103,7 @@ saturation is applied.
 Framing and overflow
 --------------------
 
-A valid ``smp_sop`` before the 512th symbol sample, in the prefix
+A valid ``smp_sop`` on or before the 512th symbol sample, in the prefix
 included, restarts the capture at prefix sample 0 and increments
 ``FRAMING_ERRORS``. The front publishes a symbol
 only after its 512th word is written, so the core never sees a partial symbol.
@@ -137,8 +137,8 @@ counted.
 While ``ENGINE_EN`` is low, the core releases each published symbol as soon as
 it is seen and increments ``DISCARDED``, so enabling the engine never
 processes an old symbol. A symbol published while an occasion runs waits in
-the buffer and starts the next occasion, unless ``ENGINE_EN`` is low by then,
-in which case it is released and counted at once.
+the buffer and starts the next occasion. If the core sees ``ENGINE_EN`` low
+while the symbol waits, the symbol is released and counted at once.
 
 Load and forward transform
 --------------------------
