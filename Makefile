@@ -95,9 +95,10 @@ SIGNOFF_ARGS ?=
 
 # Release 1.0 and its sign-off run come first, then ECO 1 on its final database and its run, then
 # ECO 2 on ECO 1's and ECO 3 on ECO 2's, each with its run, then release 2.0, a new layout in
-# release 1.3's outline and pins, and last release 3.0, its 160 MHz grade in release 2.0's outline
-# and pins, each with its run. Each run's own parasitics give its clock check, release 3.0's the
-# repair audit, and the hand-off views are release 3.0's.
+# release 1.3's outline and pins, then release 3.0, its 160 MHz grade in release 2.0's outline
+# and pins, and last release 3.1, release 3.0 with the reference SRAM requests mended, each with its
+# run. Each run's own parasitics give its clock check, releases 3.0 and 3.1 have the repair audit,
+# release 3.1 the reset window bench, and the hand-off views are release 3.1's.
 signoff: final
 	$(MAKE) --no-print-directory $(SIGNOFF_CHECKS)
 	signoff run signoff/cayenne.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ROOT)/build/signoff/full
@@ -130,7 +131,16 @@ signoff: final
 	$(MAKE) --no-print-directory v3-decoupling
 	$(MAKE) --no-print-directory power-3.0 v3-mode-power speed-2.0 speed-3.0
 	$(MAKE) --no-print-directory repair-audit repair-audit-fails
-	$(MAKE) --no-print-directory views SIGNOFF_RUN=$(ROOT)/build/signoff/$(V3)
+	$(MAKE) --no-print-directory v31-final
+	$(MAKE) --no-print-directory v31-checks
+	signoff run signoff/cayenne_v31.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ROOT)/build/signoff/$(V31)
+	$(MAKE) --no-print-directory v31-clock-skew V3_SPEF=$(ROOT)/build/signoff/$(V31)/parasitics/slow_1p08V_125C.spef
+	$(MAKE) --no-print-directory v31-gate-checks v31-gate-checks-fails v31-gate-leads v31-cfg-window v31-cfg-window-fails
+	$(MAKE) --no-print-directory v31-decoupling
+	$(MAKE) --no-print-directory power-3.1 v31-mode-power
+	$(MAKE) --no-print-directory v31-repair-audit v31-repair-audit-fails
+	$(MAKE) --no-print-directory ref-fanin ref-fanin-fails ref-reset ref-reset-fails
+	$(MAKE) --no-print-directory views SIGNOFF_RUN=$(ROOT)/build/signoff/$(V31)
 
 # ten worst setup and hold endpoints of each mode and corner, on a sign-off run's parasitics
 .PHONY: margins
@@ -244,6 +254,8 @@ ci:
 	$(MAKE) --no-print-directory ci-v2
 	$(MAKE) --no-print-directory ci-v3
 	$(MAKE) --no-print-directory ci-v31
+	$(MAKE) --no-print-directory ref-fanin ref-fanin-fails REF_FANIN_NETLIST=$(V31_BUILD)/synth/cayenne.v \
+	  REF_FANIN_FAILS_NETLIST=$(V3_NETLIST)
 
 # every bench run in the four-state simulator
 bench-sim:
@@ -417,10 +429,10 @@ run_view = $(1) > $(VIEWS_WORK)/$(2).log 2>&1 || { tail -5 $(VIEWS_WORK)/$(2).lo
 
 .PHONY: views view-files views-gds views-lef views-netlist views-spef views-sdc views-spares check-views equiv-views
 
-# The views are release 3.0's, from its final database; RELEASE=2.0, 1.3, 1.2, 1.1 or 1.0 takes an
-# earlier release's, whose sign-off run SIGNOFF_RUN names. Release 3.0's constraints are those of
+# The views are release 3.1's, from its final database; RELEASE=3.0, 2.0, 1.3, 1.2, 1.1 or 1.0 takes
+# an earlier release's, whose sign-off run SIGNOFF_RUN names. The constraints of releases 3.0 and 3.1 are those of
 # the 160 MHz grade.
-RELEASE ?= 3.0
+RELEASE ?= 3.1
 VIEW_RELEASE_1.0 =
 VIEW_RELEASE_1.1 = RESULTS=$(ECO_RESULTS) FINAL=$(ECO_FINAL) NETLIST=$(ECO_NETLIST) RTL_LIST=$(ECO_RTL_LIST)
 VIEW_RELEASE_1.2 = RESULTS=$(ECO2_RESULTS) FINAL=$(ECO2_FINAL) NETLIST=$(ECO_NETLIST) RTL_LIST=$(ECO_RTL_LIST)
@@ -429,13 +441,15 @@ VIEW_RELEASE_1.3 = RESULTS=$(ECO3_RESULTS) FINAL=$(ECO3_FINAL) NETLIST=$(ECO3_NE
 VIEW_RELEASE_2.0 = RESULTS=$(V2_RESULTS) FINAL=$(V2_FINAL) NETLIST=$(V2_NETLIST) RTL_LIST=$(V2_RTL_LIST) VIEW_GATED=1
 VIEW_RELEASE_3.0 = RESULTS=$(V3_RESULTS) FINAL=$(V3_FINAL) NETLIST=$(V3_NETLIST) RTL_LIST=$(V3_RTL_LIST) VIEW_GATED=1 \
   VIEW_CONSTRAINTS=$(ROOT)/constraints/grade160
+VIEW_RELEASE_3.1 = RESULTS=$(V31_BUILD)/layout/results/ihp-sg13g2/cayenne/$(V31) FINAL=$(V31_BUILD)/final \
+  NETLIST=$(V31_BUILD)/synth/cayenne.v RTL_LIST=$(V31_BUILD)/rtl.f VIEW_GATED=1 VIEW_CONSTRAINTS=$(ROOT)/constraints/grade160
 VIEW_CONSTRAINTS ?= $(ROOT)/constraints
 VIEW_RELEASE ?= $(VIEW_RELEASE_$(RELEASE))
 
 views:
 	$(MAKE) --no-print-directory view-files $(VIEW_RELEASE)
 
-view-files: views-gds views-lef views-netlist views-spef views-sdc views-liberty $(if $(filter 1.2 1.3 2.0 3.0,$(RELEASE)),views-spares)
+view-files: views-gds views-lef views-netlist views-spef views-sdc views-liberty $(if $(filter 1.2 1.3 2.0 3.0 3.1,$(RELEASE)),views-spares)
 	$(MAKE) --no-print-directory check-views
 
 views-gds: $(VIEWS)/gds/cayenne.gds
@@ -1150,7 +1164,8 @@ V3_REPORTS := $(V3_LAYOUT)/reports/ihp-sg13g2/cayenne/$(V3)
 V3_LOGS := $(V3_LAYOUT)/logs/ihp-sg13g2/cayenne/$(V3)
 V3_FINAL := $(V3_BUILD)/final
 V3_CTS_ARGS ?=
-v3_layout = $(call layout,$(V3_LAYOUT),$(V3),$(V3_NETLIST),$(V3_SDC),$(ROOT)/flow/v3.mk,$(V3_CTS_ARGS),$(ROOT)/flow/v3_route.tcl)
+V3_CONFIG ?= $(ROOT)/flow/v3.mk
+v3_layout = $(call layout,$(V3_LAYOUT),$(V3),$(V3_NETLIST),$(V3_SDC),$(V3_CONFIG),$(V3_CTS_ARGS),$(ROOT)/flow/v3_route.tcl)
 
 .PHONY: v3-place v3-cts v3-route v3-final
 
@@ -1436,14 +1451,14 @@ repair-audit-fails:
 	  $(call repair_verdict_fails,missing) && grep 'repair audit FAIL .*shift_fast.tsv is missing' $(REPAIR_DOCTORED)/missing.log
 
 # Release 3.1: release 3.0 with the reference SRAM requests mended by the patch set of eco/v31,
-# laid out again in build/v31 by release 3.0's flow and checked as release 3.0 is. Each v31 target
+# laid out again in build/v31 by release 3.0's flow (flow/v31.mk) and checked as release 3.0 is. Each v31 target
 # runs release 3.0's target of the same step with these names, and compares with release 3.0's
 # final layout, which release 3.1 replaces in the chip.
 V31 := v31
 V31_BUILD := $(ROOT)/build/$(V31)
 V31_PATCHES := $(sort $(wildcard eco/v31/*.patch))
 v31_make = $(MAKE) --no-print-directory V3=$(V31) V3_PATCHES="$(V3_PATCHES) $(V31_PATCHES)" \
-  V3_START=$(V3_FINAL)/cayenne.def V3_SIGNOFF=signoff/cayenne_v31.toml V3_CI_CHECKS=lock,design,bench
+  V3_CONFIG=$(ROOT)/flow/v31.mk V3_START=$(V3_FINAL)/cayenne.def V3_SIGNOFF=signoff/cayenne_v31.toml V3_CI_CHECKS=lock,design,bench
 V31_STEPS := src gates synth equiv place cts route final checks clock-skew gate-checks gate-checks-fails \
   gate-leads cfg-window cfg-window-fails decoupling mode-power
 V31_TARGETS := $(addprefix v31-,$(V31_STEPS))
@@ -1469,7 +1484,20 @@ REF_RESET_OUT := $(ROOT)/build/ref-reset
 ref_reset = python3 scripts/ref_reset.py --seed 1 --netlist $(1) --simulate '$(SIMULATE)' --models $(SIM_MODELS) \
   --out $(REF_RESET_OUT)/$(2)
 
-.PHONY: ref-reset ref-reset-fails
+# The registers that feed the reference SRAMs' input flops and their clock gates' enables, on a
+# netlist; none may have an asynchronous reset, and release 3.0 must fail.
+REF_FANIN_NETLIST ?= $(V31_BUILD)/final/cayenne.v
+REF_FANIN_FAILS_NETLIST ?= $(V3_FINAL)/cayenne.v
+
+.PHONY: ref-reset ref-reset-fails ref-fanin ref-fanin-fails
+ref-fanin:
+	python3 scripts/ref_fanin.py --netlist $(REF_FANIN_NETLIST)
+
+ref-fanin-fails:
+	mkdir -p $(REF_RESET_OUT)
+	! python3 scripts/ref_fanin.py --netlist $(REF_FANIN_FAILS_NETLIST) > $(REF_RESET_OUT)/fanin_release30.log
+	grep '^own-ref-fanin FAIL [0-9]* register bits .*u_core.u_rebuild.ref_quiet_q' $(REF_RESET_OUT)/fanin_release30.log
+
 ref-reset:
 	$(call ref_reset,$(V31_BUILD)/final/cayenne.v,$(V31))
 

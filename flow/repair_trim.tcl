@@ -482,6 +482,7 @@ set violations [drt::detailed_route_num_drvs]
 # (these names are kept in ::slew_returned), else as it was. Returns the number put back and sets
 # ::violations after the route that follows.
 set ::slew_returned {}
+set ::removed_hold {}
 set ::hold_guard $hold_guard
 set ::trim_slew_limit $trim_slew_limit
 proc check_removed { records step } {
@@ -495,6 +496,7 @@ proc check_removed { records step } {
     set loads [load_objects $load_names]
     set net_name [loads_net $load_names]
     set hold [worst_slack $loads min $::hold_scenes]
+    dict set ::removed_hold $name $hold
     set hold_met [expr { $hold eq {} || $hold >= $::hold_guard }]
     if { [net_slew [get_nets $net_name]] < $::trim_slew_limit && $hold_met } {
       continue
@@ -592,30 +594,96 @@ if { [llength $again] } {
 set violations $::violations
 set removed [expr { $removed - $returned }]
 
+# The repair audit's estimate on the same parasitics: hold cells whose chain would keep 0.02 ns
+# of hold without them, by slack less the cell's delay
+proc audit_estimate {} {
+  set found {}
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { ![regexp {^hold[0-9]+$} $name] && !([string match sg13g2_dlygate* [[$inst getMaster] getName]]
+                                              && ![regexp {^clk[A-Za-z_]*[0-9]+$} $name]) } {
+      continue
+    }
+    incr count
+    set delay [cell_delay $inst]
+    set slack [worst_slack [pin_of [output_iterm $inst]] min $::hold_scenes]
+    if { $slack ne {} && $slack - $delay >= 0.02 } {
+      lappend found [list $name $delay [expr { $slack - $delay }]]
+    }
+  }
+  return [list $count $found]
+}
+
 # timing of the trimmed layout in sign-off's modes, extracted again where cells went back
 if { $returned || [llength $second] } {
   signoff_parasitics final
 }
+lassign [audit_estimate] hold_cells excess
+
+# Where TRIM_RETRY is set, the cells that the estimate still counts as excess on the trimmed
+# layout are taken out once more, each checked after a route and an extraction of its own, and put
+# back where hold falls under the guard. The routes of the trim move the timing of cells that it
+# judged before them, so the estimate at the end can differ from the one at the start.
+if { [info exists ::env(TRIM_RETRY)] && $::env(TRIM_RETRY) && [llength $excess] } {
+  global_route -start_incremental
+  set touched {}
+  set retried {}
+  foreach entry [lsort -real -index 1 $excess] {
+    lassign $entry name delay left
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" || [$inst isDoNotTouch] || [port_buffer $inst] } {
+      continue
+    }
+    set load_names [cell_loads $inst]
+    if { ![llength $load_names] } {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    lassign [$inst getOrigin] x y
+    set in_net [get_full_name [get_nets -of_objects [pin_of [input_iterm $inst]]]]
+    remove_cells [list $name]
+    set hold [worst_slack [load_objects $load_names] min $::hold_scenes]
+    set setup [worst_slack [load_objects $load_names] max $::setup_scenes]
+    dict set touched [loads_net $load_names] 1
+    if { ($hold eq {} || $hold >= $hold_guard) && ($setup eq {} || $setup >= 0) } {
+      lappend retried [list $name $master $x $y $load_names]
+      utl::info FLW 158 [format "%s (%s) tried again, %.4f ns of hold left by estimate" $name $master $left]
+      continue
+    }
+    utl::info FLW 160 [format "%s (%s) put back before the route, by estimate %.4f ns of hold without it, by the timer %s ns" \
+      $name $master $left [expr { $hold eq {} ? "no path" : [format %.4f $hold] }]]
+    restore_cell $load_names $master hold $x $y
+    dict set touched $in_net 1
+  }
+  detailed_placement
+  check_placement
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+  set ::violations [drt::detailed_route_num_drvs]
+  set back [check_removed $retried retry]
+  foreach record $retried {
+    set name [lindex $record 0]
+    if { [dict exists $::removed_hold $name] && [dict get $::removed_hold $name] ne {} } {
+      utl::info FLW 159 [format "%s: %.4f ns of hold without it after the route" $name \
+        [dict get $::removed_hold $name]]
+    }
+  }
+  set removed [expr { $removed + [llength $retried] - $back }]
+  set violations $::violations
+  signoff_parasitics retried
+  lassign [audit_estimate] hold_cells excess
+}
+
 set hold [worst_slack all min $::hold_scenes]
 set setup [worst_slack all max $::setup_scenes]
-
-# The repair audit's estimate on the same parasitics: hold cells whose chain would keep 0.02 ns
-# of hold without them, by slack less the cell's delay
-set estimate 0
-set hold_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![regexp {^hold[0-9]+$} $name] && !([string match sg13g2_dlygate* [[$inst getMaster] getName]]
-                                            && ![regexp {^clk[A-Za-z_]*[0-9]+$} $name]) } {
-    continue
-  }
-  incr hold_cells
-  set slack [worst_slack [pin_of [output_iterm $inst]] min $::hold_scenes]
-  if { $slack ne {} && $slack - [cell_delay $inst] >= 0.02 } {
-    incr estimate
-  }
-}
-utl::info FLW 157 "$estimate of $hold_cells hold cells would by estimate leave 0.02 ns of hold without them"
+utl::info FLW 157 "[llength $excess] of $hold_cells hold cells would by estimate leave 0.02 ns of hold without them"
 utl::info FLW 144 "$removed hold cells removed, $downsized buffers and inverters downsized, $moved cells moved"
 utl::info FLW 145 "$rerouted nets routed again, $violations violations"
 utl::info FLW 146 [format "worst hold %.3f ns, worst setup %.3f ns, in sign-off's modes at both corners" \
