@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Cut a reference write with a reset inside its registering edge's window and compare every reference word."""
+"""Cut a reference write in each bank with a reset inside its registering edge's window and compare every word."""
 
 import argparse
 import re
@@ -15,13 +15,16 @@ KIT_SEQUENTIAL = re.compile(r"^\s*ihp_(dff|latch)\w*\s*\(", re.M)
 NAMED_SEQUENTIAL = re.compile(r"^sg13g2_(s?df|dl[lh]|s?lgcp)")
 BANKS = ["u_core.u_rebuild.u_ref0.u_mem", "u_core.u_rebuild.u_ref1.u_mem"]
 WRITE_PIN = "A_WEN"
-WRITE_FLOP = "u_core.u_rebuild.u_ref0.mem_write"
+WRITE_FLOPS = ["u_core.u_rebuild.u_ref0.mem_write", "u_core.u_rebuild.u_ref1.mem_write"]
+FIRST = (2, 3)
+SECOND = (508, 509)
 SYNCED_FLOP = re.compile(r"^u_rst_sync_core\.synced(\$|$)")
 ARRAY = "i_SRAM_1P_behavioral_bm_bist.memory"
 WORDS = 512
 RESETS = ("rst_core_n", "rst_cfg_n")
-# a cfg reset also resets the slave, which abandons the access without a response
-ANSWERS = {"rst_core_n": ("SLVERR", "OKAY"), "rst_cfg_n": ("none", "SLVERR", "OKAY")}
+# Answers allowed after each reset, with the states of the cut word they allow. OKAY with the old
+# word is a lost write; a cfg reset also resets the slave, which abandons the access unanswered.
+ANSWERS = {"rst_core_n": {"SLVERR": ("old", "new"), "OKAY": ("new",)}, "rst_cfg_n": {"none": ("old", "new")}}
 WRAPPER = re.compile(r"^u_core\.u_rebuild\.u_ref[01]\.mem_(en|write|read|addr|din|mask)\b")
 
 
@@ -64,6 +67,16 @@ def compact(names, joiner=", "):
         else:
             parts.append(f"{name}[{','.join(str(bit) for bit in reversed(found))}]")
     return joiner.join(parts)
+
+
+def bank_words(numbers):
+    """Reference words with their banks, as bank 0 REF[2, 12], bank 1 REF[41]."""
+    parts = []
+    for bank in range(len(BANKS)):
+        mine = sorted({number for number in numbers if number % len(BANKS) == bank})
+        if mine:
+            parts.append(f"bank {bank} REF[{', '.join(str(number) for number in mine)}]")
+    return ", ".join(parts) or "none"
 
 
 def main():
@@ -115,24 +128,29 @@ def main():
     args.models = [args.cells] + [str(combinational) if model == kit[0] else model for model in args.models]
     print(f"{TAG} {len(replaced)} kit cells replaced by their models, the others from the kit in {combinational}")
 
-    # probes
+    # probes, the mem_write flop of each bank
     for bank in BANKS:
         if bank not in instances:
             fail(TAG, f"no reference macro {bank} in {args.netlist}")
     driven = drivers(instances)
-    write_net = instances[BANKS[0]][1].get(WRITE_PIN)
-    flop, pin, inverted = source(instances, driven, write_net) if write_net else ("", "", 0)
-    if flop not in instances or pin != "Q" or inverted or instances[flop][0] not in models:
-        fail(TAG, f"{BANKS[0]}/{WRITE_PIN} is not driven by a flop")
-    if not flop.startswith(WRITE_FLOP):
-        fail(TAG, f"{BANKS[0]}/{WRITE_PIN} comes from {flop}, not from {WRITE_FLOP}")
+    write_flops = []
+    for macro, wanted_flop in zip(BANKS, WRITE_FLOPS):
+        write_net = instances[macro][1].get(WRITE_PIN)
+        flop, pin, inverted = source(instances, driven, write_net) if write_net else ("", "", 0)
+        if flop not in instances or pin != "Q" or inverted or instances[flop][0] not in models:
+            fail(TAG, f"{macro}/{WRITE_PIN} is not driven by a flop")
+        if not flop.startswith(wanted_flop):
+            fail(TAG, f"{macro}/{WRITE_PIN} comes from {flop}, not from {wanted_flop}")
+        write_flops.append(flop)
     synced = [name for name, (cell, _) in instances.items() if SYNCED_FLOP.match(name) and cell in models]
     if len(synced) != 1:
         fail(TAG, f"found {len(synced)} output flops of the core reset synchronizer")
     arrays = [f"dut.{escaped(bank)}.{ARRAY}" for bank in BANKS]
-    lines = [
-        f"wire write_clock = dut.{escaped(flop)}.u_window.CLK;",
-        f"wire write_data = dut.{escaped(flop)}.u_window.D;",
+    lines = [f"wire [{len(BANKS) - 1}:0] write_clock;", f"wire [{len(BANKS) - 1}:0] write_data;"]
+    for bank, flop in enumerate(write_flops):
+        lines += [f"assign write_clock[{bank}] = dut.{escaped(flop)}.u_window.CLK;",
+                  f"assign write_data[{bank}] = dut.{escaped(flop)}.u_window.D;"]
+    lines += [
         f"wire core_synced = dut.{escaped(synced[0])}.u_window.Q;",
         "",
         "task automatic bank_load(input int bank, input int word, input logic [31:0] value);",
@@ -153,10 +171,15 @@ def main():
             gate, pin, _ = source(instances, driven, pins["CLK"])
             if pin == "GCLK":
                 gates.setdefault(gate, set()).add(stem(register(name)))
-    print(f"{TAG} registering flop {flop}, core reset synchronizer {synced[0]}")
+    print(f"{TAG} registering flops {', '.join(write_flops)}, core reset synchronizer {synced[0]}")
 
     plusargs = [f"+seed={args.seed}", f"+seeds={args.seeds}", f"+offsets={args.offsets}", f"+edges={args.edges}"]
     text = simulate(args, TAG, args.bench, "ref_reset_tb", plusargs)
+    lost = re.search(r"^bank (\d+) no registering edge found$", text, re.M)
+    if lost:
+        bank = int(lost.group(1))
+        fail(TAG, f"the bank {bank} trial without a reset found no clk_core edge that loads 1 into "
+                  f"{write_flops[bank]}")
     if "ref reset check done" not in text:
         fail(TAG, "the testbench did not finish")
 
@@ -172,20 +195,24 @@ def main():
     timeouts = re.findall(r"^timeout waiting for .*$", text, re.M)
     if timeouts:
         fail(TAG, f"{timeouts[0]} ({len(timeouts)} time-outs)")
-    edge = re.search(r"^registering edge (\d+) ps after the write started, (\S+) core cycles$", text, re.M)
-    if not edge:
-        fail(TAG, "the first trial found no clk_core edge that loads 1 into the mem_write flop")
-    print(f"{TAG} registering edge of {flop} found {edge.group(1)} ps ({edge.group(2)} core cycles) after the write "
-          f"of REF[508] started, in a trial without a reset")
+    registering = {int(bank): (at, cycles) for bank, at, cycles in re.findall(
+        r"^bank (\d+) registering edge (\d+) ps after the write started, (\S+) core cycles$", text, re.M)}
+    for bank, flop in enumerate(write_flops):
+        if bank not in registering:
+            fail(TAG, f"the bank {bank} trial without a reset found no clk_core edge that loads 1 into {flop}")
+        print(f"{TAG} bank {bank} registering edge of {flop} found {registering[bank][0]} ps "
+              f"({registering[bank][1]} core cycles) after the write of REF[{SECOND[bank]}] started, in a trial "
+              f"without a reset")
 
     # trials, with the window violations that fall in each trial's window
     trials = []
-    pattern = (r"^trial (\d+) reset (\S+) edge (\d+) offset (-?\d+) ps seed (\d+) first (\S+) second (\S+) "
-               r"response (\S+) changed (\d+) unknown (\d+) synced (-?\d+) ps clock (-?\d+) ps$")
+    pattern = (r"^trial (\d+) bank (\d+) reset (\S+) edge (\d+) offset (-?\d+) ps seed (\d+) first (\S+) "
+               r"second (\S+) response (\S+) changed (\d+) unknown (\d+) synced (-?\d+) ps clock (-?\d+) ps$")
     for match in re.findall(pattern, text, re.M):
-        index, reset, edge_index, offset, seed, first, second, response, changed, unknown, synced_at, clock_at = match
-        trials.append(dict(index=int(index), reset=reset, edge=int(edge_index), offset=int(offset), seed=int(seed),
-                           first=first, second=second, response=response, changed=int(changed),
+        (index, bank, reset, edge_index, offset, seed, first, second, response, changed, unknown, synced_at,
+         clock_at) = match
+        trials.append(dict(index=int(index), bank=int(bank), reset=reset, edge=int(edge_index), offset=int(offset),
+                           seed=int(seed), first=first, second=second, response=response, changed=int(changed),
                            unknown=int(unknown), synced=int(synced_at), clock=int(clock_at), violations=[]))
     windows = {int(index): (int(low), int(high))
                for index, low, high in re.findall(r"^trial (\d+) window from (\d+) to (\d+) ps$", text, re.M)}
@@ -199,27 +226,34 @@ def main():
             owner[0]["violations"].append((kind, at, value, name))
         else:
             elsewhere += 1
-    changes = re.findall(r"^(changed|unknown|host) trial (\d+) word (\d+) (.*)$", text, re.M)
+    changes = [(kind, int(index), int(word), detail)
+               for kind, index, word, detail in re.findall(r"^(changed|unknown|host) trial (\d+) word (\d+) (.*)$",
+                                                           text, re.M)]
 
     calibration = [trial for trial in trials if trial["reset"] == "none"]
     cut = [trial for trial in trials if trial["reset"] != "none"]
     wanted = args.seeds * args.offsets * args.edges
     misses = []
-    if len(calibration) != 1:
-        fail(TAG, f"bench reported {len(calibration)} trials without a reset")
-    trial = calibration[0]
-    if trial["changed"] or trial["unknown"] or trial["second"] != "new" or trial["response"] != "OKAY":
-        misses.append(f"trial {trial['index']} without a reset: REF[508] {trial['second']}, response "
-                      f"{trial['response']}, {trial['changed']} words changed, {trial['unknown']} unknown")
-    for reset in RESETS:
-        count = sum(trial["reset"] == reset for trial in cut)
-        if count != wanted:
-            fail(TAG, f"bench reported {count} of {wanted} trials of {reset}")
+    for bank in range(len(BANKS)):
+        mine = [trial for trial in calibration if trial["bank"] == bank]
+        if len(mine) != 1:
+            fail(TAG, f"bench reported {len(mine)} bank {bank} trials without a reset")
+        trial = mine[0]
+        if trial["changed"] or trial["unknown"] or trial["second"] != "new" or trial["response"] != "OKAY":
+            misses.append(f"trial {trial['index']} bank {bank} without a reset: REF[{SECOND[bank]}] "
+                          f"{trial['second']}, response {trial['response']}, {trial['changed']} words changed, "
+                          f"{trial['unknown']} unknown")
+        for reset in RESETS:
+            count = sum(trial["bank"] == bank and trial["reset"] == reset for trial in cut)
+            if count != wanted:
+                fail(TAG, f"bench reported {count} of {wanted} bank {bank} trials of {reset}")
 
-    # each trial: the reset in the window, one word at most with its old or new value
+    # each trial: the reset in the window, one word at most with its old or new value, an allowed answer
     for trial in cut:
-        name = (f"trial {trial['index']} {trial['reset']} edge -{trial['edge']} offset {trial['offset']} ps "
-                f"seed {trial['seed']}")
+        bank = trial["bank"]
+        second = f"REF[{SECOND[bank]}]"
+        name = (f"trial {trial['index']} bank {bank} {trial['reset']} edge -{trial['edge']} offset "
+                f"{trial['offset']} ps seed {trial['seed']}")
         measured = trial["synced"] - trial["clock"]
         if trial["clock"] <= 0 or trial["synced"] <= 0 or abs(measured - trial["offset"]) > 1:
             misses.append(f"{name}: synchronizer output fell {measured} ps from the edge, wanted {trial['offset']}")
@@ -228,53 +262,78 @@ def main():
         if not trial["violations"]:
             misses.append(f"{name}: no flop saw a window violation, the reset missed the window")
         if trial["first"] != "OKAY":
-            misses.append(f"{name}: the write of REF[2] was answered {trial['first']}")
-        if trial["response"] not in ANSWERS[trial["reset"]]:
-            misses.append(f"{name}: the write of REF[508] was answered {trial['response']}")
-        words = [(kind, int(word), detail) for kind, index, word, detail in changes if int(index) == trial["index"]]
-        for kind, word, detail in words:
-            misses.append(f"{name}: {kind} REF[{word}] {detail}")
-        if trial["changed"] + trial["unknown"] and not words:
+            misses.append(f"{name}: the write of REF[{FIRST[bank]}] was answered {trial['first']}")
+        allowed = ANSWERS[trial["reset"]]
+        if trial["response"] not in allowed:
+            misses.append(f"{name}: the write of {second} was answered {trial['response']}")
+        elif trial["second"] in ("old", "new") and trial["second"] not in allowed[trial["response"]]:
+            misses.append(f"{name}: the write of {second} was answered {trial['response']} and left {second} "
+                          f"{trial['second']}")
+        found = [(kind, word, detail) for kind, index, word, detail in changes if index == trial["index"]]
+        for kind, word, detail in found:
+            misses.append(f"{name}: {kind} REF[{word}] in bank {word % len(BANKS)} {detail}")
+        if trial["changed"] + trial["unknown"] and not found:
             misses.append(f"{name}: {trial['changed'] + trial['unknown']} words differ and none printed")
         if trial["second"] not in ("old", "new"):
-            misses.append(f"{name}: REF[508] is neither its old nor its new value")
+            misses.append(f"{name}: {second} is neither its old nor its new value")
 
     # summary
     seen = sum(len(trial["violations"]) for trial in cut)
     flops = Counter(stem(name) for trial in cut for _, _, _, name in trial["violations"])
-    wrapper = sorted({name for trial in cut for _, _, _, name in trial["violations"] if WRAPPER.match(name)})
-    gated = Counter(name for trial in cut for _, _, _, name in trial["violations"] if name in gates)
-    for reset in RESETS:
-        mine = [trial for trial in cut if trial["reset"] == reset]
-        for edge_index in range(args.edges):
-            here = [trial for trial in mine if trial["edge"] == edge_index]
-            names = Counter(stem(name) for trial in here for _, _, _, name in trial["violations"])
-            print(f"{TAG} {reset} edge -{edge_index}: {len(here)} trials, {sum(len(t['violations']) for t in here)} "
-                  f"window violations in {', '.join(f'{name} {count}' for name, count in names.most_common(6))}"
-                  f"{', ...' if len(names) > 6 else ''}; REF[508] old {sum(t['second'] == 'old' for t in here)}, "
-                  f"new {sum(t['second'] == 'new' for t in here)}; answers "
-                  f"{', '.join(f'{a} {n}' for a, n in Counter(t['response'] for t in here).items())}; "
-                  f"{sum(bool(t['changed'] + t['unknown']) for t in here)} trials with changed words")
+    for bank in range(len(BANKS)):
+        for reset in RESETS:
+            for edge_index in range(args.edges):
+                here = [trial for trial in cut
+                        if trial["bank"] == bank and trial["reset"] == reset and trial["edge"] == edge_index]
+                names = Counter(stem(name) for trial in here for _, _, _, name in trial["violations"])
+                answers = Counter(f"{trial['response']} {trial['second']}" for trial in here)
+                print(f"{TAG} bank {bank} {reset} edge -{edge_index}: {len(here)} trials, "
+                      f"{sum(len(trial['violations']) for trial in here)} window violations in "
+                      f"{', '.join(f'{name} {count}' for name, count in names.most_common(6))}"
+                      f"{', ...' if len(names) > 6 else ''}; REF[{SECOND[bank]}] old "
+                      f"{sum(trial['second'] == 'old' for trial in here)}, new "
+                      f"{sum(trial['second'] == 'new' for trial in here)}; answers with REF[{SECOND[bank]}] "
+                      f"{', '.join(f'{pair} {count}' for pair, count in sorted(answers.items()))}; "
+                      f"{sum(bool(trial['changed'] + trial['unknown']) for trial in here)} trials with changed words")
     registers = f"{seen} window violations at the cuts in {len(flops)} registers"
-    parts = [compact(wrapper)] if wrapper else []
-    parts += [f"{gate} ({compact(gates[gate], ' and ')}) {count} times" for gate, count in sorted(gated.items())]
-    randomized = ", ".join(parts) or "none"
+    randomized = []
+    for bank in range(len(BANKS)):
+        mine = [trial for trial in cut if trial["bank"] == bank]
+        wrapper = sorted({name for trial in mine for _, _, _, name in trial["violations"] if WRAPPER.match(name)})
+        gated = Counter(name for trial in mine for _, _, _, name in trial["violations"] if name in gates)
+        parts = [compact(wrapper)] if wrapper else []
+        parts += [f"{gate} ({compact(gates[gate], ' and ')}) {count} times" for gate, count in sorted(gated.items())]
+        randomized.append(f"bank {bank} cuts {', '.join(parts) or 'none'}")
+    randomized = "; ".join(randomized)
     print(f"{TAG} {registers}, {elsewhere} elsewhere (releases and clk_smp crossings)")
     print(f"{TAG} reference wrapper flops and their clock gates randomized: {randomized}")
     print(f"{TAG} readback: all {WORDS} words of each trial read through AXI at 0x1000 + 4n and compared with "
           f"the macro arrays as well")
     for miss in misses:
         print(f"{TAG} miss {miss}")
-    counts = (f"{wanted} trials per reset ({', '.join(RESETS)}) at the registering edge and {args.edges - 1} "
-              f"before it, {len(cut) * WORDS} words compared, {registers} (wrapper flops and gates: {randomized})")
+    pairs = ", ".join(f"bank {bank} REF[{SECOND[bank]}] after REF[{FIRST[bank]}]" for bank in range(len(BANKS)))
+    edges = ", ".join(f"{registering[bank][1]} core cycles after the write started in bank {bank}"
+                      for bank in range(len(BANKS)))
+    counts = (f"{wanted} trials per bank and reset ({pairs}; {', '.join(RESETS)}) at each bank's registering "
+              f"edge ({edges}) and {args.edges - 1} before it, "
+              f"{len(cut) * WORDS} words compared, {registers} (wrapper flops and gates: {randomized})")
     if misses:
-        corrupted = sorted({trial["index"] for trial in cut if trial["changed"] + trial["unknown"]})
-        words = sorted({int(word) for kind, index, word, _ in changes if kind != "host"})
+        corrupted = [trial for trial in cut if trial["changed"] + trial["unknown"]]
         if corrupted:
-            fail(TAG, f"{len(corrupted)} of {len(cut)} trials changed reference words other than a whole REF[508]: "
-                      f"REF{words}; {counts}; {len(misses)} misses, first {misses[0]}")
+            banks = []
+            for bank in range(len(BANKS)):
+                mine = {trial["index"] for trial in corrupted if trial["bank"] == bank}
+                total = sum(trial["bank"] == bank for trial in cut)
+                changed = {word for kind, index, word, _ in changes if index in mine and kind != "host"}
+                host = {word for kind, index, word, _ in changes if index in mine and kind == "host"}
+                banks.append(f"{len(mine)} of {total} cutting REF[{SECOND[bank]}] in bank {bank}"
+                             + (f" changed {bank_words(changed)}" if changed else "")
+                             + (f", host reads of {bank_words(host)} differ from the arrays" if host else ""))
+            fail(TAG, f"{len(corrupted)} of {len(cut)} trials changed reference words other than the whole cut "
+                      f"word: {'; '.join(banks)}; {counts}; {len(misses)} misses, first {misses[0]}")
         fail(TAG, f"{misses[0]} ({len(misses) - 1} more misses); {counts}")
-    print(f"{TAG} PASS {counts}; every trial kept the other words and left REF[508] old or new")
+    print(f"{TAG} PASS {counts}; every trial kept the other words, left the cut word old or new and had an answer "
+          f"that its reset allows")
     return 0
 
 

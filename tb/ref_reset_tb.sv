@@ -16,8 +16,9 @@ module ref_reset_tb;
   localparam int RESPONSE_CYCLES = 40;
   localparam int READ_TRIES = 4;
   localparam int WORDS = 512;
-  localparam int FIRST = 2;
-  localparam int SECOND = 508;
+  localparam int BANKS = 2;
+  localparam int FIRST [BANKS] = '{2, 3};
+  localparam int SECOND [BANKS] = '{508, 509};
   localparam logic [15:0] REF_BASE = 16'h1000;
   localparam logic [15:0] STATUS = 16'h0008;
   localparam logic [1:0] OKAY = 2'b00;
@@ -61,7 +62,7 @@ module ref_reset_tb;
 
   cayenne dut (.*);
 
-  // write_clock, write_data: CLK and D of u_ref0's mem_write flop; core_synced: the core reset
+  // write_clock[b], write_data[b]: CLK and D of bank b's mem_write flop; core_synced: the core reset
   // synchronizer output; bank_load and bank_word reach the two reference macros' arrays
   `include "ref_reset.svh"
 
@@ -76,17 +77,23 @@ module ref_reset_tb;
   // edges and falls of the current trial
   bit calibrating = 0;
   bit cutting = 0;
+  int current_bank = 0;
   realtime start_time;
   realtime target_time;
   realtime edge_time;
   realtime synced_time;
-  realtime registering_delay = -1.0;
+  realtime registering_delay [BANKS] = '{-1.0, -1.0};
   int timeouts = 0;
 
-  always @(posedge write_clock) begin
-    if (calibrating && registering_delay < 0 && write_data === 1'b1) registering_delay = $realtime - start_time;
-    if (cutting && $realtime > target_time - CORE_PERIOD / 4 && $realtime < target_time + CORE_PERIOD / 4)
-      edge_time = $realtime;
+  for (genvar b = 0; b < BANKS; b++) begin : probe
+    always @(posedge write_clock[b]) begin
+      if (current_bank == b) begin
+        if (calibrating && registering_delay[b] < 0 && write_data[b] === 1'b1)
+          registering_delay[b] = $realtime - start_time;
+        if (cutting && $realtime > target_time - CORE_PERIOD / 4 && $realtime < target_time + CORE_PERIOD / 4)
+          edge_time = $realtime;
+      end
+    end
   end
 
   always @(negedge core_synced) begin
@@ -216,7 +223,7 @@ module ref_reset_tb;
     if (kind == 2) rst_cfg_n = level;
   endtask
 
-  task automatic trial(input int index, input int kind, input int edge_index, input realtime offset,
+  task automatic trial(input int index, input int bank, input int kind, input int edge_index, input realtime offset,
                        input int unsigned trial_seed);
     automatic logic [31:0] first_value;
     automatic logic [31:0] second_value;
@@ -243,18 +250,19 @@ module ref_reset_tb;
     wait_ready();
 
     preload();
-    old_second = expected[SECOND];
-    do first_value = $urandom; while (first_value == expected[FIRST]);
+    current_bank = bank;
+    old_second = expected[SECOND[bank]];
+    do first_value = $urandom; while (first_value == expected[FIRST[bank]]);
     do second_value = $urandom; while (second_value == old_second);
-    axi_write(REF_BASE + 16'(4 * FIRST), first_value, first_answer);
-    expected[FIRST] = first_value;
+    axi_write(REF_BASE + 16'(4 * FIRST[bank]), first_value, first_answer);
+    expected[FIRST[bank]] = first_value;
 
     // the second write, cut so that the core synchronizer output falls at the offset from the edge
     @(posedge clk_cfg);
     start_time = $realtime;
     calibrating = kind == 0;
     if (kind != 0) begin
-      target_time = start_time + registering_delay - edge_index * CORE_PERIOD;
+      target_time = start_time + registering_delay[bank] - edge_index * CORE_PERIOD;
       edge_time = -1.0;
       synced_time = -1.0;
       cutting = 1;
@@ -264,7 +272,7 @@ module ref_reset_tb;
     fork
       begin
         #(DRIVE);
-        write_request(REF_BASE + 16'(4 * SECOND), second_value);
+        write_request(REF_BASE + 16'(4 * SECOND[bank]), second_value);
         write_response(RESPONSE_CYCLES);
       end
       if (kind != 0) begin
@@ -293,7 +301,7 @@ module ref_reset_tb;
       if ($isunknown(found)) begin
         unknown++;
         $display("unknown trial %0d word %0d expected %h found %h", index, k, expected[k], found);
-      end else if (k == SECOND) begin
+      end else if (k == SECOND[bank]) begin
         second_state = found === old_second ? "old" : found === second_value ? "new" : "other";
         if (second_state == "other" || (kind == 0 && second_state != "new")) begin
           changed++;
@@ -305,7 +313,7 @@ module ref_reset_tb;
         $display("changed trial %0d word %0d expected %h found %h", index, k, expected[k], found);
       end
     end
-    summary = $sformatf("trial %0d reset %s edge %0d offset %0d ps seed %0d first %s second %s", index,
+    summary = $sformatf("trial %0d bank %0d reset %s edge %0d offset %0d ps seed %0d first %s second %s", index, bank,
                         kind == 0 ? "none" : kind == 1 ? "rst_core_n" : "rst_cfg_n", edge_index, picoseconds(offset),
                         trial_seed, response_name(1, first_answer), second_state);
     $display("%s response %s changed %0d unknown %0d synced %0d ps clock %0d ps", summary,
@@ -332,29 +340,33 @@ module ref_reset_tb;
     $display("model gate setup %0d hold %0d clock to output %0d ps", picoseconds(GATE_SETUP), picoseconds(GATE_HOLD),
              picoseconds(GATE_CLOCK_TO_OUTPUT));
 
-    // The first trial finds the registering edge: the first edge at u_ref0's mem_write flop with
-    // its D high after the second write starts.
-    trial(index, 0, 0, 0.0, base_seed * 1000 + index);
-    if (registering_delay < 0) begin
-      $display("no registering edge found");
-      $finish;
-    end
-    $display("registering edge %0d ps after the write started, %0.2f core cycles", picoseconds(registering_delay),
-             registering_delay / CORE_PERIOD);
-
     // The synchronizer output falls inside the edge's window, early enough that the flops it clears
     // change their outputs inside the windows of the flops and of the clock gates too.
     span = FLOP_SETUP + (FLOP_HOLD < GATE_HOLD ? FLOP_HOLD : GATE_HOLD) - FLOP_RESET_TO_OUTPUT;
-    for (int kind = 1; kind <= 2; kind++) begin
-      for (int edge_index = 0; edge_index < edges; edge_index++) begin
-        for (int step = 0; step < offsets; step++) begin
-          automatic realtime offset = real'(longint'((-FLOP_SETUP + (step + 0.5) * span / offsets) * 1000.0)) / 1000.0;
-          for (int s = 0; s < seeds; s++) begin
-            index++;
-            trial(index, kind, edge_index, offset, base_seed * 1000 + index);
+
+    for (int bank = 0; bank < BANKS; bank++) begin
+      // A trial without a reset finds the bank's registering edge: the first edge at its mem_write
+      // flop with D high after the second write starts.
+      trial(index, bank, 0, 0, 0.0, base_seed * 1000 + index);
+      if (registering_delay[bank] < 0) begin
+        $display("bank %0d no registering edge found", bank);
+        $finish;
+      end
+      $display("bank %0d registering edge %0d ps after the write started, %0.2f core cycles", bank,
+               picoseconds(registering_delay[bank]), registering_delay[bank] / CORE_PERIOD);
+
+      for (int kind = 1; kind <= 2; kind++) begin
+        for (int edge_index = 0; edge_index < edges; edge_index++) begin
+          for (int step = 0; step < offsets; step++) begin
+            automatic realtime offset = picoseconds(-FLOP_SETUP + (step + 0.5) * span / offsets) / 1000.0;
+            for (int s = 0; s < seeds; s++) begin
+              index++;
+              trial(index, bank, kind, edge_index, offset, base_seed * 1000 + index);
+            end
           end
         end
       end
+      index++;
     end
     $display("timeouts %0d", timeouts);
     $display("ref reset check done");
