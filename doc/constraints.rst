@@ -12,7 +12,7 @@ pins only.
 Clocks
 ======
 
-Releases 1.0 to 2.0 are the 137 MHz grade and release 3.0 the 160 MHz grade.
+Releases 1.0 to 2.0 are the 137 MHz grade and releases 3.0 and 3.1 the 160 MHz grade.
 ``constraints/clocks.tcl`` gives each grade's ``clk_core`` and ``clk_cfg``
 periods and setup uncertainties, and the bound of every crossing and
 asynchronous input, one ``clk_core`` period. The mode files in

@@ -20,7 +20,8 @@ metal-only change of release 1.3, against the requirements, the
 specification, the interface document, the integration notes and the
 connection list, with the first whole sign-off run of the ECO, its build
 files, short scripts and equivalence runs on copies of its netlists. Rows
-L1 to L7 come from release 2.0 and rows T1 to T5 from release 3.0, each set in its own section below. Bench
+L1 to L7 come from release 2.0, rows T1 to T5 from release 3.0 and rows V1
+to V4 from release 3.1, each set in its own section below. Bench
 runs are named by their plusargs (see the testbench section of the README),
 layout runs by their record in ``runs/``.
 
@@ -113,12 +114,17 @@ layout runs by their record in ``runs/``.
      - bench ``test=ties``
    * - R11
      - A reset during an AXI write to the reference can corrupt the word or
-       write address 0, because reset flops drive the macro pins.
-     - minor
-     - SRAM pin flops have no asynchronous reset and enables clear
-       synchronously.
-     - bench ``test=resets`` (core reset during a reference load, then a
-       read-back)
+       another word, because flops that the reset clears asynchronously
+       drive the macro's inputs, or form them, inside a clock edge's window.
+     - serious
+     - SRAM pin flops have no reset. The reference requests come from one
+       request flop, every flop that forms the reference SRAMs' inputs has
+       no asynchronous reset, and the flops that could raise the request
+       take their reset at a clock edge (release 3.1).
+     - ``make ref-reset``, a netlist bench whose flops settle to a random
+       value inside their window, with ``rst_core_n`` and ``rst_cfg_n`` at
+       the registering edge and the two before it, then a read-back of all
+       512 words; it fails on release 3.0 (``make ref-reset-fails``)
    * - R12
      - SRAM input hold binds at the slow corner, and padding sized at the
        fast corner falls short.
@@ -813,3 +819,71 @@ and the trim (met in every mode at every corner).
        6.25 ns.
      - ``make v3-decoupling`` and ``make v3-mode-power`` on run ``v3``;
        sign-off's ``ir`` check of run ``v3``
+
+Release 3.1
+===========
+
+Rows V1 to V4 come from a single review of release 3.1's RTL change (the
+patch set ``eco/v31``), made apart from its design work. Cases were worked
+clock edge by clock edge through the patched RTL against the specification
+and the interface document, with the locked bench, the reset window bench
+of ``make ref-reset``, a listing of the registers that feed the reference
+SRAM wrappers' input flops in the final netlists of releases 3.0 and 3.1,
+and a copy of release 3.1's RTL whose bank 1 requests keep the old
+combinational request, synthesized and simulated. Cases without a fault:
+``rst_cfg_n`` at the edge where the slave launches a request (the address
+and data may settle mixed, but the core's quiet count blocks the request
+and the next launch loads them again); either reset at each edge from the
+launch to the macro access, for writes and reads; the engine's reads of the
+reference, which start only after the host's answer; reset release, which
+is synchronous; the acknowledgement, which lines up with the read data one
+``clk_core`` cycle later than in release 3.0; the sixteen quiet cycles
+after a reset; and test mode, where the tester holds the resets high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - row
+     - fault
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - Every write that the reset window bench cut was in bank 0, and it
+       probed only ``u_ref0``, so it passed the copy that keeps the fault in
+       bank 1. The same bench cutting REF[509] after REF[3] failed that
+       copy in 8 of 120 trials.
+     - minor
+     - The bench cuts a write in each bank, each at its own registering
+       edge. The register listing became a check that fails on any
+       register with an asynchronous reset or set in the fan-in of the
+       wrappers' input flops or of their clock gates' enables.
+     - ``make ref-reset`` and ``make ref-fanin``, which fail on release
+       3.0 (``make ref-reset-fails``, ``make ref-fanin-fails``) and on the
+       bank 1 copy
+   * - V2
+     - The bench accepted an OKAY answer to a cut write whose word kept
+       its old value, a lost write that the interface forbids.
+     - minor
+     - After ``rst_core_n`` an OKAY answer needs the new value.
+     - ``make ref-reset``
+   * - V3
+     - The bench draws each violation as a clean random value at a fixed
+       clock-to-output time, with no wire, tree or reset skew, and cuts only
+       host writes with the engine idle. Late metastable resolution, skew
+       between the core and cfg synchronizer outputs and reads during the
+       engine's passes are not simulated.
+     - minor
+     - None in the bench. ``make ref-fanin`` holds the structure that the
+       mend rests on for every access, reads included.
+     - ``make ref-fanin``
+   * - V4
+     - ``ID`` reads 0xCA5E0131 in releases 1.3 to 3.1, so firmware cannot
+       tell release 3.1 from the releases that keep the fault and need the
+       reference written again after a reset that cut a reference write.
+     - minor
+     - None: the change is held to the mend. Firmware that may meet an
+       earlier release writes the whole reference again after such a reset,
+       which is harmless on release 3.1.
+     - Cayenne-SIC release history

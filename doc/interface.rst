@@ -11,7 +11,8 @@ Release 1.1 adds ``RESULT`` at 0x002C, an address that release 1.0 answers
 with SLVERR on every access, and changes the value of ``ID``. Release 1.2 has
 the registers of release 1.1. Release 1.3 adds the waited bit, bit 5 of
 ``RESULT``, and changes the value of ``ID`` again. Every other rule applies to
-all four releases.
+all four releases. Releases 2.0, 3.0 and 3.1 have the registers, ``ID`` and
+rules of release 1.3.
 
 Ports
 =====
@@ -398,10 +399,13 @@ Where requests meet
      - the write is served first
    * - ``rst_core_n`` during a reference access
      - SLVERR, or OKAY with the access complete; never OKAY with the access
-       lost
+       lost. In release 3.1 a write answered SLVERR reaches the SRAM whole or
+       not at all, and no other reference word changes
    * - ``rst_cfg_n`` during any access
      - the access is abandoned with no response; the host must treat the
-       cfg reset as ending every outstanding transaction
+       cfg reset as ending every outstanding transaction. In release 3.1 an
+       abandoned reference write reaches the SRAM whole or not at all, and no
+       other reference word changes
    * - ``rst_smp_n`` during a load
      - the load is abandoned, no report is made and ``RESULT`` is left
        unchanged

@@ -8,13 +8,23 @@ gateway, one flat block in IHP SG13G2 with ten kit SRAMs. Releases 1.0 to
 1895.545 x 1263.760 um. Release 1.0 is the first layout. Releases 1.1, 1.2
 and 1.3 were each made as an ECO on the routed database of the release
 before (ECO 1, ECO 2 and ECO 3), and release 2.0 is a new layout of release
-1.3's function for less power. Release 2.0 remains a product, the 137 MHz
-part, beside release 3.0, the 160 MHz grade that the README describes.
+1.3's function for less power. Release 3.0 is the 160 MHz grade of release
+2.0 in its outline and pins. Release 2.0 remains a product, the 137 MHz
+part, beside release 3.1, the 160 MHz grade that the README describes.
+
+Releases 1.0 to 3.0 keep a fault that release 3.1 mends. A core or cfg
+reset that asserts inside the setup and hold window of the ``clk_core``
+edge that registers a reference write can make the SRAM write at an address
+that mixes the bits of two addresses, so a reference word other than the
+one written can change (README, Changes from release 3.0). Release 2.0, the 137 MHz part, has release 3.0's RTL and
+keeps the fault. The host avoids it by loading the reference with no reset
+pending, or by writing all 512 words again after a reset that cut a
+reference write.
 
 Every release is a tagged commit. Its release run cloned that commit into
 a fresh checkout with an empty build folder, ran ``make signoff`` and then
 ``signoff run`` on the release's sign-off file with ``--release``, and both
-gave SIGNOFF PASS with nothing pending. The routed layouts of all five
+gave SIGNOFF PASS with nothing pending. The routed layouts of all six
 releases give SIGNOFF PASS from the sign-off command in all three modes at
 every corner, and every own check passes on them. The record of each run is
 kept in ``runs/`` under the run's name.
@@ -58,6 +68,12 @@ kept in ``runs/`` under the run's name.
      - 0xCA5E0131
      - ``signoff/cayenne_v2.toml``
      - ``release-2.0``
+   * - 3.0
+     - 34dbfed, ``v3.0``
+     - new layout of release 2.0's RTL at 160 MHz
+     - 0xCA5E0131
+     - ``signoff/cayenne_v3.toml``
+     - ``release-3.0``
 
 Targets
 =======
@@ -547,6 +563,56 @@ Release 2.0 has these weaknesses of its own:
   behaviour at the ports rests on the locked bench, and mutants of the SRAM
   input enables, whose held values no port shows, were not run.
 
+Release 3.0
+===========
+
+Release 3.0 runs ``clk_core`` at 160 MHz and ``clk_cfg`` at 80 MHz with the
+RTL of release 2.0, unchanged, so its function, registers and ``ID`` are
+release 2.0's (Cayenne-SIC specification, section 160 MHz grade). Release
+2.0 timed at 160 MHz failed setup by up to 0.582 ns in the rebuilder, the
+butterfly engine, the peak search, the sample buffer's SRAM read data and
+``rpt_ready`` (``runs/speed-2.0.rst``). Release 3.0 is synthesized and laid
+out again against the 160 MHz constraints (``constraints/grade160``) in
+release 2.0's outline, pins, floorplan, SRAM places, grid, clock gates and
+scan plan, with these changes to the layout flow (``flow/v3.mk``):
+
+* each flop that captures an SRAM output is placed beside its pin, and the
+  spare groups are planned after it;
+* each SRAM clock pin that is the only load of its leaf buffer is taken one
+  tree level up;
+* after the tree the constraints hold the paths between ``clk_cfg`` and
+  ``clk_core`` over release 2.0's window of ``clk_cfg`` arrival (-0.082 to
+  +0.211 ns), so that release 3.0 fits every chip made for release 2.0;
+* one round of repair after routing, then a trim of the hold cells and
+  repair buffers that the routed timing on sign-off's parasitics no longer
+  needs, and decap cells after both. A repair round that is taken back
+  stops the flow.
+
+Release 3.0 is commit 34dbfed, tagged ``v3.0``, and is signed off by run
+``v3`` (SIGNOFF PASS), whose figures the README gives beside release 3.1's.
+Run ``release-3.0``, ``make signoff`` and ``signoff run
+signoff/cayenne_v3.toml --release`` from a fresh clone of commit 34dbfed
+with an empty build folder, rebuilt all six releases and gave the same
+figures (``runs/release-3.0.rst``). The first candidate, tagged
+``v3.0-rc1``, signed off too, but the repair audit found 30 excess hold
+cells on it, and it was not released (``runs/v3.rst``, trial
+``v3-window``). Every own check passes on release 3.0, and its views pass
+their checks, with timing models within 7.9 ps of the flat timing.
+
+Release 3.0 has these weaknesses beyond the fault above:
+
+* The SRAM clock pins lead their flops on purpose, and the ``clk_core``
+  skew is 0.515 ns against the 0.6 ns limit (0.523 ns for ``clk_scan`` in
+  ``shift``).
+* Hold at the fast corner is +0.035 ns after the trim, and the
+  ``clk_cfg`` window keeps 0.021 ns of hold.
+* By the one-cycle model it droops 294 mV on a shift edge and 277 mV on a
+  capture pulse at an activity of 0.5 (design review, row L1).
+* Two mutants survive the locked bench at 160 MHz (94 and 97 in its draw).
+  The analysis that the specified clocks miss the window of the first was
+  made at 137 MHz only.
+* The typical corner was not read for the ``clk_cfg`` window.
+
 Building a release
 ==================
 
@@ -570,7 +636,13 @@ folder:
   v2-checks`` compares its pins with release 1.3's final DEF, so release 1.3
   is built first, and ``make signoff`` judges it with
   ``signoff/cayenne_v2.toml``.
-* ``make views`` writes release 2.0's views, ``make views RELEASE=1.3
+* ``make v3-final`` builds release 3.0 in ``build/v3`` in the same way
+  from its patched copy, and ``make v3-checks`` compares its pins with
+  release 2.0's final DEF. ``make signoff`` judges it with
+  ``signoff/cayenne_v3.toml``.
+* ``make views`` writes release 3.1's views (README), ``make views
+  RELEASE=3.0 SIGNOFF_RUN=build/signoff/v3`` release 3.0's, ``make views
+  RELEASE=2.0 SIGNOFF_RUN=build/signoff/v2`` release 2.0's, ``make views RELEASE=1.3
   SIGNOFF_RUN=build/signoff/eco3`` release 1.3's, ``make views RELEASE=1.2
   SIGNOFF_RUN=build/signoff/eco2`` release 1.2's, ``make views RELEASE=1.1
   SIGNOFF_RUN=build/signoff/eco1`` release 1.1's and ``make views RELEASE=1.0

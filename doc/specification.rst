@@ -7,7 +7,7 @@ ranging symbol every 250 us, finds up to eight users in it by successive
 cancellation in the frequency domain, and reports each user's delay, leakage
 kernel and complex gain on a 64-bit stream. The block is one flat level,
 ``cayenne``, in IHP SG13G2 with ten kit SRAMs, clocked at 137 MHz, or at
-160 MHz in release 3.0.
+160 MHz in releases 3.0 and 3.1.
 
 The symbol is transformed once. For each user the residual spectrum is
 multiplied by the conjugate reference and transformed back, and the strongest
@@ -41,6 +41,12 @@ is a new layout of release 2.0's RTL in release 2.0's outline and pins, with
 ``clk_core`` at 160 MHz and ``clk_cfg`` at 80 MHz (section 160 MHz grade).
 Every rule for release 2.0 applies to it, unless that section says
 otherwise.
+
+Release 3.1 is release 3.0 with the reference SRAM requests formed as
+section Resets states, so that a reset cutting a reference write changes no
+other reference word, laid out again in release 3.0's outline and pins at
+160 MHz. Every rule for release 3.0 applies to it. Releases 1.0 to 3.0 keep
+the older request logic, which section Resets does not describe.
 
 Number formats
 ==============
@@ -440,8 +446,14 @@ Resets
 Each domain has one reset synchronizer, two flops that assert
 asynchronously and release on the domain's clock. The core synchronizer's
 input is ``rst_core_n`` AND ``rst_cfg_n``. In ``test_mode`` the synchronizer is
-bypassed by the reset port. Flops that drive SRAM pins have no asynchronous
-reset, and the memory enables are cleared synchronously.
+bypassed by the reset port. Flops that drive SRAM pins have no reset. The
+reference SRAMs' requests, addresses and data come only from flops without an
+asynchronous reset, the host's requests through one request flop, and the
+flops that could raise that request take their reset at a clock edge. A reset
+therefore never changes a reference SRAM's inputs inside an edge's window, and
+a reference write cut by a reset reaches the SRAM whole or not at all. The
+inputs of the other SRAMs can change when a reset asserts, and their contents
+are written again before any use after such a reset.
 
 Each domain also keeps a reset level, a flop that is set while the domain is in
 reset and clears eight cycles of its clock after release, so that a one-cycle
@@ -2219,38 +2231,47 @@ within the block's share of 0.5% per rail (section Floorplan, Power grid).
 Result
 ------
 
-Sign-off run ``v3`` gave SIGNOFF PASS on release 3.0 with the limits of the
-160 MHz grade.
+Sign-off runs ``v3`` and ``v31`` gave SIGNOFF PASS on releases 3.0 and 3.1
+with the limits of the 160 MHz grade.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 3.0 (run ``v3``)
+     - release 3.1 (run ``v31``)
      - limit
    * - setup slack, every mode, slow corner
      - +0.279 ns (``u_core.u_rebuild``; the sample buffer's SRAM read
        data +0.286 ns)
+     - +0.430 ns (the sample buffer's SRAM read data)
      - met
    * - hold slack, every mode, fast corner
      - +0.035 ns
+     - +0.016 ns (``shift``), +0.046 ns (``func``)
      - met
    * - ``clk_cfg`` window, hold and setup
      - +0.021 ns, +2.920 ns
+     - +0.021 ns, +2.730 ns
      - met over -0.082 to +0.211 ns
    * - insertion delay, skew
      - 2.108 ns at most, 0.523 ns at most
+     - 2.202 ns at most, 0.524 ns at most
      - 3.0 ns, 0.6 ns
    * - power on the workload at 160 MHz
      - 23.801 mW
+     - 24.352 mW
      - 30.3 mW
    * - static drop per rail
      - 0.0687%
+     - 0.0763%
      - 0.5% (the block's share)
    * - four users after the last sample
+     - 16,125 core cycles
      - 16,125 core cycles
      - 20,000
 
 No setup endpoint of release 3.0 lies within 0.1 ns in any mode (``make
 speed-3.0``). The repair audit finds no oversized repair buffer and no
-excess hold cell among 660 (run record ``v3``).
+excess hold cell among 660 in release 3.0 (run record ``v3``) and among 637
+in release 3.1 (run record ``v31``).

@@ -215,3 +215,61 @@ SRAMs inside the core. The record of each run gives the cause and the fix.
      - 0
      - 0
      - 1,357,217
+   * - ``speed-2.0`` (release 2.0's layout)
+     - release 2.0's final database timed with the 160 MHz constraints on
+       its own parasitics, nothing rebuilt
+     - -0.582
+     - -55.395
+     - +0.075 (fast)
+     - not read
+     - not run
+     - 1,357,217
+   * - ``v3-window`` (release 3.0, first candidate, record commit 7d2ba52,
+       tag ``v3.0-rc1``)
+     - synthesis to GDS at 160 MHz in release 2.0's outline and pins, whole
+       sign-off run, SIGNOFF PASS at 23.800 mW, then the repair audit found
+       30 excess hold cells
+     - +0.289
+     - 0.000
+     - +0.062 (fast)
+     - 0
+     - 0
+     - not recorded
+   * - ``v3`` (release 3.0, record commit aaf0756)
+     - synthesis to GDS at 160 MHz, trim in sign-off's modes, whole sign-off
+       run, SIGNOFF PASS at 23.801 mW, repair audit passed
+     - +0.279
+     - 0.000
+     - +0.035 (fast)
+     - 0
+     - 0
+     - 1,355,967
+   * - ``release-3.0`` (commit 34dbfed)
+     - GDS of all six releases, make signoff and the release run of
+       release 3.0, SIGNOFF PASS
+     - +0.279
+     - 0.000
+     - +0.035 (fast)
+     - 0
+     - 0
+     - 1,355,967
+   * - ``v31-first`` (release 3.1, first layout)
+     - synthesis to GDS of the patched RTL by release 3.0's flow, whole
+       sign-off run passing every check but the record, 24.352 mW; the
+       repair audit failed on one hold cell
+     - +0.430
+     - 0.000
+     - +0.016 (fast)
+     - 0
+     - 0
+     - 1,364,556
+   * - ``v31`` (release 3.1)
+     - the trim tried once more, whole sign-off run with ``--record``,
+       SIGNOFF PASS at 24.352 mW, repair audit, fan-in check and reset
+       window bench passed
+     - +0.430
+     - 0.000
+     - +0.016 (fast)
+     - 0
+     - 0
+     - 1,364,556

@@ -83,3 +83,17 @@ cayenne_v3,setup_slack_ns,0.278957
 cayenne_v3,synth_cells,36909
 cayenne_v3,timed_endpoints,47222
 cayenne_v3,wire_length_um,2.36862e+06
+cayenne_v31,bench_users4_cycles,16125
+cayenne_v31,cell_area_um2,776115
+cayenne_v31,core_area_um2,2.22419e+06
+cayenne_v31,die_area_um2,2.39551e+06
+cayenne_v31,excepted_endpoints,10222
+cayenne_v31,exceptions,20
+cayenne_v31,hold_slack_ns,0.01609
+cayenne_v31,max_delays_ns,6.25
+cayenne_v31,period_ns,6.25
+cayenne_v31,power_mw,24.3522
+cayenne_v31,setup_slack_ns,0.430246
+cayenne_v31,synth_cells,37522
+cayenne_v31,timed_endpoints,47204
+cayenne_v31,wire_length_um,2.35682e+06
