@@ -7,9 +7,9 @@ kit SRAMs in IHP SG13G2, with its signal pins on three edges, its supply pins
 on TopMetal1 and nothing drawn on TopMetal2.
 It runs on four clocks (``clk_core``, ``clk_smp``, ``clk_cfg`` and
 ``clk_scan``) in three modes (``func``, ``shift``, ``capture``). Releases 1.0
-to 2.0 are the 137 MHz grade, with ``clk_core`` at 7.299 ns, and release 3.0
-is the 160 MHz grade, with ``clk_core`` at 6.25 ns (section Clocks). Its
-function is defined in the specification
+to 2.0 are the 137 MHz grade, with ``clk_core`` at 7.299 ns, and releases
+3.0 and 3.1 are the 160 MHz grade, with ``clk_core`` at 6.25 ns (section
+Clocks). Its function is defined in the specification
 (Cayenne-SIC specification), its ports and registers in the interface
 document (Cayenne-SIC interface), and its timing constraints in the
 constraints document (Constraints).
@@ -78,6 +78,25 @@ on the block must be done again (section Taking release 3.0 in place of
 release 2.0). Release 2.0 remains the 137 MHz part, and its figures below
 still apply to it.
 
+Release 3.1 is release 3.0 with the reference SRAM requests mended, so that
+a core or cfg reset that cuts a reference write changes no other reference
+word (Cayenne-SIC specification, section Resets). A reference access is
+answered one ``clk_core`` cycle later than in release 3.0. Release 3.1 was
+synthesized and laid out again by release 3.0's flow, with one more round
+of the hold cell trim, in release 3.0's outline, pins, floorplan, SRAM
+places, grid and clock plan, and runs at the clocks of the 160 MHz grade.
+Its registers, their behaviour and ``ID`` 0xCA5E0131 are release 3.0's, so
+firmware needs no change. The outline, the pins, their order and their
+layers are release 3.0's as well. The sign-off of release 3.1 compared
+ports, pins, pin order and outline with the final DEF of release 3.0 and
+found no change, and the pin comparison of ``make v31-checks`` passed
+against the same DEF for all 231 signal pins and fails on a copy with
+``axi_araddr[10]`` moved by one grid step. The cells, their placement, the
+clock tree, the scan chains, the spare and decap cells and the wiring
+inside the outline are new, so release 3.1 needs a full mask set and the
+chip's work on the block must be done again (section Taking release 3.1 in
+place of release 3.0).
+
 Figures name the run that made them. Sign-off run ``closure`` built the
 final layout from a fresh clone of commit 11213aa (``make signoff`` with
 ``--record``), judged it in all three modes at three corners with the supply
@@ -103,6 +122,15 @@ utilization. Run ``v3`` is the second sign-off run of that name. The first
 judged an earlier layout, whose repairs did not hold the ``clk_cfg``
 window of section ``clk_cfg`` and ``clk_core``, and its figures are not
 used here.
+
+Figures of release 3.1 name it. They come from its sign-off run ``v31``,
+which judged the layout of ``make v31-final`` with the constraints of the
+160 MHz grade and ended SIGNOFF PASS with 30 checks passed, and from own
+checks by make target on the layout and parasitics of run ``v31``. Release
+3.1 has 48,925 placed cells besides its decap and fill cells, at 61.4%
+utilization. Every own check that ``make signoff`` runs on release 3.1
+passes, among them the repair audit (``make v31-repair-audit``), which
+finds no excess among its 637 hold cells and no oversized repair buffer.
 
 Placement
 =========
@@ -222,10 +250,33 @@ Power by mode
 
 The power in ``func`` is measured on the workload. The test modes have no
 workload, so their figures are estimates at the slow corner on the layout
-and parasitics of each release's sign-off run, by ``make v3-mode-power`` on
-run ``v3`` and ``make v2-mode-power`` on run ``v2``, with a switching
+and parasitics of each release's sign-off run, by ``make v31-mode-power``
+on run ``v31``, ``make v3-mode-power`` on run ``v3`` and ``make
+v2-mode-power`` on run ``v2``, with a switching
 activity of 0.5 per clock cycle on every net in place of random scan data.
 The currents are the power over 1.08 V on each net.
+
+.. list-table:: Release 3.1
+   :header-rows: 1
+
+   * - mode
+     - power (mW)
+     - current (mA)
+     - basis
+   * - ``func``
+     - 24.4
+     - 22.5
+     - measured, workload, ``clk_core`` at 6.25 ns, run ``v31``
+   * - ``shift``
+     - 21.5
+     - 19.9
+     - estimate, ``clk_scan`` at 40 ns, ``scan_en`` high, every clock gate
+       open (flops 7.74, logic 6.15, clock 2.57, SRAMs 5.07 mW)
+   * - ``capture``, during the pulses
+     - 130
+     - 120
+     - estimate, ``clk_core`` pulses at 6.25 ns (flops 46.2, logic 39.2,
+       clock 13.0, SRAMs 31.7 mW)
 
 .. list-table:: Release 3.0
    :header-rows: 1
@@ -272,19 +323,21 @@ The currents are the power over 1.08 V on each net.
        clock 11.3, SRAMs 27.5 mW)
 
 The capture figure is an upper bound for the burst of two pulses. A pattern
-has two pulses and a load of 718 shift cycles, so averaged over a pattern
-capture adds little to the shift power. The shift power hardly changes from
-release 2.0 to release 3.0, since ``clk_scan`` keeps its period, while the
-capture power rises with the rate of the ``clk_core`` pulses.
+has two pulses and a load of 718 shift cycles (719 in release 3.1), so
+averaged over a pattern capture adds little to the shift power. The shift
+power hardly changes from release 2.0 to release 3.0, since ``clk_scan``
+keeps its period, while the capture power rises with the rate of the
+``clk_core`` pulses.
 
 The supply droop of each mode is estimated with the one-cycle model of the
 specification (Cayenne-SIC specification, section Floorplan, Decoupling).
 The charge of one cycle is the power times the period over 1.08 V, and the
 droop is that charge over the capacitance that the model counts, the decap
 cells by their upper estimate and the block's own decoupling (section
-Decoupling). This is 2,695 pF in release 3.0 (2,381.2 pF of decap cells and
-313.6 pF of own decoupling) and 2,678 pF in release 2.0 (2,372 pF and
-305.7 pF). Every figure below is an estimate.
+Decoupling). This is 2,661 pF in release 3.1 (2,348.9 pF of decap cells
+and 312.4 pF of own decoupling), 2,695 pF in release 3.0 (2,381.2 pF and
+313.6 pF) and 2,678 pF in release 2.0 (2,372 pF and 305.7 pF). Every figure
+below is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -296,6 +349,27 @@ Decoupling). This is 2,695 pF in release 3.0 (2,381.2 pF of decap cells and
      - charge per cycle (pC)
      - droop (mV)
      - droop (% of 1.08 V)
+   * - ``func``, workload
+     - 3.1
+     - 24.29 (dynamic)
+     - 6.25
+     - 140.6
+     - 53
+     - 4.9
+   * - ``shift``, one edge
+     - 3.1
+     - 21.5
+     - 40
+     - 796
+     - 299
+     - 27.7
+   * - ``capture``, one pulse
+     - 3.1
+     - 130
+     - 6.25
+     - 752
+     - 283
+     - 26.2
    * - ``func``, workload
      - 3.0
      - 23.74 (dynamic)
@@ -339,8 +413,8 @@ Decoupling). This is 2,695 pF in release 3.0 (2,381.2 pF of decap cells and
      - 283
      - 26.2
 
-By this model both test modes exceed the 10% limit in both releases. The
-model leaves out the charge that the grid delivers within the cycle, which
+By this model both test modes exceed the 10% limit in all three releases.
+The model leaves out the charge that the grid delivers within the cycle, which
 makes it pessimistic, most of all for the 40 ns shift cycle, and no dynamic
 drop analysis was run, so the droop that the block will see is not known.
 Every free site of the block already holds a decap cell, so the block cannot
@@ -367,6 +441,14 @@ per shift cycle and 0.16 per capture pulse (estimates), the same limits as
 release 3.0's. The faster capture pulses of release 3.0 raise both the
 capture power and the average power that the model allows during the
 pulses, so the limit stays where it was.
+
+For release 3.1 the same steps give 287 pC per cycle from its 2,661 pF, an
+average of 7.8 mW over a shift cycle and 49.7 mW during the 6.25 ns capture
+pulses, and the limit at an activity of 0.18 in ``shift`` and 0.19 in
+``capture``. With its clock power (2.57 mW in ``shift``, 13.0 mW in
+``capture``) the toggle activity of the scan data must stay at most 0.14
+per shift cycle and 0.16 per capture pulse (estimates), the limits of
+releases 2.0 and 3.0.
 
 Drop and current
 ----------------
@@ -443,6 +525,27 @@ and the block again uses about 0.07% of its share of 0.5% per rail.
      - 0.641
      - 2% (21.6 mV)
 
+Release 3.1 draws 24.4 mW on the workload at the slow corner (run ``v31``),
+22.5 mA on each net, with a placement of its own. Run ``v31`` measured the
+static drop from the same feed points, and the block uses about 0.08% of
+its share of 0.5% per rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - drop (%)
+     - drop (mV)
+     - sign-off limit
+   * - ``VDD``
+     - 0.0661
+     - 0.714
+     - 2% (21.6 mV)
+   * - ``VSS``
+     - 0.0763
+     - 0.824
+     - 2% (21.6 mV)
+
 Decoupling
 ----------
 
@@ -467,45 +570,65 @@ in every gap that is left, 46,316 ``sg13g2_decap_8`` and 6,590
 v3-figures``). ``make v3-decoupling`` derives the need again at release
 3.0's power on run ``v3``, with the ``clk_core`` period of 6.25 ns.
 
+Release 3.1 places its decap cells in the same way, 45,691
+``sg13g2_decap_8`` and 6,494 ``sg13g2_decap_4``, about 2.3 nF
+(2,348.9 pF) by the same estimate (``make v31-checks``). ``make
+v31-decoupling`` derives the need at release 3.1's power on run ``v31``.
+
 .. list-table::
    :header-rows: 1
 
    * - item
-     - value
+     - release 3.0
+     - release 3.1
      - basis
    * - dynamic power on the workload
      - 23.74 mW
+     - 24.29 mW
      - power less leakage, slow corner
    * - charge per ``clk_core`` cycle
      - 137.4 pC
+     - 140.6 pC
      - power x 6.25 ns / 1.08 V
    * - switched capacitance per cycle
      - 127.2 pF
+     - 130.2 pF
      - charge / supply
    * - net capacitance
      - 754.5 pF
-     - 382.5 pF of wire and 372.0 pF on 114,694 input pins
+     - 755.0 pF
+     - wire and input pins, 382.5 and 372.0 pF on 114,694 pins in release
+       3.0, 376.5 and 378.5 pF on 115,504 pins in release 3.1
    * - own decoupling
      - 313.6 pF
+     - 312.4 pF
      - half of the net capacitance that does not switch
    * - droop without decap cells
      - 438 mV
+     - 450 mV
      - charge / own decoupling
    * - capacitance for a 10% droop
      - 1,272 pF
+     - 1,302 pF
      - charge / 108 mV
    * - decap capacitance needed
      - 958 pF
+     - 989 pF
      - less the own decoupling
    * - decap capacitance placed
      - 2,381.2 pF
+     - 2,348.9 pF
      - the decap cells above, upper estimate
 
-With the decap cells the one-cycle droop on the workload is 137.4 pC /
-(313.6 + 2,381.2 pF) = 51 mV, 4.7% of the supply. The charge of one cycle
-is lower than release 2.0's 155.8 pC, because the power on the workload
-rises by 3% while the period falls by 14%. The decap cells fill every
-free site, and ``make v3-decoupling`` finds no free filler site left.
+With the decap cells the one-cycle droop of release 3.0 on the workload is
+137.4 pC / (313.6 + 2,381.2 pF) = 51 mV, 4.7% of the supply. The charge of
+one cycle is lower than release 2.0's 155.8 pC, because the power on the
+workload rises by 3% while the period falls by 14%. The decap cells fill
+every free site, and ``make v3-decoupling`` finds no free filler site left.
+
+In release 3.1 the droop on the workload is 140.6 pC / (312.4 +
+2,348.9 pF) = 53 mV, 4.9% of the supply. Its decap cells fill every free
+site as well, and ``make v31-decoupling`` finds no free filler site left.
 Every figure of this table is an estimate.
 
 Clocks
@@ -520,7 +643,7 @@ grade of the release it takes.
 
    * - clock
      - 137 MHz grade, releases 1.0 to 2.0 (ns)
-     - 160 MHz grade, release 3.0 (ns)
+     - 160 MHz grade, releases 3.0 and 3.1 (ns)
      - modes
    * - ``clk_core``
      - 7.299
@@ -750,6 +873,108 @@ left out. The earliest sink of ``clk_core`` is the clock pin of
 ``u_core.u_rebuild.u_ref0.u_mem`` and the latest
 ``u_core.u_peak.in_low_q[2]``.
 
+Release 3.1 has a new tree with the settings of release 3.0. Sign-off run
+``v31`` counts the port budgets from the register nearest the mean arrival
+in the same way, and the table gives the arrival at that register, which
+the run records at each corner with its timing. For ``clk_scan`` in
+``capture`` the run records no such register, and the table gives the mean
+arrival that it records instead. Where the run records both, they differ by
+less than 0.1 ps. The timing models of release 3.1 carry the block's clock
+insertion as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock (release 3.1)
+     - mode
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - ``clk_core``
+     - ``func``
+     - 1.986
+     - 1.283
+     - 0.885
+   * - ``clk_smp``
+     - ``func``, ``capture``
+     - 1.294
+     - 0.824
+     - 0.557
+   * - ``clk_cfg``
+     - ``func``
+     - 1.830
+     - 1.151
+     - 0.781
+   * - ``clk_scan``
+     - ``shift``
+     - 1.923
+     - 1.228
+     - 0.842
+   * - ``clk_scan`` at the ``clk_cfg`` flops, mean arrival
+     - ``capture``
+     - 1.978
+     - 1.243
+     - 0.836
+
+The clock check of release 3.1 (``make v31-clock-skew`` on the slow
+parasitics of run ``v31``) measured every flop, latch and SRAM clock pin in
+the same way. Every domain stays within the budget of 3.0 ns of insertion
+delay and 0.6 ns of skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clock
+     - sinks
+     - insertion (ns)
+     - skew (ns)
+   * - ``func``
+     - ``clk_core``
+     - 3,510
+     - 1.678 to 2.202
+     - 0.524
+   * - ``func``
+     - ``clk_cfg``
+     - 1,325
+     - 1.858 to 1.962
+     - 0.103
+   * - ``func``
+     - ``clk_core`` with ``clk_cfg``
+     - 4,835
+     - 1.678 to 2.202
+     - 0.524
+   * - ``func``, ``capture``
+     - ``clk_smp``
+     - 937
+     - 1.168 to 1.390
+     - 0.222
+   * - ``capture``
+     - ``clk_core``
+     - 3,510
+     - 1.678 to 2.202
+     - 0.524
+   * - ``capture``
+     - ``clk_scan`` at the ``clk_cfg`` flops
+     - 1,325
+     - 2.013 to 2.117
+     - 0.103
+   * - ``shift``
+     - ``clk_scan``
+     - 5,760
+     - 1.608 to 2.132
+     - 0.524
+
+The SRAM clock pins of release 3.1 again see the edge ahead of the flops. In
+``func`` at the slow corner the SRAM clock pins of ``clk_core`` see the
+edge at 1.678 to 1.777 ns and its flops and latches at 1.926 to 2.202 ns.
+On ``clk_smp`` the two SRAM pins see it at 1.168 to 1.169 ns and the flops
+and latches at 1.324 to 1.390 ns, and in ``shift`` the SRAM pins at 1.608
+to 1.760 ns and the flops and latches at 1.915 to 2.132 ns. The 67 spare
+flops and 67 spare clock gates are left out again. The earliest sink of
+``clk_core`` is the clock pin of ``u_core.u_bfly.u_work0.u_mem`` and the
+latest ``u_core.u_rebuild.u_ref0.mem_addr[6]``.
+
 The constraints keep 3% of each period as setup uncertainty (0.219 ns on
 ``clk_core`` at 137 MHz, 0.1875 ns at 160 MHz) and 0.05 ns for hold. The
 chip's jitter and the skew of its tree at the block's pins must fit inside
@@ -794,6 +1019,18 @@ check fails, as it should, with a hold slack of -0.174 ns (``make
 v3-cfg-window-fails``). Beyond the window the block keeps only 0.021 ns of
 hold. The typical corner was not read.
 
+Release 3.1 keeps the same window, so a chip that delivers the two clocks
+for release 3.0 delivers them for release 3.1 as well. ``make
+v31-cfg-window`` times the paths between the two clocks over the window on
+the final database and parasitics of run ``v31``. Its worst hold at the
+fast corner is +0.021 ns from ``clk_cfg`` to ``clk_core``
+(``u_cfg.max_users[1]`` to ``u_core.u_seq.final_user[1]``) and +0.035 ns
+from ``clk_core`` to ``clk_cfg`` (``u_core.u_seq.discarded_gray[14]`` to
+``u_cfg.u_discarded_sync.meta[14]``), and the worst setup is +2.730 ns at
+the slow corner. With the window doubled the check fails, as it should,
+with a hold slack of -0.176 ns (``make v31-cfg-window-fails``). The
+typical corner was not read for release 3.1 either.
+
 Resets
 ======
 
@@ -809,9 +1046,9 @@ At power-up all three resets are held low, with all clocks running, for at
 least 16 ``clk_cfg`` cycles, as in the four-state reset check (``make
 reset-sim``, which releases them in a random order). The flops that drive SRAM
 pins have no reset. In releases 1.0 to 1.3 they become known at the first
-clock edges. In releases 2.0 and 3.0 the 480 address, data and mask bits
-load only on an access, so each stays unknown until the first access of its
-SRAM.
+clock edges. In releases 2.0, 3.0 and 3.1 the 480 address, data and mask
+bits load only on an access, so each stays unknown until the first access
+of its SRAM.
 This is harmless, because the SRAM reads these pins only with its enables,
 but a four-state simulation of the chip shows x on them until then. Later,
 a reset of one domain may be as short as one cycle of its clock.
@@ -966,26 +1203,37 @@ clock check of run ``v2``.
    * - chain
      - in, out
      - flops, releases 2.0 and 3.0
+     - flops, release 3.1
      - clock domains in shift order
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
+     - 718
      - 718
      - ``clk_cfg``
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - 718
+     - 718
      - ``clk_cfg`` (606), lockup latch, ``clk_smp`` (112)
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
+     - 718
      - 718
      - ``clk_smp``
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - 718
+     - 718
      - ``clk_smp`` (98), lockup latch, ``clk_core`` (620)
-   * - 4 to 7
-     - ``scan_in[7:4]``, ``scan_out[7:4]``
+   * - 4, 5
+     - ``scan_in[5:4]``, ``scan_out[5:4]``
      - 718 each
+     - 718 each
+     - ``clk_core``
+   * - 6, 7
+     - ``scan_in[7:6]``, ``scan_out[7:6]``
+     - 718 each
+     - 719 each
      - ``clk_core``
 
 Release 3.0 stitches its chains again by location after global placement,
@@ -1011,17 +1259,31 @@ therefore do not load release 3.0, and patterns must be generated again
 from release 3.0's netlist. A load takes 718 ``clk_scan`` cycles (28.7 us
 at 25 MHz), as in release 2.0.
 
-Every clock gate of releases 2.0 and 3.0, the 66 unit gates and the 64 bank
-gates, has ``scan_en`` on its ``SCE`` pin. In ``shift`` every gate is open,
-so every flop shifts. In ``capture`` a gated flop captures on a pulse only
+Release 3.1 stitches its chains again by location on its own placement, in
+the same way. Its scan check (``make v31-checks``) found 5,746 scan flops
+on the eight chains of the final netlist, two ``clk_core`` flops more than
+release 3.0 from the RTL change, and shifted a walking one, a walking zero
+and a random pattern through each of them. Chains 0 to 5 have 718 flops
+and chains 6 and 7 have 719. Counted with the clock of each flop in the
+clock check of run ``v31``, the domains of each chain are those of the
+table, in the same order and numbers, with the two lockup latches in
+chains 1 and 3. The order of the flops is new and two chains are longer,
+so patterns of release 3.0 do not load release 3.1, and patterns must be
+generated again from release 3.1's netlist. A load takes 719 ``clk_scan``
+cycles (28.8 us at 25 MHz).
+
+Every clock gate of releases 2.0, 3.0 and 3.1, the 66 unit gates and the 64
+bank gates, has ``scan_en`` on its ``SCE`` pin. In ``shift`` every gate is
+open, so every flop shifts. In ``capture`` a gated flop captures on a pulse only
 if its gate's enable is high, as in the RTL. This rests on the clock gating
 check and on the equivalence proofs, which take each gate as its registers'
 enable, and the OCC check simulates the capture of one flop behind each of
 the 98 gates behind an OCC (section Capture). The other 32 gates clock
 ``clk_cfg`` flops, which capture on ``clk_scan``, and their capture is not
-simulated. The 60 spare flops of release 2.0 and the 67 of release 3.0 are
-on no chain. Patterns must keep the scan toggle activity within the limits
-of section Power by mode, which come out the same for both releases.
+simulated. The 60 spare flops of release 2.0 and the 67 of releases 3.0
+and 3.1 are on no chain. Patterns must keep the scan toggle activity within
+the limits of section Power by mode, which come out the same for all three
+releases.
 
 Capture
 -------
@@ -1053,12 +1315,20 @@ occ-check-fails``, part of ``make v3-checks``). Run by the check's script
 on the final netlist of ``make v2-final``, outside ``make v2-checks``, the
 extended check passes on release 2.0 with the same 98 gated flops.
 
+On release 3.1's final netlist (``make v31-checks``) the check passed in
+the same way, with no error at any sink or gated flop in 200 phases and
+every pulse 6.0 to 8.0 fast cycles after the fall. Gates were open at both
+pulses 5,919 times behind the ``clk_core`` OCC and 629 times behind the
+``clk_smp`` OCC, and an enable changed between the two pulses 3,490 and
+1,360 times. The copy with the sequencer clock gate's ``SCE`` pin open
+fails, as it should.
+
 The simulation has no cell delays and counts pulses in fast cycles. It
 runs ``clk_core`` at 7.299 ns for releases 1.0 to 2.0 and at 6.25 ns for
-release 3.0, on a copy of its testbench with the grade's period
-(``OCC_CORE_PERIOD`` in ``make v3-checks``), where the pulses of every
-watched sink came 6.0 to 8.0 fast cycles after ``scan_en`` fell over the 200
-phases.
+releases 3.0 and 3.1, on a copy of its testbench with the grade's period
+(``OCC_CORE_PERIOD`` in ``make v3-checks`` and ``make v31-checks``), where
+the pulses of every watched sink came 6.0 to 8.0 fast cycles after
+``scan_en`` fell over the 200 phases.
 
 .. list-table::
    :header-rows: 1
@@ -1098,8 +1368,8 @@ part of the period that lies outside the block, counted from the mean clock
 arrival at the block's registers (see Clocks), with every input driven by
 ``sg13g2_buf_4`` and each output loaded with 20 fF. The resets have no budget,
 and their paths are bounded by a maximum delay of one ``clk_core`` period
-(7.299 ns, 6.25 ns in release 3.0). ``test_mode`` is a constant in each
-mode. The budgets are the same in both grades, in ns, because the chip's
+(7.299 ns, 6.25 ns in releases 3.0 and 3.1). ``test_mode`` is a constant
+in each mode. The budgets are the same in both grades, in ns, because the chip's
 paths outside the block keep their delays, so at 160 MHz the block keeps
 less of each period.
 
@@ -1232,50 +1502,78 @@ input slacks of release 2.0's table above within 1 ps, but output slacks
 much. The timer was not run on release 3.0 for a reading like release
 2.0's.
 
+Release 3.1's slacks were read in the same way from the endpoint slacks
+that sign-off run ``v31`` recorded in its timing tables of each mode and
+corner, so its output slacks may be high by as much. The timer was not run
+on release 3.1 either.
+
 .. list-table::
    :header-rows: 1
 
    * - interface
-     - setup slack (ns)
-     - hold slack (ns)
+     - setup slack, release 3.0 (ns)
+     - hold slack, release 3.0 (ns)
+     - setup slack, release 3.1 (ns)
+     - hold slack, release 3.1 (ns)
    * - ``smp_valid``, ``smp_sop``, ``smp_i``, ``smp_q``
      - +3.280
      - +0.567
+     - +3.153
+     - +0.563
    * - AXI inputs
      - +2.700
      - +0.420
+     - +2.452
+     - +0.324
    * - AXI outputs
      - +3.913
      - +0.190
+     - +3.873
+     - +0.156
    * - ``rpt_ready``
      - +0.369
      - +0.140
+     - +0.478
+     - +0.092
    * - ``rpt_valid``, ``rpt_data``
      - +2.349
      - +0.162
+     - +2.284
+     - +0.138
    * - ``scan_in``
      - +20.767
      - +0.274
+     - +21.440
+     - +0.016
    * - ``scan_en``
      - +14.931
      - +0.237
+     - +15.798
+     - +0.157
    * - ``scan_out``
      - +21.254
      - +0.226
+     - +20.947
+     - +0.178
 
 The AXI inputs lose 2.556 ns of setup slack against release 2.0, 2.098 ns
 of it because ``clk_cfg`` is shorter while their budget keeps its value.
 ``rpt_ready`` has the least slack in release 3.0 as well, +0.369 ns on its
 paths to the report queue's output registers.
 
+In release 3.1 ``rpt_ready`` again has the least setup slack, +0.478 ns on
+the same paths. The least hold slack is that of ``scan_in``, +0.016 ns at
+the fast corner from ``scan_in[4]`` to the first flop of chain 4, which is
+also the worst hold of the block in run ``v31``.
+
 Spare cells
 ===========
 
 Release 1.2 holds 73 groups of spare cells in its base layers for a fix
 after tape-out that changes only the metal layers. Release 2.0 holds 60
-groups and release 3.0 holds 67 groups of the same mix, each in places of
-its own. Every register lies within 150 um (Manhattan, cell centres) of a
-group's flop.
+groups and releases 3.0 and 3.1 hold 67 groups each of the same mix, each
+release in places of its own. Every register lies within 150 um
+(Manhattan, cell centres) of a group's flop.
 
 .. list-table::
    :header-rows: 1
@@ -1285,7 +1583,7 @@ group's flop.
      - in release 1.2
      - left in release 1.3
      - in release 2.0
-     - in release 3.0
+     - in release 3.0 and in release 3.1
    * - ``sg13g2_inv_1``
      - 2
      - 146
@@ -1414,6 +1712,18 @@ table of release 3.0 in the hand-off views (``make views``, step
 column of used spares. The chip's timing finds 67 unclocked spare flops and
 67 spare clock gates in release 3.0.
 
+Release 3.1 has 804 spare cells and 804 tie cells in 67 groups as well
+(``make v31-checks``), planned by its own layout flow in the same way as
+release 3.0's. None is used. The names, ties, outputs, reset state and
+do-not-touch mark follow the rules of release 1.2, and the group places are
+new, so a fix planned on the spares of release 3.0 does not carry over.
+The farthest register lies 143.82 um from a spare flop
+(``u_core.u_rebuild.g_tap[0].u_conv.k1_q[21]`` to group g16, ``make
+v31-checks``). The spare table of release 3.1 in the hand-off views lists
+the 804 spares and their 804 tie cells and has no column of used spares.
+The chip's timing finds 67 unclocked spare flops and 67 spare clock gates
+in release 3.1.
+
 Masks of release 1.3
 --------------------
 
@@ -1454,8 +1764,8 @@ fails, as it should, on Activ, GatPoly, Cont, pSD, NWell, Via4 and Metal5.
 The changed area is the XOR of the two layouts on each layer, so a moved
 wire counts at both its old and its new place.
 
-Releases 2.0 and 3.0 are new layouts with new base layers, so each needs a
-full mask set. The mask comparison was not run for them.
+Releases 2.0, 3.0 and 3.1 are new layouts with new base layers, so each
+needs a full mask set. The mask comparison was not run for them.
 
 Left to the chip
 ================
@@ -1466,7 +1776,8 @@ The block does not provide the following:
   the chip's work. The decap cells of release 1.2 raise the Activ share of
   the outline from 31.2% to 34.7% (run ``eco2``), still under
   the kit's 55% global limit and short of its 35% minimum, which the chip's
-  fill makes up. The Activ share of releases 2.0 and 3.0 was not measured.
+  fill makes up. The Activ share of releases 2.0, 3.0 and 3.1 was not
+  measured.
 * Decoupling beyond the block's rows, and any decoupling in releases 1.0 and
   1.1, which have no decap cells.
 * Spare cells in releases 1.0 and 1.1, which have none.
@@ -1521,23 +1832,24 @@ The following was not checked:
   the scan shift check only.
 * The hand-off views cover the slow and fast corners. The typical corner was
   timed at sign-off but has no view.
-* In releases 2.0 and 3.0 the equivalence proofs take each clock gate as
-  the enable of its bank, with ``scan_en`` at 0. The synthesized netlist
+* In releases 2.0, 3.0 and 3.1 the equivalence proofs take each clock gate
+  as the enable of its bank, with ``scan_en`` at 0. The synthesized netlist
   was proven against the RTL and the routed netlist against the synthesized
-  one inside ``make v2-final`` and ``make v3-final``. The RTL check of
-  sign-off run ``v2`` is not a full proof, since 435 of its 19,224 compare
-  points rest on 20,000 random cycles. The RTL check of run ``v3`` leaves
-  the same 435 compare points to random cycles.
-* The fault coverage of releases 2.0 and 3.0 was not measured.
-* The power of releases 2.0 and 3.0 in ``shift`` and ``capture`` is an
+  one inside ``make v2-final``, ``make v3-final`` and ``make v31-final``.
+  The RTL check of sign-off run ``v2`` is not a full proof, since 435 of its
+  19,224 compare points rest on 20,000 random cycles. The RTL check of run
+  ``v3`` leaves the same 435 compare points to random cycles, and that of
+  run ``v31`` leaves 436 of 19,230.
+* The fault coverage of releases 2.0, 3.0 and 3.1 was not measured.
+* The power of releases 2.0, 3.0 and 3.1 in ``shift`` and ``capture`` is an
   estimate with a uniform activity, and their droop comes from the
   one-cycle model alone. No dynamic drop analysis was run.
 * The OCC check simulates the capture of one flop behind each of the 98
   gates behind an OCC, but not of the flops behind the 32 gates on
   ``clk_cfg``. It runs without cell delays, so the pulse widths at the
   sinks rest on the timing of ``capture``.
-* The port slacks of release 3.0 were read from sign-off's endpoint
-  records rather than from the timer (section Port budgets).
+* The port slacks of releases 3.0 and 3.1 were read from sign-off's
+  endpoint records rather than from the timer (section Port budgets).
 
 Hand-off views
 ==============
@@ -1548,19 +1860,25 @@ port path through the timing models was within 9.1 ps of the flat timing of the
 layout (setup of ``scan_out[2]`` in ``capture`` at the slow corner), where 20 ps
 is allowed.
 
-The views are release 3.0's by default, written from the final database of
-``make v3-final`` with the constraints of the 160 MHz grade
+The views are release 3.1's by default, written from the final database
+of ``make v31-final`` with the constraints of the 160 MHz grade
 (``constraints/grade160``), so their SDCs and timing models are at 160 MHz
-(``clk_core`` at 6.25 ns, ``clk_cfg`` at 12.5 ns). ``RELEASE=2.0`` gives
-release 2.0's views, at 137 MHz, and ``RELEASE=1.3`` (or 1.2, 1.1, 1.0) an
-earlier release's. The views of release 3.0 are built by ``make views
-SIGNOFF_RUN=build/signoff/v3`` after run ``v3``, as the last step of
+(``clk_core`` at 6.25 ns, ``clk_cfg`` at 12.5 ns). ``RELEASE=3.0`` gives
+release 3.0's views, also at 160 MHz, ``RELEASE=2.0`` release 2.0's, at
+137 MHz, and ``RELEASE=1.3`` (or 1.2, 1.1, 1.0) an earlier release's. The
+views of release 3.1 are built by ``make views
+SIGNOFF_RUN=build/signoff/v31`` after run ``v31``, as the last step of
 ``make signoff``. Every check passed on them: the LEF against the netlist
 and the DEF, the three SDCs standing alone, the netlist with supplies equal
-to the one that LVS passed in run ``v3`` and, through the synthesized
+to the one that LVS passed in run ``v31`` and, through the synthesized
 netlist, to the RTL, and the timing models against the flat timing of the
-layout, where the worst difference is -7.9 ps (setup of ``axi_rdata[21]``
-in ``shift`` at the slow corner) against the 20 ps allowed.
+layout, where the worst difference is -11.0 ps (setup of ``scan_out[5]``
+in ``func`` at the slow corner) against the 20 ps allowed.
+
+Release 3.0's views, built after run ``v3`` while they were the default,
+passed the same checks, with a worst difference of -7.9 ps (setup of
+``axi_rdata[21]`` in ``shift`` at the slow corner), and ``make views
+RELEASE=3.0 SIGNOFF_RUN=build/signoff/v3`` builds them now.
 
 The 9.1 ps above is release 1.0's. Release 2.0's views, built after run
 ``v2`` while they were the default, passed every check, and ``make views
@@ -1600,8 +1918,8 @@ layout was rebuilt with the port cells at their pins before run ``v2``.
      - ``spares/cayenne_spares.csv``
      - The place of every spare and tie cell, for a fix in the metal layers.
        In release 1.3 a last column marks the 20 spares that the release
-       uses, which are ordinary cells of the block. Releases 2.0 and 3.0 use
-       none and have no such column.
+       uses, which are ordinary cells of the block. Releases 2.0, 3.0 and
+       3.1 use none and have no such column.
    * - parasitics
      - ``spef/cayenne_slow.spef``, ``spef/cayenne_fast.spef``
      - Flat timing of the chip with ``cayenne.v``, at the slow and fast
@@ -1619,8 +1937,8 @@ layout was rebuilt with the port cells at their pins before run ``v2``.
      - Hierarchical timing of the chip. Each model holds the block's arcs in
        one mode, its clock insertion included, and no driver at the inputs,
        so the chip's drivers are timed with it. The chip times each of its modes
-       with the block's model of the same mode. Release 3.0's models are
-       timed at the 160 MHz grade and release 2.0's at 137 MHz.
+       with the block's model of the same mode. The models of releases 3.0
+       and 3.1 are timed at the 160 MHz grade and release 2.0's at 137 MHz.
 
 Taking release 2.0 in place of release 1.3
 ==========================================
@@ -1717,3 +2035,53 @@ release 3.0 must do the following again.
 
 Firmware needs no change, because the registers and ``ID`` are release
 2.0's, which are release 1.3's.
+
+Taking release 3.1 in place of release 3.0
+==========================================
+
+Release 3.1 fits the place, pins, clocks and firmware of release 3.0, but
+every view of the block changes. The chip team that takes release 3.1 must
+do the following again.
+
+* Merge the GDS of release 3.1. Every mask layer of the block changes.
+* Read the abstract again. Outline, pins and pin layers are release 3.0's
+  (the pin comparison of ``make v31-checks``), but its antenna data and
+  obstructions are written from the new layout.
+* Replace both netlists and the SPEF files. The cells and nets inside the
+  block come from a new synthesis and layout.
+* Time the chip with release 3.1's timing models or flat netlist in all
+  three modes. The clocks, the port budgets and the window of ``clk_cfg``
+  against ``clk_core`` are release 3.0's, but the port slacks change
+  (section Port budgets, ``rpt_ready`` +0.478 ns against +0.369 ns, and
+  ``scan_in`` keeps only +0.016 ns of hold). The checks of release 3.1's
+  views must pass first (section Hand-off views).
+* Balance the chip's clock tree with release 3.1's insertion delays, which
+  the timing models carry (for ``clk_core`` 1.986 ns at the register
+  nearest the mean and 2.202 ns at most at the slow corner, against 1.924 ns
+  at the register nearest the mean in release 3.0, section Clocks).
+* Run the chip's DRC and LVS with the new GDS and the netlist with supplies.
+* Run the chip's IR drop with release 3.1's power (24.4 mW on the workload
+  at 160 MHz, new placement), and check the supply current in ``shift`` and
+  ``capture`` against the estimates of section Power by mode, now 120 mA
+  during the capture pulses. The chip's grid may drop 1.5% per rail up to
+  the feed points, and the block keeps 0.5% (section Supply, Drop and
+  current).
+* Generate the test patterns again on release 3.1's netlist, with chains of
+  718 flops and of 719 in chains 6 and 7, the 64 bank and 66 unit clock
+  gates modelled and the capture pulses at 6.25 ns. Release 3.0's patterns
+  do not load, because the chains are stitched anew and two of them are
+  longer (section Test).
+* Keep the toggle activity of the scan data at most 0.14 per shift cycle
+  and 0.16 per capture pulse (estimates), the limits of release 3.0, since
+  at the activity of 0.5 the one-cycle droop of both modes exceeds 10%
+  (section Power by mode).
+* Replace the spare list for metal fixes with release 3.1's spare table (67
+  groups, new places), and leave its 804 ``spare_*`` cells out of timing,
+  test coverage and netlist repair as before.
+* Fill the metal over the block again, and check density with the new
+  layout.
+
+Firmware needs no change, because the registers and ``ID`` are release
+3.0's, and ``ID`` therefore does not tell the two releases apart. Releases
+1.0 to 3.0 keep the fault of a reference write cut by a core or cfg reset,
+and release 3.1 does not (Cayenne-SIC release history).
