@@ -179,6 +179,19 @@ trial was answered SLVERR and every ``rst_cfg_n`` trial got no answer, and
 the cut word came back new, old or, one edge before the registering edge,
 either.
 
+The release bars were run on the same build (run ``v31-release``,
+``signoff run signoff/cayenne_v31.toml -j 8 --release``)::
+
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS cayenne_v31: 31 passed; not applicable: rebuilt, levels, faults
+
+No release run from a fresh clone was made, so ``make signoff`` has not
+rebuilt all seven releases from an empty build folder on this commit.
+Release 3.0's route stage was run again with release 3.1's trim script and
+gave release 3.0's final DEF to the checksum
+(d0ea0b017ebfa14512384f22b4fd912f).
+
 Before and after
 ================
 
