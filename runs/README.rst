@@ -273,3 +273,12 @@ SRAMs inside the core. The record of each run gives the cause and the fix.
      - 0
      - 0
      - 1,364,556
+   * - ``release-3.1`` (commit a8f3592)
+     - GDS of all seven releases, make signoff and the release run of
+       release 3.1, SIGNOFF PASS
+     - +0.430
+     - 0.000
+     - +0.016 (fast)
+     - 0
+     - 0
+     - 1,364,556

@@ -186,9 +186,8 @@ The release bars were run on the same build (run ``v31-release``,
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS cayenne_v31: 31 passed; not applicable: rebuilt, levels, faults
 
-No release run from a fresh clone was made, so ``make signoff`` has not
-rebuilt all seven releases from an empty build folder on this commit.
-Release 3.0's route stage was run again with release 3.1's trim script and
+The release run from a fresh clone followed on commit a8f3592 (run record
+``release-3.1``). Release 3.0's route stage was run again with release 3.1's trim script and
 gave release 3.0's final DEF to the checksum
 (d0ea0b017ebfa14512384f22b4fd912f).
 
