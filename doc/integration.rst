@@ -78,7 +78,7 @@ on the block must be done again (section Taking release 3.0 in place of
 release 2.0). Release 2.0 remains the 137 MHz part, and its figures below
 still apply to it.
 
-Release 3.1 is release 3.0 with the reference SRAM requests mended, so that
+Release 3.1 is release 3.0 with the reference SRAM requests formed so that
 a core or cfg reset that cuts a reference write changes no other reference
 word (Cayenne-SIC specification, section Resets). A reference access is
 answered one ``clk_core`` cycle later than in release 3.0. Release 3.1 was
@@ -1075,10 +1075,10 @@ a reset of one domain may be as short as one cycle of its clock.
        must be running. Configuration and SRAM contents are kept. The core
        drops its clear request on the fifth ``clk_core`` edge after the rise,
        or later after a short reset, and the front takes samples again from
-       the second ``clk_smp`` edge after that. At 137 MHz the front takes ``smp_sop`` from the seventh
-       ``clk_smp`` edge after the rise, and at 160 MHz from the sixth, or
-       from the seventh after a reset shorter than two ``clk_core`` cycles.
-       An earlier one is ignored.
+       the second ``clk_smp`` edge after that. At 137 MHz the front takes
+       ``smp_sop`` from the seventh ``clk_smp`` edge after the rise, and at
+       160 MHz from the sixth, or from the seventh after a reset shorter than
+       two ``clk_core`` cycles. An earlier one may be ignored.
    * - ``rst_smp_n``
      - ``clk_smp``
      - second ``clk_smp`` edge after the rise
@@ -2082,6 +2082,4 @@ do the following again.
   layout.
 
 Firmware needs no change, because the registers and ``ID`` are release
-3.0's, and ``ID`` therefore does not tell the two releases apart. Releases
-1.0 to 3.0 keep the fault of a reference write cut by a core or cfg reset,
-and release 3.1 does not (Cayenne-SIC release history).
+3.0's, and ``ID`` therefore does not tell the two releases apart.

@@ -12,14 +12,13 @@ before (ECO 1, ECO 2 and ECO 3), and release 2.0 is a new layout of release
 2.0 in its outline and pins. Release 2.0 remains a product, the 137 MHz
 part, beside release 3.1, the 160 MHz grade that the README describes.
 
-Releases 1.0 to 3.0 keep a fault that release 3.1 mends. A core or cfg
-reset that asserts inside the setup and hold window of the ``clk_core``
-edge that registers a reference write can make the SRAM write at an address
-that mixes the bits of two addresses, so a reference word other than the
-one written can change (README, Changes from release 3.0). Release 2.0, the 137 MHz part, has release 3.0's RTL and
-keeps the fault. The host avoids it by loading the reference with no reset
-pending, or by writing all 512 words again after a reset that cut a
-reference write.
+Releases 1.0 to 3.0, the 137 MHz part included, keep a fault that release
+3.1 mends. A core or cfg reset that asserts inside the setup and hold window
+of the ``clk_core`` edge that registers a reference write can make the SRAM
+write at an address that mixes the bits of two addresses, so a reference
+word other than the one written can change. The host avoids it by loading
+the reference with no reset pending, or by writing all 512 words again
+after a reset that cut a reference write.
 
 Every release is a tagged commit. Its release run cloned that commit into
 a fresh checkout with an empty build folder, ran ``make signoff`` and then

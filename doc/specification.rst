@@ -43,10 +43,8 @@ Every rule for release 2.0 applies to it, unless that section says
 otherwise.
 
 Release 3.1 is release 3.0 with the reference SRAM requests formed as
-section Resets states, so that a reset cutting a reference write changes no
-other reference word, laid out again in release 3.0's outline and pins at
-160 MHz. Every rule for release 3.0 applies to it. Releases 1.0 to 3.0 keep
-the older request logic, which section Resets does not describe.
+section Resets states, laid out again in release 3.0's outline and pins at
+160 MHz. Every rule for release 3.0 applies to it.
 
 Number formats
 ==============
@@ -446,14 +444,14 @@ Resets
 Each domain has one reset synchronizer, two flops that assert
 asynchronously and release on the domain's clock. The core synchronizer's
 input is ``rst_core_n`` AND ``rst_cfg_n``. In ``test_mode`` the synchronizer is
-bypassed by the reset port. Flops that drive SRAM pins have no reset. The
-reference SRAMs' requests, addresses and data come only from flops without an
-asynchronous reset, the host's requests through one request flop, and the
-flops that could raise that request take their reset at a clock edge. A reset
-therefore never changes a reference SRAM's inputs inside an edge's window, and
-a reference write cut by a reset reaches the SRAM whole or not at all. The
-inputs of the other SRAMs can change when a reset asserts, and their contents
-are written again before any use after such a reset.
+bypassed by the reset port. Flops that drive SRAM pins have no reset. From
+release 3.1 the reference SRAMs' requests, addresses and data come only from
+flops without an asynchronous reset, the host's requests through one request
+flop, and the flops that could raise that request take their reset at a clock
+edge. A reset therefore never changes a reference SRAM's inputs inside an
+edge's window, and a reference write cut by a reset reaches the SRAM whole or
+not at all. The inputs of the other SRAMs can change when a reset asserts,
+and their contents are written again before any use after such a reset.
 
 Each domain also keeps a reset level, a flop that is set while the domain is in
 reset and clears eight cycles of its clock after release, so that a one-cycle
